@@ -12,6 +12,14 @@ create_clock -name axi_clk -period [expr {2 * $period}] -waveform [list 0 $perio
 set_clock_uncertainty -setup 30 [get_clocks {clk axi_clk}]
 set_clock_uncertainty -hold 8 [get_clocks {clk axi_clk}]
 
+# The chip may deliver axi_clk up to 40 ps before or after the clk edge it is aligned with, so every path
+# between the two clocks carries that skew on top of the uncertainty of each clock.
+set port_skew 40
+foreach {launch capture} {clk axi_clk axi_clk clk} {
+    set_clock_uncertainty -setup [expr {30 + $port_skew}] -from [get_clocks $launch] -to [get_clocks $capture]
+    set_clock_uncertainty -hold [expr {8 + $port_skew}] -from [get_clocks $launch] -to [get_clocks $capture]
+}
+
 # On-chip variation
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay

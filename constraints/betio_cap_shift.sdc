@@ -9,6 +9,14 @@ create_clock -name axi_clk -period $period [get_ports axi_clk]
 set_clock_uncertainty -setup 30 [get_clocks {clk axi_clk}]
 set_clock_uncertainty -hold 8 [get_clocks {clk axi_clk}]
 
+# Both shift clocks reach their pins within 40 ps of each other, as in operation, so every path between
+# them carries that skew on top of the uncertainty of each clock.
+set port_skew 40
+foreach {launch capture} {clk axi_clk axi_clk clk} {
+    set_clock_uncertainty -setup [expr {30 + $port_skew}] -from [get_clocks $launch] -to [get_clocks $capture]
+    set_clock_uncertainty -hold [expr {8 + $port_skew}] -from [get_clocks $launch] -to [get_clocks $capture]
+}
+
 # Select the scan inputs of every register.
 set_case_analysis 1 [get_ports scan_en]
 

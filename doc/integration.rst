@@ -30,9 +30,12 @@ Clocks
 You must derive ``axi_clk`` from ``clk`` by dividing by two, so that every
 rising edge of ``axi_clk`` coincides with a rising edge of ``clk``. The two
 clocks are timed together as synchronous clocks, and no crossing between them
-is synchronized inside the tile. A phase error between the two pins counts
-against the 30 ps of setup and 8 ps of hold uncertainty that the tile's
-timing assumes.
+is synchronized inside the tile. The rising edge of ``axi_clk`` must reach its
+pin within 40 ps of the ``clk`` edge that it coincides with, early or late,
+in operation and in scan shift. The tile's constraints add these 40 ps to the
+30 ps of setup and 8 ps of hold uncertainty on every path between the two
+clocks, and chip-level timing of the boundary cannot see those paths, so a
+larger skew at the pins is not covered by the tile's sign-off.
 
 The tile's timing views give the insertion delay of each clock pin. Inside,
 each lane has its own clock tree, and the top's tree drives each lane's clock

@@ -36,7 +36,7 @@ in the last column.
      - north
      -
      - register clock, 531.25 MHz, rising with every other rising edge of
-       ``clk``
+       ``clk`` and at most 40 ps before or after it
    * - ``rst_n``
      - in
      - 1
