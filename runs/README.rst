@@ -38,10 +38,6 @@ the macros.
      - not routed
      - not routed
      - 3,649
-
-A new record is named after its level, its last stage and a running number, and
-gives the commit that the run was made on. When the tree held changes that were
-not committed, the record says which files they were.
    * - `lane_place_02 <lane_place_02.rst>`_
      - ``betio_lane``
      - b20b3c8
@@ -93,3 +89,6 @@ not committed, the record says which files they were.
      - 18
      - not read
 
+A new record is named after its level, its last stage and a running number, and
+gives the commit that the run was made on. When the tree held changes that were
+not committed, the record says which files they were.
