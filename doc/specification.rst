@@ -265,9 +265,18 @@ sent least significant byte first.
 
 The header is read in FC byte order, big-endian within each field: R_CTL,
 D_ID, CS_CTL, S_ID, TYPE, F_CTL, SEQ_ID, DF_CTL, SEQ_CNT, OX_ID, RX_ID and
-Parameter. Header bytes that an aborted frame never delivered read as 0. The
-tracker uses four F_CTL bits: 23 (exchange context, 0 on frames from the
-originator), 21 (first sequence), 20 (last sequence) and 19 (end sequence).
+Parameter. The tracker uses four F_CTL bits: 23 (exchange context, 0 on frames
+from the originator), 21 (first sequence), 20 (last sequence) and 19 (end
+sequence).
+
+Header bytes that a frame does not carry are 0 in its record, whether the
+frame was aborted early or is a runt. The EOF code is never taken as a header
+byte. When it falls inside the 24 header bytes, that byte and every later one
+are 0. For example, a frame of five content bytes has its EOF code as the last
+byte of the start block, followed by a T0 block. Its record keeps R_CTL and
+D_ID, and S_ID, TYPE, F_CTL, SEQ_ID, OX_ID and RX_ID are 0. Because the start
+block always carries six bytes after the SOF code, the earliest header byte
+that the EOF code can take is byte 5.
 
 A frame is FC-NVMe when its TYPE equals the configured NVMe type (0x28 after
 reset). Its information unit is then taken from R_CTL:
@@ -438,16 +447,21 @@ Lane record port
 ----------------
 
 The record builder writes each record into a 64x64 two-port FIFO of 16
-records and pulses ``rec_stamp`` on the cycle the record is written. A record
-that finds the FIFO full is dropped: ``stat_rec_drop`` pulses and no
-``rec_stamp`` is sent. With ``cfg_enable`` low no records are built.
+records, one word a cycle on four consecutive cycles, and pulses ``rec_stamp``
+on the cycle the record is written. When a frame closes, the builder checks
+that the FIFO has room for all four words and that its write port is idle. If
+either check fails, the whole record is dropped. No word of it is written, no
+``rec_stamp`` is sent, and ``stat_rec_drop`` pulses once, which the top counts
+in the lane's LANEk_RECORDS_DROPPED register. With ``cfg_enable`` low no
+records are built and none are counted as dropped.
 
-Note that the FIFO's write port takes four cycles for a record, and the
-present RTL also drops a record that closes within four cycles of the previous
-one, with ``stat_rec_drop``, even when the FIFO has room. Only frames shorter
-than four 64b/66b blocks (aborted or runt frames) can close that close
-together; frames of legal size never do. This departs from the rule above and
-is listed as open in the README.
+The write port is busy on the three cycles after an accepted close, so a frame
+that closes on one of them is dropped even when the FIFO has room. Only runt
+or aborted frames can close that close together, because a frame of minimum
+size takes 13.75 cycles at line rate.
+
+Capture resumes by itself once the top takes records again. The merge counts
+only stamped records, so it never waits for a dropped one.
 
 Records leave the FIFO in order, one 64-bit word a cycle at most, under credit
 flow control. The lane keeps a credit count that starts at 0 after reset, adds
@@ -597,11 +611,38 @@ Resets
 ------
 
 The core reset ``rst_n`` and the register reset ``axi_rst_n`` each pass a
-two-flop synchronizer of their own clock, so both assertion and release take
-two edges of that clock. The lanes receive the synchronized core reset through
-two more register stages, the same for every lane, and leave reset four cycles
-after the top's port is released. Hold each reset low for at least 20 cycles of
-its clock, the length the benches use.
+two-flop synchronizer of their own clock. The synchronized register reset acts
+at once. The synchronized core reset is a request that acts in two steps, so
+that the ports stop before the logic behind them:
+
+#. On the next ``axi_clk`` edge the request lowers ``s_axi_awready``,
+   ``s_axi_wready`` and ``s_axi_arready``, and on the next ``clk`` edge it
+   lowers ``rec_valid``. Records that reach the record port from then on are
+   lost.
+#. Exactly 8 ``clk`` cycles after the request, and only if the request has
+   stayed low all that time, the ``clk``-domain logic enters reset. This
+   reset (``core_rst_n`` in ``betio_cap``) drives the counters, the merge, the
+   tracker and the output queue, and reaches the lanes through two more
+   register stages, the same for every lane.
+
+The core leaves reset together with the request, two ``clk`` edges after the
+port is released, and the lanes leave it four cycles after the port. The ready
+outputs stay low until both the request and the core reset have been released.
+
+No AXI transfer is therefore accepted while the core is in reset, and the core
+enters reset at least 6 ``clk`` cycles after the last accepted transfer. That
+is enough for every access accepted before the readies fell to finish its core
+side: a counter-clear write reaches the counters and a read takes its value
+before they reset. Note that an access accepted while the response of an
+earlier one still waits takes effect only once that response is taken. If the
+master holds ``s_axi_bready`` or ``s_axi_rready`` low into the core reset,
+such a counter-clear write has no effect and such a counter read returns 0.
+
+Hold each reset low for at least 20 cycles of its clock, the length the
+benches use, so that the core stays in reset for at least 12 cycles. A core
+reset request shorter than 8 cycles does not reset the core. It only stops
+both ports while it lasts, and the records that reach the record port
+meanwhile are lost.
 
 A core reset alone has these effects:
 
@@ -614,9 +655,8 @@ A core reset alone has these effects:
   shows the clear, and no record is issued during it.
 * The configuration registers keep their values, because they live in the
   ``axi_clk`` domain.
-* The AXI ready outputs stay low until the core is out of reset. A transfer
-  accepted before completes with OKAY. A counter-clear write accepted while
-  the core is in reset has no effect, and a counter read returns 0.
+* The AXI ready outputs fall before the core enters reset and stay low until
+  it is out of reset. Every transfer accepted before completes with OKAY.
 
 A register reset alone has these effects:
 

@@ -272,6 +272,7 @@ module betio_lane
     logic         capture_first;
     logic         capture_second;
     logic         capture_third;
+    logic         eof_in_previous;
     logic         crc_feed;
     logic         crc_long;
     logic         crc_error;
@@ -309,6 +310,7 @@ module betio_lane
         .capture_first       (capture_first),
         .capture_second      (capture_second),
         .capture_third       (capture_third),
+        .eof_in_previous     (eof_in_previous),
         .crc_feed            (crc_feed),
         .crc_long            (crc_long),
         .stat_block_error    (stat_block_error)
@@ -329,26 +331,27 @@ module betio_lane
     );
 
     fc_header u_header (
-        .clk            (clk),
-        .rst_n          (reset_n),
-        .cfg_nvme_type  (cfg_nvme_type_q),
-        .frame_open     (frame_open),
-        .capture_first  (capture_first),
-        .capture_second (capture_second),
-        .capture_third  (capture_third),
-        .frame_data     (frame_data),
-        .r_ctl          (r_ctl),
-        .d_id           (d_id),
-        .s_id           (s_id),
-        .fc_type        (fc_type),
-        .f_ctl          (f_ctl),
-        .seq_id         (seq_id),
-        .ox_id          (ox_id),
-        .rx_id          (rx_id),
-        .seen_first     (seen_first),
-        .seen_second    (seen_second),
-        .nvme_iu        (nvme_iu),
-        .nvme_opcode    (nvme_opcode)
+        .clk             (clk),
+        .rst_n           (reset_n),
+        .cfg_nvme_type   (cfg_nvme_type_q),
+        .frame_open      (frame_open),
+        .capture_first   (capture_first),
+        .capture_second  (capture_second),
+        .capture_third   (capture_third),
+        .eof_in_previous (eof_in_previous),
+        .frame_data      (frame_data),
+        .r_ctl           (r_ctl),
+        .d_id            (d_id),
+        .s_id            (s_id),
+        .fc_type         (fc_type),
+        .f_ctl           (f_ctl),
+        .seq_id          (seq_id),
+        .ox_id           (ox_id),
+        .rx_id           (rx_id),
+        .seen_first      (seen_first),
+        .seen_second     (seen_second),
+        .nvme_iu         (nvme_iu),
+        .nvme_opcode     (nvme_opcode)
     );
 
     // Records

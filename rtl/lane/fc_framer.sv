@@ -21,6 +21,7 @@ module fc_framer (
     output logic        capture_first,
     output logic        capture_second,
     output logic        capture_third,
+    output logic        eof_in_previous,
     output logic        crc_feed,
     output logic        crc_long,
     output logic        stat_block_error
@@ -178,6 +179,7 @@ module fc_framer (
             capture_first <= 1'b0;
             capture_second <= 1'b0;
             capture_third <= 1'b0;
+            eof_in_previous <= 1'b0;
             crc_feed <= 1'b0;
             stat_block_error <= 1'b0;
         end else begin
@@ -186,6 +188,7 @@ module fc_framer (
             capture_first <= (continuing || ending) && (data_blocks == 9'd0);
             capture_second <= (continuing || ending) && (data_blocks == 9'd1);
             capture_third <= continuing && (data_blocks == 9'd2);
+            eof_in_previous <= ending && (term_bytes == 3'd0);
             crc_feed <= opening || continuing || ending;
             stat_block_error <= blk_valid && (is_error || (is_start && !sof_known));
         end

@@ -8,6 +8,7 @@ module fc_header (
     input  logic        capture_first,
     input  logic        capture_second,
     input  logic        capture_third,
+    input  logic        eof_in_previous,
     input  logic [63:0] frame_data,
     output logic [7:0]  r_ctl,
     output logic [23:0] d_id,
@@ -30,6 +31,7 @@ module fc_header (
     logic        first_seen;
     logic        second_seen;
     logic        third_seen;
+    logic [7:0]  s_id_top;
     logic [15:0] s_id_now;
     logic [7:0]  type_now;
 
@@ -90,8 +92,12 @@ module fc_header (
     assign seen_second = second_seen || capture_second;
     assign s_id_now = capture_first ? {frame_data[7:0], frame_data[15:8]} : s_id_low;
     assign type_now = capture_first ? frame_data[23:16] : type_raw;
-    assign s_id = {s_id_high, seen_first ? s_id_now : 16'h0000};
+    assign s_id = {s_id_top, seen_first ? s_id_now : 16'h0000};
     assign fc_type = seen_first ? type_now : 8'h00;
+
+    // Clear header byte 5 when a T0 block right after the start block shows
+    // that the start block's last byte was the EOF code, not S_ID[23:16]
+    assign s_id_top = (capture_first && eof_in_previous) ? 8'h00 : s_id_high;
 
     // Classify the FC-NVMe information unit
     always_comb begin

@@ -1,9 +1,10 @@
 // AXI4-Lite registers
 
 module axi_regs (
-    // Core clock and its synchronized reset
+    // Core clock, its reset and the reset request that leads it by 8 cycles
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        reset_request_n,
 
     // AXI clock and its synchronized reset
     input  logic        axi_clk,
@@ -140,8 +141,8 @@ module axi_regs (
         end else begin
             aw_held <= aw_held_next;
             w_held <= w_held_next;
-            s_axi_awready <= rst_n && !aw_held_next;
-            s_axi_wready <= rst_n && !w_held_next;
+            s_axi_awready <= reset_request_n && rst_n && !aw_held_next;
+            s_axi_wready <= reset_request_n && rst_n && !w_held_next;
             s_axi_bvalid <= bvalid_next;
         end
     end
@@ -224,7 +225,7 @@ module axi_regs (
             s_axi_rvalid <= 1'b0;
         end else begin
             ar_held <= ar_held_next;
-            s_axi_arready <= rst_n && !ar_held_next;
+            s_axi_arready <= reset_request_n && rst_n && !ar_held_next;
             s_axi_rvalid <= read_now || (s_axi_rvalid && !s_axi_rready);
         end
     end
@@ -307,6 +308,10 @@ module axi_regs (
             clearing_seen <= tracker_clearing;
         end
     end
+
+    // Check that no transfer is taken while the core is in reset
+    assert property (@(posedge axi_clk) disable iff (axi_rst_n !== 1'b1) !rst_n |-> !(aw_take || w_take || ar_take))
+        else $error("axi_regs: AXI transfer taken while the core is in reset");
 
     // Lane counters in register order
     assign lane_event[0] = frame_event;

@@ -54,6 +54,8 @@ module betio_cap (
     localparam int TIME_DELAY = LANE_STAMP_LATENCY + 2 * BAND_STAGES - 2;
 
     // Resets
+    logic          core_reset_request_n;
+    logic [7:0]    core_reset_delay;
     logic          core_rst_n;
     logic          axi_core_rst_n;
 
@@ -136,7 +138,7 @@ module betio_cap (
     reset_sync u_core_reset_sync (
         .clk         (clk),
         .async_rst_n (rst_n),
-        .sync_rst_n  (core_rst_n)
+        .sync_rst_n  (core_reset_request_n)
     );
 
     reset_sync u_axi_reset_sync (
@@ -144,6 +146,16 @@ module betio_cap (
         .async_rst_n (axi_rst_n),
         .sync_rst_n  (axi_core_rst_n)
     );
+
+    // Reset the core once the request has been low for 8 cycles, and release
+    // it with the request. The AXI readies and rec_valid fall on the request
+    // itself, which leaves an access taken before them 6 cycles to reach the
+    // counters.
+    always_ff @(posedge clk) begin
+        core_reset_delay <= {core_reset_delay[6:0], core_reset_request_n};
+    end
+
+    assign core_rst_n = core_reset_request_n || (core_reset_delay != 8'd0);
 
     // Register the time bus in the east column
     always_ff @(posedge clk) begin
@@ -375,6 +387,7 @@ module betio_cap (
     rec_output u_output (
         .clk               (clk),
         .rst_n             (core_rst_n),
+        .reset_request_n   (core_reset_request_n),
         .test_mode         (test_mode),
         .capture_enable    (core_capture_enable),
         .drop_crc_error    (core_drop_crc_error),
@@ -396,6 +409,7 @@ module betio_cap (
     axi_regs u_regs (
         .clk                    (clk),
         .rst_n                  (core_rst_n),
+        .reset_request_n        (core_reset_request_n),
         .axi_clk                (axi_clk),
         .axi_rst_n              (axi_core_rst_n),
         .s_axi_awaddr           (s_axi_awaddr),

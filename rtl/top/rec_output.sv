@@ -3,6 +3,7 @@
 module rec_output (
     input  logic         clk,
     input  logic         rst_n,
+    input  logic         reset_request_n,
     input  logic         test_mode,
 
     // Capture filter
@@ -128,8 +129,11 @@ module rec_output (
         rec_data <= queue[next_pointer];
     end
 
+    // Stop the port on the core reset request, which comes 8 cycles ahead of
+    // the reset itself. Records that reach the port meanwhile are dropped
+    // uncounted, as the reset would drop them.
     always_ff @(posedge clk) begin
-        if (!rst_n) begin
+        if (!rst_n || !reset_request_n) begin
             rec_valid <= 1'b0;
         end else begin
             rec_valid <= available || (rec_valid && !rec_ready);
