@@ -2,10 +2,14 @@
 include = "signoff/betio_lane.limits.toml"
 design = "designs/betio_lane.json"
 
+# The lane's build folder; a trial run in another folder is judged with -D lane_dir=FOLDER
+[vars]
+lane_dir = "build/flow/betio_lane"
+
 [files]
-synth = "build/flow/betio_lane/synth/betio_lane.v"
-def = "build/flow/betio_lane/results/asap7/betio_lane/base/6_final.def"
-gds = "build/flow/betio_lane/results/asap7/betio_lane/base/6_final.gds"
+synth = "$lane_dir/synth/betio_lane.v"
+def = "$lane_dir/results/asap7/betio_lane/base/6_final.def"
+gds = "$lane_dir/results/asap7/betio_lane/base/6_final.gds"
 
 [[mode]]
 name = "func"
