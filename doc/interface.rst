@@ -466,6 +466,11 @@ first rising edge of the clock that samples the reset high as edge 1.
        reset, so an access presented in the first cycle after the release is
        taken on edge 4. Every configuration register reads its reset value.
 
+When ``rst_n`` is asserted, ``s_axi_awready``, ``s_axi_wready`` and
+``s_axi_arready`` fall on the first ``axi_clk`` edge after ``clk`` edge 2 and
+``rec_valid`` after ``clk`` edge 3, counting the first edge that samples the
+reset low as edge 1. The core logic enters reset 8 cycles later, on ``clk``
+edge 11, so every access taken before the readies fell reaches the counters.
 While either domain is in reset, ``s_axi_awready``, ``s_axi_wready`` and
 ``s_axi_arready`` are low, and while the register domain is in reset
 ``s_axi_bvalid`` and ``s_axi_rvalid`` are low too. The specification gives
