@@ -3,6 +3,7 @@
 include tools/tools.mk
 include flow/common/asap7.mk
 include formal/model.mk
+include mk/checks_sim.mk
 
 BUILD := build/flow
 THREADS := 4

@@ -1,0 +1,49 @@
+# Scan shift and reset simulations
+
+CHECKS_SIM_DIR := build/checks_sim
+CHECKS_NETLIST_DIR := $(CHECKS_SIM_DIR)/netlists
+
+# Layout stage of each level's scan netlist. The top runs on its placed database until it is routed:
+# make scan-flush-top CAP_SCAN_STAGE=3_place
+LANE_SCAN_STAGE ?= 6_final
+CAP_SCAN_STAGE ?= 6_final
+
+# The layout's netlist with the scan ports that stitching connected: $(call scan_netlist,DATABASE,NETLIST)
+scan_netlist = test -f $(1) || { echo "No layout database $(1)"; exit 1; }; \
+	mkdir -p $(dir $(2)); $(call write_layout_netlist,$(1),$(2),)
+
+LANE_SCAN_NETLIST = $(CHECKS_NETLIST_DIR)/betio_lane_$(LANE_SCAN_STAGE).v
+CAP_SCAN_NETLIST = $(CHECKS_NETLIST_DIR)/betio_cap_$(CAP_SCAN_STAGE).v
+
+.PHONY: checks-sim scan-flush-lane scan-flush-top reset-xcheck-lane reset-xcheck-top test-checks-sim
+
+checks-sim: scan-flush-lane scan-flush-top reset-xcheck-lane reset-xcheck-top
+
+scan-flush-lane:
+	@$(call scan_netlist,$(LANE_RESULTS)/$(LANE_SCAN_STAGE).odb,$(LANE_SCAN_NETLIST))
+	scripts/scan_flush lane --netlist $(LANE_SCAN_NETLIST) --chains $(LANE_RESULTS)/scan_chains.txt \
+		--out $(CHECKS_SIM_DIR)/scan_lane
+
+# The lane's netlist stands for every lane instance of the top
+scan-flush-top:
+	@$(call scan_netlist,$(LANE_RESULTS)/$(LANE_SCAN_STAGE).odb,$(LANE_SCAN_NETLIST))
+	@$(call scan_netlist,$(TOP_RESULTS)/$(CAP_SCAN_STAGE).odb,$(CAP_SCAN_NETLIST))
+	scripts/scan_flush cap --netlist $(CAP_SCAN_NETLIST) --chains $(TOP_RESULTS)/scan_chains.txt \
+		--lane-netlist $(LANE_SCAN_NETLIST) --lane-chains $(LANE_RESULTS)/scan_chains.txt \
+		--out $(CHECKS_SIM_DIR)/scan_cap
+
+reset-xcheck-lane:
+	scripts/reset_xcheck lane --out $(CHECKS_SIM_DIR)/reset_lane
+
+reset-xcheck-top:
+	scripts/reset_xcheck cap --out $(CHECKS_SIM_DIR)/reset_cap
+
+# Both checks on broken copies: chains cut or crossed in netlists, a reset removed from the RTL. The top's case
+# runs on the placed top, which CI builds.
+test-checks-sim:
+	@$(call scan_netlist,$(LANE_RESULTS)/$(LANE_SCAN_STAGE).odb,$(LANE_SCAN_NETLIST))
+	@$(call scan_netlist,$(TOP_RESULTS)/3_place.odb,$(CHECKS_NETLIST_DIR)/betio_cap_3_place.v)
+	python3 tests/checks/scan_flush_test.py --lane-netlist $(LANE_SCAN_NETLIST) \
+		--lane-chains $(LANE_RESULTS)/scan_chains.txt --cap-netlist $(CHECKS_NETLIST_DIR)/betio_cap_3_place.v \
+		--cap-chains $(TOP_RESULTS)/scan_chains.txt --out $(CHECKS_SIM_DIR)/scan_tests
+	python3 tests/checks/reset_xcheck_test.py --out $(CHECKS_SIM_DIR)/reset_tests
