@@ -29,4 +29,4 @@ run_equivalence = EQUIV_TOP='$(1)' EQUIV_DIR='$(2)' EQUIV_NETLIST='$(3)' EQUIV_S
 	EQUIV_THREADS='$(THREADS)' bash tools/equiv.sh
 
 # The programs above, for a check that they are installed
-TOOL_PROGRAMS = $(SYNTH_TOOL) $(PNR_TOOL_EXE) $(EQUIV_TOOL)
+TOOL_PROGRAMS = $(SYNTH_TOOL) $(PNR_TOOL_EXE) $(SIM_TOOL) $(EQUIV_TOOL)
