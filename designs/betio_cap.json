@@ -66,7 +66,9 @@
       "+test=axi",
       "+test=filter",
       "+test=lanes +crossing=46",
-      "+test=lanes +crossing=47"
+      "+test=lanes +crossing=47",
+      "+test=overflow",
+      "+test=core_reset_axi"
     ]
   },
   "spec": null,

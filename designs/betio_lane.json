@@ -52,7 +52,9 @@
       "+test=lock",
       "+test=reset",
       "+test=blocks",
-      "+test=overflow"
+      "+test=overflow",
+      "+test=short",
+      "+test=close"
     ]
   },
   "spec": null,

@@ -15,9 +15,9 @@ scan_netlist = test -f $(1) || { echo "No layout database $(1)"; exit 1; }; \
 LANE_SCAN_NETLIST = $(CHECKS_NETLIST_DIR)/betio_lane_$(LANE_SCAN_STAGE).v
 CAP_SCAN_NETLIST = $(CHECKS_NETLIST_DIR)/betio_cap_$(CAP_SCAN_STAGE).v
 
-.PHONY: checks-sim scan-flush-lane scan-flush-top reset-xcheck-lane reset-xcheck-top test-checks-sim
+.PHONY: checks-sim scan-flush-lane scan-flush-top reset-xcheck-lane reset-xcheck-top axi-reset-check test-checks-sim
 
-checks-sim: scan-flush-lane scan-flush-top reset-xcheck-lane reset-xcheck-top
+checks-sim: scan-flush-lane scan-flush-top reset-xcheck-lane reset-xcheck-top axi-reset-check
 
 scan-flush-lane:
 	@$(call scan_netlist,$(LANE_RESULTS)/$(LANE_SCAN_STAGE).odb,$(LANE_SCAN_NETLIST))
@@ -38,6 +38,10 @@ reset-xcheck-lane:
 reset-xcheck-top:
 	scripts/reset_xcheck cap --out $(CHECKS_SIM_DIR)/reset_cap
 
+# The top bench's core_reset_axi run with a checker bound to the core reset, which the bench itself cannot see
+axi-reset-check:
+	scripts/axi_reset_check --out $(CHECKS_SIM_DIR)/axi_reset
+
 # Both checks on broken copies: chains cut or crossed in netlists, a reset removed from the RTL. The top's case
 # runs on the placed top, which CI builds.
 test-checks-sim:
@@ -47,3 +51,4 @@ test-checks-sim:
 		--lane-chains $(LANE_RESULTS)/scan_chains.txt --cap-netlist $(CHECKS_NETLIST_DIR)/betio_cap_3_place.v \
 		--cap-chains $(TOP_RESULTS)/scan_chains.txt --out $(CHECKS_SIM_DIR)/scan_tests
 	python3 tests/checks/reset_xcheck_test.py --out $(CHECKS_SIM_DIR)/reset_tests
+	python3 tests/checks/axi_reset_check_test.py --out $(CHECKS_SIM_DIR)/axi_reset_tests

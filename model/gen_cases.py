@@ -53,6 +53,7 @@ class LanePlan:
         self.expected = []
         self.uncorrectable = set()
         self.corrupted = set()
+        self.dropped = set()
         self._word_cycles = []
 
     @property
@@ -151,11 +152,12 @@ class LanePlan:
         self._expect_abort(frame, content, start, end)
         return start, end
 
-    def add_content_frame(self, sof, content, eof):
-        # a frame of any content length from 6 bytes, mapped as the framer reads it
+    def add_content_frame(self, sof, content, eof, spacing=4):
+        # A frame of any content length from 5 bytes, mapped as the framer reads it. Five bytes
+        # put the EOF code in the start block's last byte, followed by a T0 block.
         body = bytes(content) + bytes([eof])
-        if len(body) < 7:
-            raise ValueError("the start block carries 6 body bytes, so the content needs at least 6")
+        if len(body) < 6:
+            raise ValueError("the start block carries 6 body bytes, so the content needs at least 5")
         blocks = [pcs.control_block(pcs.TYPE_START, bytes([sof]) + body[:6])]
         rest = body[6:]
         whole = len(rest) // 8
@@ -163,9 +165,9 @@ class LanePlan:
         tail = rest[8 * whole:]
         blocks.append(pcs.control_block(pcs.TYPE_TERMINATE[len(tail)], tail))
 
-        # end at least four blocks after the frame before, as a frame of legal length does
-        last_end = self.expected[-1][2] if self.expected else -4
-        self.idle(max(0, last_end + 4 - (self.cursor + len(blocks) - 1)))
+        # end at least `spacing` blocks after the frame before (four, as a frame of legal length does)
+        last_end = self.expected[-1][2] if self.expected else -spacing
+        self.idle(max(0, last_end + spacing - (self.cursor + len(blocks) - 1)))
         start = self.cursor
         self.blocks += blocks
         end = self.cursor - 1
@@ -287,10 +289,16 @@ class LanePlan:
             nvme_iu=iu, nvme_opcode=payload[0] if iu == 1 and payload else 0)
         self.expected.append([record, start, end])
 
+    def expect_dropped(self):
+        # the last frame closes while the record before it is still being written
+        self.dropped.add(len(self.expected) - 1)
+
     def expected_records(self, corrupted=()):
         # frames listed in corrupted carry payload errors, so only their CRC flag is predicted
         records = []
         for index, (record, start, end) in enumerate(self.expected):
+            if index in self.dropped:
+                continue
             record = dataclasses.replace(record, fec_uncorrectable=self._fec(start, end))
             if index in corrupted or index in self.corrupted:
                 record.crc_error = 1
@@ -881,6 +889,92 @@ Uncorrectable codewords: {sorted(unfixable)}.
     return finish_lane_case("lane_blocks", out, plan, codewords, description)
 
 
+def case_lane_short(out):
+    rng = random.Random(1111)
+    plan = LanePlan(offset=4, pattern=lane.PhyPattern("smooth", phase=17, lead=2), seed=11011)
+    plan.pad_to_codeword(plan.first_decoded + 1)
+
+    # A full frame whose header bytes are all nonzero goes before each short one, so that a
+    # header byte the short frame does not carry shows if it keeps the older value.
+    full = fc.Header(r_ctl=0x06, d_id=0xA1B2C3, cs_ctl=0xD4, s_id=0xE5F6A7, type=NVME, f_ctl=0x29B8C9,
+                     seq_id=0xDA, df_ctl=0xEB, seq_cnt=0xFC1D, ox_id=0x2E3F, rx_id=0x4A5B, parameter=0x6C7D8E9F)
+    lengths = list(range(5, fc.HEADER_BYTES + 1))
+    for turn in range(3):
+        for length in lengths:
+            plan.idle(rng.randrange(3))
+            plan.add_frame(fc.Frame(full, payload(rng, rng.randrange(3), 0x5C), sof=EDGE_SOFS[length % 4]))
+            content = bytes(rng.randrange(1, 256) for _ in range(length))
+            eof = 0x77 if (length + turn) % 7 == 0 else EDGE_EOFS[(length + turn) % 4]
+            plan.add_content_frame(EDGE_SOFS[(length + turn) % 4], content, eof)
+    codewords = -(-plan.cursor // lane.BLOCKS_66_PER_CODEWORD) + TAIL_CODEWORDS
+    for codeword in range(plan.first_decoded, codewords - TAIL_CODEWORDS):
+        plan.add_errors(codeword, plan.rng.randrange(4))
+
+    description = f"""
+Smooth PHY pattern, offset of {plan.offset} bits. Frames whose content (the bytes between the SOF
+and EOF codes) is 5 to 24 bytes long, so that the EOF code falls on every header byte position
+from 5 to 23, and once just after the header. The 5-byte content puts the EOF code in the last
+byte of the start block, followed by a T0 block. Header bytes at and after the EOF position must
+read 0 in the record. Each short frame follows a full frame whose header bytes are all nonzero.
+The contents are random nonzero bytes, and one short frame in seven has an unknown EOF code. Three
+rounds place the frames at other block positions. Decoded codewords carry 0 to 3 symbol errors.
+"""
+    return finish_lane_case("lane_short", out, plan, codewords, description)
+
+
+def case_lane_close(out):
+    rng = random.Random(1212)
+    plan = LanePlan(offset=6, pattern=lane.PhyPattern("smooth", phase=29, lead=2), seed=12012)
+    plan.pad_to_codeword(plan.first_decoded + 1)
+    s_id, d_id = 0x0C0100, 0x0D0200
+
+    def two_block_frame(kind, closing):
+        # an abort right after the start block, or an 8-byte runt that ends in a T3 block
+        if kind == "abort":
+            hdr = header(rng, rng.choice((0x06, 0x07, 0x01)), s_id=s_id, d_id=d_id, f_ctl=fc.F_CTL_END_SEQUENCE)
+            plan.add_aborted(fc.Frame(hdr, payload(rng, 2), sof=rng.choice(EDGE_SOFS)), 1, closing)
+        else:
+            plan.add_content_frame(rng.choice(EDGE_SOFS), runt_content(rng, 8, s_id, d_id), rng.choice(EDGE_EOFS),
+                                   spacing=2)
+
+    # Pairs whose closing blocks lie in one 257b block, 2 cycles apart (from place 0) or 3 apart
+    # (from place 3, with an idle between). The last pattern adds a third frame in the next 257b block.
+    patterns = (("abort", "abort", 0, False), ("abort", "abort", 1, False), ("runt", "runt", 0, False),
+                ("runt", "abort", 0, False), ("abort", "runt", 0, False), ("runt", "abort", 1, False),
+                ("abort", "abort", 0, True))
+    pairs = 0
+    for turn in range(3):
+        closing = pcs.ordered_set_block(0xBC95B5) if turn == 1 else pcs.idle_block()
+        for first, second, apart, third in patterns:
+            plan.pad_to((plan.cursor + 3) // 4 * 4 + 4 + 3 * apart)
+            two_block_frame(first, closing)
+            plan.idle(apart)
+            two_block_frame(second, closing)
+            plan.expect_dropped()
+            if third:
+                two_block_frame("abort", closing)
+            pairs += 1
+
+            # the next frame of legal length is recorded
+            plan.idle(rng.randrange(2))
+            hdr = header(rng, 0x01, s_id=s_id, d_id=d_id, f_ctl=fc.F_CTL_END_SEQUENCE)
+            plan.add_frame(fc.Frame(hdr, payload(rng, rng.randrange(3))))
+    codewords = -(-plan.cursor // lane.BLOCKS_66_PER_CODEWORD) + TAIL_CODEWORDS
+    for codeword in range(plan.first_decoded, codewords - TAIL_CODEWORDS):
+        plan.add_errors(codeword, plan.rng.randrange(4))
+
+    description = f"""
+Smooth PHY pattern, offset of {plan.offset} bits. {pairs} pairs of two-block frames (aborted by an idle
+or an ordered set right after the start block, or runts of 8 content bytes ending in a T3 block)
+whose two closing blocks lie in one 257b block, 2 or 3 cycles apart. The second frame closes while
+the first one's record is still being written, so its record is dropped and counted in
+records_dropped, with no rec_stamp pulse. In three pairs a third two-block frame follows in the
+next 257b block and is recorded. A frame of legal length follows every pair and is recorded.
+Decoded codewords carry 0 to 3 symbol errors.
+"""
+    return finish_lane_case("lane_close", out, plan, codewords, description)
+
+
 # top cases
 def top_plans(specs, seed):
     return [LanePlan(offset, pattern, seed + index, garbage) for index, (offset, pattern, garbage) in enumerate(specs)]
@@ -1133,16 +1227,95 @@ def case_top_order(out):
                 end = plan.index_for_stamp(target, minimum)
                 if end is not None:
                     plan.add_frame_ending_at(frame, end)
-    codewords = start + 24 + TAIL_CODEWORDS + 1
 
-    description = """
+    # Lane 1 closes a frame in a 257b block that the last PMA word of a burst completes, where the
+    # gearbox holds its longest wait, and lane 0 or 2, on evenly spaced words, closes one a few
+    # cycles later on the line.
+    # The two smooth lanes reach different distances from the burst ends, lane 2 from 1 to 7
+    # cycles and lane 0 from 2 to 8.
+    burst = plans[1]
+    for plan in plans:
+        while plan.stamp(plan.cursor) <= schedule.now:
+            plan.idle()
+    gear_end = (start + 32) * lane.BLOCKS_66_PER_CODEWORD
+    gear_pairs = 0
+    for partner_index, delta in ((2, 1), (0, 2), (2, 3), (0, 4), (2, 5), (0, 6), (2, 2), (0, 3), (2, 4), (0, 5),
+                                 (2, 7), (0, 8)):
+        partner = plans[partner_index]
+        frame = small_frame(1)
+        other = small_frame(partner_index)
+        end = burst.earliest_end(frame, 1)
+        while True:
+            if end >= gear_end:
+                raise AssertionError("top_order: no room for the gearbox pairs")
+            if burst.stamp(end) > schedule.now and not burst.pattern.valid(burst.line_time(end) + 1):
+                minimum = partner.earliest_end(other, 1)
+                target = burst.stamp(end) + delta
+                other_end = partner.index_for_stamp(target, minimum) if partner.stamp(minimum) <= target else None
+                if other_end is not None:
+                    break
+            end += 1
+        burst.add_frame_ending_at(frame, end)
+        partner.add_frame_ending_at(other, other_end)
+        schedule.now = burst.stamp(end) + delta
+        gear_pairs += 1
+    codewords = start + 32 + TAIL_CODEWORDS + 1
+
+    description = f"""
 Lanes 0 and 3 have the same PHY pattern and offset, so their blocks have equal line times, and
 their frames are placed in pairs whose EOF stamps (line time + j) are equal, one cycle apart in
 either direction, or two apart. Lanes 1 and 2 carry light traffic on other patterns, some of it
-placed on stamps equal to or one away from the latest pair. Ties leave in lane order. The
-streams are error-free.
+placed on stamps equal to or one away from the latest pair. Ties leave in lane order. Then
+{gear_pairs} pairs follow in which lane 1 (burst pattern) closes a frame in a 257b block that the
+last PMA word of a burst completes, where the gearbox wait is longest, and lane 0 or 2 (smooth
+pattern) closes one 1 to 8 cycles later on the line. The record of lane 1 must leave
+first. The streams are error-free.
 """
     return finish_top_case("top_order", out, plans, codewords, description, schedule)
+
+
+def case_top_overflow(out):
+    rng = random.Random(1313)
+    plans = top_plans([(1, lane.PhyPattern("smooth", phase=5, lead=2), False),
+                       (0, lane.PhyPattern("smooth", phase=19, lead=2), False),
+                       (0, lane.PhyPattern("burst", phase=33, lead=2), True),
+                       (1, lane.PhyPattern("smooth", phase=41, lead=2), False)], 13100)
+    start = traffic_start(plans)
+    for plan in plans:
+        plan.pad_to_codeword(start)
+    end_block = (start + 28) * lane.BLOCKS_66_PER_CODEWORD
+
+    # Minimum frames with one and two idle blocks between them in turn, 5.5 blocks or 13.75 cycles
+    # a frame. Their F_CTL neither opens nor closes an exchange, so every record is untracked and
+    # a dropped record changes no other record.
+    for index, plan in enumerate(plans):
+        count = 0
+        while True:
+            hdr = header(rng, rng.choice((0x01, 0x05, 0x22)), s_id=rng.choice(HOSTS[index]),
+                         d_id=rng.choice(HOSTS[index ^ 1]), frame_type=rng.choice((NVME, NVME, FCP, 0x01)),
+                         f_ctl=rng.choice((0, F_CTL_DATA_ORIGINATOR, F_CTL_DATA_RESPONDER)))
+            frame = fc.Frame(hdr, sof=rng.choice(EDGE_SOFS), eof=rng.choice((0x42, 0x46)))
+            gap = 1 + count % 2
+            if plan.earliest_end(frame, gap) >= end_block:
+                break
+            plan.idle(gap)
+            plan.add_frame(frame)
+            count += 1
+    codewords = start + 28 + TAIL_CODEWORDS + 1
+    for plan in plans:
+        for codeword in range(plan.first_decoded, start + 28):
+            plan.add_errors(codeword, plan.rng.randrange(4))
+
+    description = """
+All four lanes carry minimum frames (no payload) at line rate for 28 codewords, with one and two
+idle blocks between frames in turn, so each lane closes a frame every 13.75 cycles on average
+(0.29 records a cycle for the four). Lanes 0, 1 and 3 are on smooth patterns of different phase,
+lane 2 on the burst pattern with random data on invalid cycles. No frame opens or closes an
+exchange, so every record is untracked whatever records are dropped. A testbench holds rec_ready
+low long enough to fill the lane FIFOs, and checks that the records it gets are exactly those of
+this file less the ones each lane drops. Decoded codewords carry 0 to 3 symbol errors.
+"""
+    return finish_top_case("top_overflow", out, plans, codewords, description)
 
 
 def case_top_tracker(out):
@@ -1275,6 +1448,17 @@ def case_top_tracker(out):
     for ox_id, delta in ((0x0080, 0), (0x0081, 1)):
         schedule.pair(2, cmd(ox_id, 2), 3, rsp(ox_id, 3), delta, opened, (3, 0, delta))
 
+    # A response with a CRC error leaves its entry open, so the next command on the same key hits
+    # it, opens it again without an eviction, and the latency counts from that command. In the
+    # second exchange each command and the response after it are one cycle apart.
+    schedule.send(0, cmd(0x0090), opened, delay=3)
+    schedule.send(1, rsp(0x0090, bad_crc=True), untracked, delay=3)
+    reopened_at = schedule.send(0, cmd(0x0090), opened, delay=3)
+    closed_at = schedule.send(1, rsp(0x0090), delay=10)
+    schedule.checks.append((1, closed_at, (3, 0, closed_at - reopened_at)))
+    schedule.pair(0, cmd(0x0091), 1, rsp(0x0091, bad_crc=True), 1, opened, untracked)
+    schedule.pair(0, cmd(0x0091), 1, rsp(0x0091), 1, opened, (3, 0, 1))
+
     codewords = -(-max(plan.cursor for plan in plans) // lane.BLOCKS_66_PER_CODEWORD) + TAIL_CODEWORDS
 
     description = f"""
@@ -1286,8 +1470,10 @@ the oldest two evicted, after an opening frame with a CRC error and one inside a
 codeword (8 parity errors) went to the full set without changing it; closes of evicted exchanges
 that miss; a re-open; two entries opened on an equal stamp in a full set (OX_ID 0x1AA + 0x200k),
 where the lower way goes first; equal identifiers on both links; single-frame exchanges
-(opening and closing); a response with a CRC error. The generator checks {len(schedule.checks)}
-tracker outcomes against the schedule.
+(opening and closing); a response with a CRC error. Last, two exchanges (OX_ID 0x90 and 0x91) whose
+first response has a CRC error: the next command on the same key opens the entry again (track 1,
+no eviction) and the good response reports the latency from that second command. The generator
+checks {len(schedule.checks)} tracker outcomes against the schedule.
 """
     return finish_top_case("top_tracker", out, plans, codewords, description, schedule)
 
@@ -1446,9 +1632,12 @@ CASES = {
     "lane_lock": case_lane_lock,
     "lane_workload": case_lane_workload,
     "lane_blocks": case_lane_blocks,
+    "lane_short": case_lane_short,
+    "lane_close": case_lane_close,
     "top_workload": case_top_workload,
     "top_order": case_top_order,
     "top_tracker": case_top_tracker,
+    "top_overflow": case_top_overflow,
     "top_lanes": case_top_lanes,
 }
 

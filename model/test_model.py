@@ -239,6 +239,30 @@ def test_framer_short_content():
     assert framer.records == [] and framer.block_errors == 0
 
 
+def test_framer_eof_in_header():
+    # the EOF code is never a header byte: bytes from its position on read zero
+    header = bytes(range(0x81, 0x81 + fc.HEADER_BYTES))
+    for length in range(5, fc.HEADER_BYTES + 1):
+        body = header[:length] + bytes([0x42])
+        blocks = [pcs.control_block(pcs.TYPE_START, bytes([0x2E]) + body[:6])]
+        rest = body[6:]
+        blocks += [pcs.data_block(rest[8 * i:8 * i + 8]) for i in range(len(rest) // 8)]
+        tail = rest[8 * (len(rest) // 8):]
+        blocks.append(pcs.control_block(pcs.TYPE_TERMINATE[len(tail)], tail))
+        framer = fc.Framer()
+        for block in blocks:
+            framer.push(block, 0)
+        record = framer.records[0]
+        carried = fc.Header.from_bytes(header[:length] + bytes(fc.HEADER_BYTES - length))
+        assert (record.r_ctl, record.d_id, record.s_id, record.type, record.f_ctl, record.seq_id, record.ox_id,
+                record.rx_id) == (carried.r_ctl, carried.d_id, carried.s_id, carried.type, carried.f_ctl,
+                                  carried.seq_id, carried.ox_id, carried.rx_id)
+        assert record.crc_error == 1 and record.eof_kind == 0 and record.frame_words == length // 4
+        if length == 5:
+            assert len(blocks) == 2 and blocks[1].block_type == pcs.TYPE_TERMINATE[0]
+            assert record.s_id == 0
+
+
 def test_record_layout():
     record = fc.Record(timestamp=0x1122334455667788, d_id=0xABCDEF, s_id=0x123456, r_ctl=0x06, type=0x28,
                        ox_id=0xBEEF, rx_id=0xCAFE, f_ctl=0x290000, seq_id=0x5A, duration=4095,
@@ -372,6 +396,31 @@ def test_tracker_actions():
         3, 0, (1 << 21) - 1)
 
 
+def test_tracker_reopen_after_bad_response():
+    # a response with a CRC error leaves the entry, and the next command on the key opens it again
+    table = tracker.Tracker()
+    assert outcome(table, frame_record(100, OPEN, ox_id=0x90)) == (1, 0, 0)
+    assert outcome(table, frame_record(104, CLOSE, ox_id=0x90, s_id=0xB, d_id=0xA, lane_index=1, crc_error=1)) == (
+        0, 0, 0)
+    assert table.occupancy() == 1
+    assert outcome(table, frame_record(120, OPEN, ox_id=0x90)) == (1, 0, 0)
+    assert table.occupancy() == 1 and table.counters["evictions"] == 0
+    assert outcome(table, frame_record(133, CLOSE, ox_id=0x90, s_id=0xB, d_id=0xA, lane_index=1)) == (3, 0, 13)
+    assert table.occupancy() == 0
+
+
+def test_record_write_port():
+    # a frame that closes within four cycles of the last written record is dropped and counted
+    import gen_cases
+    with tempfile.TemporaryDirectory() as folder:
+        summary = gen_cases.case_lane_close(folder)
+        assert summary["stats"]["records_dropped"] == 21
+        assert summary["stats"]["frames"] == summary["records"] + 21
+        records = [fc.Record.unpack(value) for value in read_hex(os.path.join(folder, "lane_close", "records.hex"))]
+    stamps = [record.timestamp for record in records]
+    assert all(later - earlier >= lane.RECORD_WRITE_CYCLES for earlier, later in zip(stamps, stamps[1:]))
+
+
 def test_tracker_eviction():
     table = tracker.Tracker()
     key = tracker.exchange_key(frame_record(0, OPEN, ox_id=0x005))
@@ -406,7 +455,7 @@ def test_cases_match_generator():
     if not os.path.isdir(CASES):
         raise AssertionError(f"{CASES} is missing; run gen_cases.py --out tests/cases")
     with tempfile.TemporaryDirectory() as folder:
-        for name in ("lane_burst", "lane_blocks", "top_tracker"):
+        for name in ("lane_burst", "lane_blocks", "lane_short", "lane_close", "top_tracker"):
             gen_cases.CASES[name](folder)
             committed = os.path.join(CASES, name)
             generated = os.path.join(folder, name)

@@ -54,7 +54,7 @@ def macro_models():
 
 # Run a bench, echo the lines that start with one of the prefixes, and return the exit status and the log's lines
 def run(work, top, files, plusargs=(), gates=False, echo=(), timeout=600):
-    missing = [path for path in files if not os.path.isfile(path)]
+    missing = [path for path in files if not path.startswith("+") and not os.path.isfile(path)]
     if missing:
         raise CannotRun("missing source %s" % missing[0])
     if not os.access(SIMULATOR, os.X_OK):

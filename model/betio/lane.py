@@ -14,6 +14,7 @@ CODEWORD_MASK = (1 << CODEWORD_BITS) - 1
 MESSAGE_MASK = (1 << MESSAGE_BITS) - 1
 WORD_MASK = (1 << WORD_BITS) - 1
 LOSS_THRESHOLD = 3
+RECORD_WRITE_CYCLES = 4
 
 STAT_NAMES = ("frames", "crc_errors", "cw_corrected", "cw_uncorrectable", "symbols_corrected",
               "block_errors", "lock_losses", "records_dropped")
@@ -166,6 +167,7 @@ class LaneResult:
     losses: list = field(default_factory=list)
     failed_candidates: list = field(default_factory=list)
     record_segments: list = field(default_factory=list)
+    dropped: list = field(default_factory=list)
 
 
 class LaneReceiver:
@@ -244,8 +246,21 @@ class LaneReceiver:
                 bad_run = 0
                 position += self.relock_gap * CODEWORD_BITS
 
-        result.records = framer.records
         stats["frames"] = len(framer.records)
         stats["crc_errors"] = sum(record.crc_error for record in framer.records)
         stats["block_errors"] = framer.block_errors
+
+        # A frame that closes while the previous record is still being written is dropped. Two
+        # closes that near each other lie in one 257b block, where stamps differ as closes do.
+        segments = result.record_segments
+        result.record_segments = []
+        written = None
+        for record, segment in zip(framer.records, segments):
+            if written is not None and record.timestamp - written < RECORD_WRITE_CYCLES:
+                result.dropped.append(record)
+                continue
+            written = record.timestamp
+            result.records.append(record)
+            result.record_segments.append(segment)
+        stats["records_dropped"] = len(result.dropped)
         return result
