@@ -1,13 +1,13 @@
 Betio-CAP design review
 =======================
 
-The plan was reviewed before any design work by engineers who had taken no
-part in it and worked only from the requirements and the plan. Each finding
-below was shown with a concrete failing case. The plan was changed for every
-finding except where the table gives a reason, and every finding names the
-bench run, model or layout check that covers it. Findings R13 to R15 came up
-in later work: R13 in the sustained-workload bench run, R14 and R15 in the
-model of the exchange messages.
+Each finding below is a concrete case in which the plan, as first written,
+fails. The plan was changed for every finding except where the table gives a
+reason, and every finding names the bench run, model or layout check that
+covers it. R1 to R12 came from the review of the plan before design work. R13
+came up in the sustained-workload bench run, R14 and R15 in the model of the
+exchange messages, and R16 to R21 in a second reading of the plan, each then
+shown with a directed test on the design as it stood.
 
 .. list-table::
    :header-rows: 1
@@ -164,3 +164,70 @@ model of the exchange messages.
      - None. Nothing in the later exchange's frames separates it from A once
        its opening frame is lost. The specification states the outcome.
      - ``exchange.m``
+   * - R16
+     - Every lane carries minimum frames and the capture writer holds
+       ``rec_ready`` low for 300 cycles, longer than the lane FIFOs and the
+       merge can hold. If a record is dropped after its ``rec_stamp``, the
+       merge waits for it for good and all four streams stop until reset.
+     - serious
+     - Already so in the design: a record is built only when the FIFO has
+       room for all four words, and a dropped record sends no ``rec_stamp``
+       and is counted. The specification now says so, and that capture
+       resumes by itself.
+     - top bench run ``overflow`` (300-cycle stall, drops counted, every
+       later record delivered)
+   * - R17
+     - ``rec_ready`` is low for 100 cycles under minimum frames and every
+       lane has a backlog. A time rule that also waits on lanes whose head
+       record is already in the merge deadlocks once those lanes' record
+       registers are full.
+     - serious
+     - Already so in the design: a lane with a head record takes part only
+       through the (timestamp, lane) comparison, and the time rule applies
+       only to lanes without one.
+     - top bench run ``overflow`` (its 100-cycle phase, backlog cleared within
+       2B + 16 cycles), ``merge_tracker.m``
+   * - R18
+     - A command leaves an entry behind because its response had a CRC
+       error, and the initiator then reuses the OX_ID. The plan did not say
+       whether the new command overwrites the hit way or allocates another,
+       which would put one key in two ways.
+     - minor
+     - Already so in the design and the model: an opening frame that hits
+       overwrites that way with its own stamp, and only a miss allocates.
+       The specification's action table states it.
+     - top bench run ``tracker`` (a command, its response with a bad CRC,
+       the command again and its response, latency from the second command)
+   * - R19
+     - The core reset reaches the core logic one ``clk`` edge before its
+       copy in the ``axi_clk`` domain lowers the AXI readies, so a transfer
+       can be accepted while the logic behind the port is in reset.
+     - serious
+     - Fixed. The synchronized core reset is a request that lowers the
+       readies and ``rec_valid`` at once, and the core logic enters reset 8
+       cycles later.
+     - top bench run ``core_reset_axi`` and ``scripts/axi_reset_check``
+       (a checker bound to the core reset, which failed on every reset of
+       the previous RTL), an assertion in ``axi_regs``
+   * - R20
+     - The chip delivers ``axi_clk`` 40 ps after ``clk``. A path from a
+       ``clk`` register to an ``axi_clk`` register signed off with no hold
+       slack then fails by 32 ps, and chip-level timing of the boundary
+       cannot see it.
+     - serious
+     - Fixed. The integration notes bound the skew at the pins to 40 ps
+       either way, and the constraints of both modes add it to the setup
+       and hold uncertainty of every path between the two clocks.
+     - sign-off timing of the top in both modes
+   * - R21
+     - A burst of 33 valid PMA words leaves up to 330 bits waiting in the
+       gearbox, so the last word reaches the ring about 11 cycles late. If
+       the release delay counted from the ring write alone, stamps would
+       vary by up to 11 cycles with the PHY's valid pattern and two lanes
+       could leave in the wrong order.
+     - serious
+     - Already so in the design: each ring word carries its gearbox wait,
+       the stamp subtracts it, and the merge's time-bus delay covers the
+       largest wait.
+     - lane bench run ``burst`` (every stamp against line time), top bench
+       run ``order`` (a bursty lane against an evenly fed one)
