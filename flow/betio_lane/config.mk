@@ -62,6 +62,7 @@ export CTS_BUF_LIST = BUFx12f_ASAP7_75t_R
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(COMMON_DIR)/cts_post.tcl
 
-# Repair margins
-export SETUP_SLACK_MARGIN = 0
+# Repair margins. Setup is repaired to 70 ps, so that the wire-bound syndrome and Chien paths keep the 60 ps
+# that the kit update needs at sign-off however placement falls.
+export SETUP_SLACK_MARGIN = 70
 export HOLD_SLACK_MARGIN = 10
