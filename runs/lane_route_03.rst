@@ -42,8 +42,8 @@ and the second run, with ``--record``, passed whole::
      - +100.7 (record builder)
    * - Chien group after placement (ps)
      - +121.9
-     - not read
-     - +56.2 before the tree's repair
+     - +56.2
+     - +56.2 (the margin acts from the tree's repair on)
    * - Hold slack, FF (ps)
      - +10.5
      - +10.1
