@@ -88,6 +88,16 @@ the macros.
      - 3,160
      - 18
      - not read
+   * - `lane_route_03 <lane_route_03.rst>`_
+     - ``betio_lane``
+     - d2e8205, then cb73762
+     - GDS, whole sign-off: SIGNOFF PASS (second run)
+     - +100.7
+     - 0.0
+     - +9.8
+     - 0
+     - 0
+     - 3,777
 
 A new record is named after its level, its last stage and a running number, and
 gives the commit that the run was made on. When the tree held changes that were
