@@ -93,37 +93,58 @@ equiv-lane-routed: $(LANE_RESULTS)/6_final.odb
 	@$(call write_layout_netlist,$<,$(LANE_EQUIV_DIR)/betio_lane_routed.v,scan_out)
 	@$(call run_equivalence,betio_lane,$(LANE_EQUIV_DIR)/routed,$(LANE_EQUIV_DIR)/betio_lane_routed.v,$(LANE_SOURCES),$(LANE_LIBERTY),$(LANE_DIR)/synth/stages,scan_en=0,scan_out)
 
-# Abstract and timing views of the lane for the top, one session for each corner. They are taken from the
-# placed lane with ideal clocks and wires estimated from placement, so they are estimates until the routed
-# lane replaces them.
-LANE_ABSTRACT_DIR := $(LANE_DIR)/views
+# Abstract and timing views of the lane for the top, one session for each corner. views-lane takes them from
+# the routed lane, with its clock tree propagated and its extracted wires, so that the clock pin carries the
+# tree's insertion delay. views-lane-placed takes them from the placed lane, with ideal clocks and wires
+# estimated from placement, as estimates for a top placed before the lane is routed.
+LANE_VIEWS_DIR ?= $(LANE_DIR)/views
+LANE_PLACED_VIEWS_DIR ?= $(LANE_DIR)/views_placed
 LANE_VIEW_CORNERS := slow:SS typ:TT fast:FF
-LANE_ABSTRACT_FILES := $(LANE_ABSTRACT_DIR)/betio_lane.lef \
-	$(foreach corner,$(LANE_VIEW_CORNERS),$(LANE_ABSTRACT_DIR)/betio_lane_$(firstword $(subst :, ,$(corner))).lib)
+lane_view_files = $(1)/betio_lane.lef $(foreach corner,$(LANE_VIEW_CORNERS),$(1)/betio_lane_$(firstword $(subst :, ,$(corner))).lib)
 view_cells = $(subst _SS_,_$(1)_,$(ASAP7_SLOW_CELLS)) $(foreach macro,$(LANE_MACROS),$(ASAP7_LIB_DIR)/$(macro).lib)
 view_corner = $(lastword $(subst :, ,$(filter $(1):%,$(LANE_VIEW_CORNERS))))
+view_summary = for corner in $(foreach corner,$(LANE_VIEW_CORNERS),$(firstword $(subst :, ,$(corner)))); do \
+	grep -h -E "^(worst slack max [-0-9.]+ min|view )" $(1)/betio_lane_$$corner.log | sed "s/^/View $$corner: /"; done
 
-views-lane: $(LANE_ABSTRACT_FILES)
-	@for corner in $(foreach corner,$(LANE_VIEW_CORNERS),$(firstword $(subst :, ,$(corner)))); do \
-		echo "View $$corner: $$(grep "^worst slack" $(LANE_ABSTRACT_DIR)/betio_lane_$$corner.log | tr '\n' ' ')"; done
-	@echo "Lane views from placement (estimates) in $(LANE_ABSTRACT_DIR)"
+.PHONY: views-lane-placed
 
-$(LANE_ABSTRACT_DIR)/betio_lane_views.sdc: $(LANE_SDC)
+views-lane: $(call lane_view_files,$(LANE_VIEWS_DIR))
+	@$(call view_summary,$(LANE_VIEWS_DIR))
+	@echo "Lane views from the routed lane in $(LANE_VIEWS_DIR)"
+
+views-lane-placed: $(call lane_view_files,$(LANE_PLACED_VIEWS_DIR))
+	@$(call view_summary,$(LANE_PLACED_VIEWS_DIR))
+	@echo "Lane views from placement (estimates) in $(LANE_PLACED_VIEWS_DIR)"
+
+$(LANE_RESULTS)/6_final.odb $(LANE_RESULTS)/6_final.spef &: $(LANE_RESULTS)/1_2_yosys.v
+	$(LANE_LAYOUT) finish
+
+$(LANE_VIEWS_DIR)/betio_lane_views.sdc $(LANE_PLACED_VIEWS_DIR)/betio_lane_views.sdc: $(LANE_SDC)
 	@mkdir -p $(@D)
 	sed '/^[[:space:]]*set_driving_cell/d' $< > $@
 	@! grep -q set_driving_cell $@
 
-$(LANE_ABSTRACT_DIR)/betio_lane_%.lib: $(LANE_RESULTS)/3_place.odb $(LANE_ABSTRACT_DIR)/betio_lane_views.sdc flow/betio_lane/views.tcl
-	@echo "Timing view of the placed lane, corner $(call view_corner,$*)"
-	@PLACED_DB=$< VIEW_SDC=$(LANE_ABSTRACT_DIR)/betio_lane_views.sdc VIEW_LIB=$@ PLATFORM_DIR=$(ASAP7_DIR) \
+$(LANE_VIEWS_DIR)/betio_lane_%.lib: $(LANE_RESULTS)/6_final.odb $(LANE_RESULTS)/6_final.spef $(LANE_VIEWS_DIR)/betio_lane_views.sdc flow/betio_lane/views.tcl
+	@echo "Timing view of the routed lane, corner $(call view_corner,$*)"
+	@VIEW_DB=$< VIEW_SPEF=$(word 2,$^) VIEW_SDC=$(word 3,$^) VIEW_LIB=$@ PLATFORM_DIR=$(ASAP7_DIR) \
 	VIEW_LIBERTY='$(call view_cells,$(call view_corner,$*))' \
-	$(call run_layout,flow/betio_lane/views.tcl,$(LANE_ABSTRACT_DIR)/betio_lane_$*.log)
+	$(call run_layout,flow/betio_lane/views.tcl,$(@D)/betio_lane_$*.log)
 
-$(LANE_ABSTRACT_DIR)/betio_lane.lef: $(LANE_RESULTS)/3_place.odb $(LANE_ABSTRACT_DIR)/betio_lane_views.sdc flow/betio_lane/views.tcl
+$(LANE_VIEWS_DIR)/betio_lane.lef: $(LANE_RESULTS)/6_final.odb $(LANE_VIEWS_DIR)/betio_lane_views.sdc flow/betio_lane/views.tcl
+	@echo "Abstract of the routed lane"
+	@VIEW_DB=$< VIEW_SDC=$(word 2,$^) VIEW_LEF=$@ PLATFORM_DIR=$(ASAP7_DIR) VIEW_LIBERTY='$(call view_cells,SS)' \
+	$(call run_layout,flow/betio_lane/views.tcl,$(@D)/betio_lane_lef.log)
+
+$(LANE_PLACED_VIEWS_DIR)/betio_lane_%.lib: $(LANE_RESULTS)/3_place.odb $(LANE_PLACED_VIEWS_DIR)/betio_lane_views.sdc flow/betio_lane/views.tcl
+	@echo "Timing view of the placed lane, corner $(call view_corner,$*)"
+	@VIEW_DB=$< VIEW_SDC=$(word 2,$^) VIEW_LIB=$@ PLATFORM_DIR=$(ASAP7_DIR) \
+	VIEW_LIBERTY='$(call view_cells,$(call view_corner,$*))' \
+	$(call run_layout,flow/betio_lane/views.tcl,$(@D)/betio_lane_$*.log)
+
+$(LANE_PLACED_VIEWS_DIR)/betio_lane.lef: $(LANE_RESULTS)/3_place.odb $(LANE_PLACED_VIEWS_DIR)/betio_lane_views.sdc flow/betio_lane/views.tcl
 	@echo "Abstract of the placed lane"
-	@PLACED_DB=$< VIEW_SDC=$(LANE_ABSTRACT_DIR)/betio_lane_views.sdc VIEW_LEF=$@ PLATFORM_DIR=$(ASAP7_DIR) \
-	VIEW_LIBERTY='$(call view_cells,SS)' \
-	$(call run_layout,flow/betio_lane/views.tcl,$(LANE_ABSTRACT_DIR)/betio_lane_lef.log)
+	@VIEW_DB=$< VIEW_SDC=$(word 2,$^) VIEW_LEF=$@ PLATFORM_DIR=$(ASAP7_DIR) VIEW_LIBERTY='$(call view_cells,SS)' \
+	$(call run_layout,flow/betio_lane/views.tcl,$(@D)/betio_lane_lef.log)
 
 # Floorplan and scan targets of the placed lane, and the check's own failure tests on broken copies of it
 targets-lane: $(LANE_RESULTS)/3_place.def
@@ -215,17 +236,19 @@ ci-check-tests: ci-flow-lane ci-flow-top
 	@$(call ci_step,targets check on broken inputs,python3 tests/checks/check_targets_test.py --lane $(LANE_RESULTS)/3_place.def --cap $(TOP_RESULTS)/3_place.def --out $(CI_DIR)/checks)
 
 ci-views-lane: ci-flow-lane
-	@$(call ci_step,lane views,$(MAKE) --no-print-directory views-lane)
+	@$(call ci_step,lane views,$(MAKE) --no-print-directory views-lane-placed)
 
 ci-early-lane: ci-flow-lane
 	@$(call ci_step,lane early sign-off,signoff run signoff/betio_lane.toml -j $(THREADS) --early $(LANE_RESULTS)/3_place.def --out $(CI_DIR)/early_lane)
 
-# The top is placed with the lane's views from placement.
+# CI routes neither level, so the top is placed with the lane's views from placement.
+CI_LANE_VIEWS := $(CURDIR)/$(LANE_PLACED_VIEWS_DIR)
+
 ci-flow-top: ci-views-lane
-	@$(call ci_step,top flow,$(MAKE) --no-print-directory place-top)
+	@$(call ci_step,top flow,$(MAKE) --no-print-directory LANE_VIEWS=$(CI_LANE_VIEWS) place-top)
 
 ci-targets-top: ci-flow-top
-	@$(call ci_step,top targets,scripts/check_targets cap --set LANE_VIEWS=$(LANE_VIEWS) $(TOP_RESULTS)/3_place.def)
+	@$(call ci_step,top targets,scripts/check_targets cap --set LANE_VIEWS=$(CI_LANE_VIEWS) $(TOP_RESULTS)/3_place.def)
 
 ci-early-top: ci-flow-top
-	@$(call ci_step,top early sign-off,signoff run signoff/betio_cap.toml -j $(THREADS) --early $(TOP_RESULTS)/3_place.def --out $(CI_DIR)/early_cap)
+	@$(call ci_step,top early sign-off,signoff run signoff/betio_cap.toml -j $(THREADS) -D lane_views=$(LANE_PLACED_VIEWS_DIR) --early $(TOP_RESULTS)/3_place.def --out $(CI_DIR)/early_cap)

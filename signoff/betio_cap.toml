@@ -2,10 +2,109 @@
 include = "signoff/betio_cap.limits.toml"
 design = "designs/betio_cap.json"
 
+# The top's results and the lane's views, so that a run in another build folder can be judged with -D
+[vars]
+top_dir = "build/flow/betio_cap/results/asap7/betio_cap/base"
+lane_views = "build/flow/betio_lane/views"
+
 [files]
 synth = "build/flow/betio_cap/synth/betio_cap.v"
-def = "build/flow/betio_cap/results/asap7/betio_cap/base/6_final.def"
-gds = "build/flow/betio_cap/results/asap7/betio_cap/base/6_final.gds"
+def = "$top_dir/6_final.def"
+gds = "$top_dir/6_final.gds"
+
+# The top is fed at points on its M9 straps under the chip's bumps, one bump for each rail every 50 um, each a
+# 16 um pad over the straps of its rail. The list is written by flow/betio_cap/supply_points.tcl
+# (make supply-points-top) from the top's power grid.
+[power]
+sources.VDD = [
+    ["M9", 23.171, 17.000], ["M9", 23.171, 21.000], ["M9", 23.171, 25.000], ["M9", 23.171, 29.000],
+    ["M9", 23.171, 33.000], ["M9", 73.171, 17.000], ["M9", 73.171, 21.000], ["M9", 73.171, 25.000],
+    ["M9", 73.171, 29.000], ["M9", 73.171, 33.000], ["M9", 123.171, 17.000], ["M9", 123.171, 21.000],
+    ["M9", 123.171, 25.000], ["M9", 123.171, 29.000], ["M9", 123.171, 33.000], ["M9", 173.171, 17.000],
+    ["M9", 173.171, 21.000], ["M9", 173.171, 25.000], ["M9", 173.171, 29.000], ["M9", 173.171, 33.000],
+    ["M9", 223.171, 17.000], ["M9", 223.171, 21.000], ["M9", 223.171, 25.000], ["M9", 223.171, 29.000],
+    ["M9", 223.171, 33.000], ["M9", 273.171, 17.000], ["M9", 273.171, 21.000], ["M9", 273.171, 25.000],
+    ["M9", 273.171, 29.000], ["M9", 273.171, 33.000], ["M9", 323.171, 17.000], ["M9", 323.171, 21.000],
+    ["M9", 323.171, 25.000], ["M9", 323.171, 29.000], ["M9", 323.171, 33.000], ["M9", 373.171, 17.000],
+    ["M9", 373.171, 21.000], ["M9", 373.171, 25.000], ["M9", 373.171, 29.000], ["M9", 373.171, 33.000],
+    ["M9", 423.171, 17.000], ["M9", 423.171, 21.000], ["M9", 423.171, 25.000], ["M9", 423.171, 29.000],
+    ["M9", 423.171, 33.000], ["M9", 23.171, 67.000], ["M9", 23.171, 71.000], ["M9", 23.171, 75.000],
+    ["M9", 23.171, 79.000], ["M9", 23.171, 83.000], ["M9", 73.171, 67.000], ["M9", 73.171, 71.000],
+    ["M9", 73.171, 75.000], ["M9", 73.171, 79.000], ["M9", 73.171, 83.000], ["M9", 123.171, 67.000],
+    ["M9", 123.171, 71.000], ["M9", 123.171, 75.000], ["M9", 123.171, 79.000], ["M9", 123.171, 83.000],
+    ["M9", 173.171, 67.000], ["M9", 173.171, 71.000], ["M9", 173.171, 75.000], ["M9", 173.171, 79.000],
+    ["M9", 173.171, 83.000], ["M9", 223.171, 67.000], ["M9", 223.171, 71.000], ["M9", 223.171, 75.000],
+    ["M9", 223.171, 79.000], ["M9", 223.171, 83.000], ["M9", 273.171, 67.000], ["M9", 273.171, 71.000],
+    ["M9", 273.171, 75.000], ["M9", 273.171, 79.000], ["M9", 273.171, 83.000], ["M9", 323.171, 67.000],
+    ["M9", 323.171, 71.000], ["M9", 323.171, 75.000], ["M9", 323.171, 79.000], ["M9", 323.171, 83.000],
+    ["M9", 373.171, 67.000], ["M9", 373.171, 71.000], ["M9", 373.171, 75.000], ["M9", 373.171, 79.000],
+    ["M9", 373.171, 83.000], ["M9", 423.171, 67.000], ["M9", 423.171, 71.000], ["M9", 423.171, 75.000],
+    ["M9", 423.171, 79.000], ["M9", 423.171, 83.000], ["M9", 23.171, 117.000], ["M9", 23.171, 121.000],
+    ["M9", 23.171, 125.000], ["M9", 23.171, 129.000], ["M9", 23.171, 133.000], ["M9", 73.171, 117.000],
+    ["M9", 73.171, 121.000], ["M9", 73.171, 125.000], ["M9", 73.171, 129.000], ["M9", 73.171, 133.000],
+    ["M9", 123.171, 117.000], ["M9", 123.171, 121.000], ["M9", 123.171, 125.000], ["M9", 123.171, 129.000],
+    ["M9", 123.171, 133.000], ["M9", 173.171, 117.000], ["M9", 173.171, 121.000], ["M9", 173.171, 125.000],
+    ["M9", 173.171, 129.000], ["M9", 173.171, 133.000], ["M9", 223.171, 117.000], ["M9", 223.171, 121.000],
+    ["M9", 223.171, 125.000], ["M9", 223.171, 129.000], ["M9", 223.171, 133.000], ["M9", 273.171, 117.000],
+    ["M9", 273.171, 121.000], ["M9", 273.171, 125.000], ["M9", 273.171, 129.000], ["M9", 273.171, 133.000],
+    ["M9", 323.171, 117.000], ["M9", 323.171, 121.000], ["M9", 323.171, 125.000], ["M9", 323.171, 129.000],
+    ["M9", 323.171, 133.000], ["M9", 373.171, 117.000], ["M9", 373.171, 121.000], ["M9", 373.171, 125.000],
+    ["M9", 373.171, 129.000], ["M9", 373.171, 133.000], ["M9", 423.171, 117.000], ["M9", 423.171, 121.000],
+    ["M9", 423.171, 125.000], ["M9", 423.171, 129.000], ["M9", 423.171, 133.000], ["M9", 23.171, 167.000],
+    ["M9", 23.171, 171.000], ["M9", 23.171, 175.000], ["M9", 23.171, 179.000], ["M9", 23.171, 183.000],
+    ["M9", 73.171, 167.000], ["M9", 73.171, 171.000], ["M9", 73.171, 175.000], ["M9", 73.171, 179.000],
+    ["M9", 73.171, 183.000], ["M9", 123.171, 167.000], ["M9", 123.171, 171.000], ["M9", 123.171, 175.000],
+    ["M9", 123.171, 179.000], ["M9", 123.171, 183.000], ["M9", 173.171, 167.000], ["M9", 173.171, 171.000],
+    ["M9", 173.171, 175.000], ["M9", 173.171, 179.000], ["M9", 173.171, 183.000], ["M9", 223.171, 167.000],
+    ["M9", 223.171, 171.000], ["M9", 223.171, 175.000], ["M9", 223.171, 179.000], ["M9", 223.171, 183.000],
+    ["M9", 273.171, 167.000], ["M9", 273.171, 171.000], ["M9", 273.171, 175.000], ["M9", 273.171, 179.000],
+    ["M9", 273.171, 183.000], ["M9", 323.171, 167.000], ["M9", 323.171, 171.000], ["M9", 323.171, 175.000],
+    ["M9", 323.171, 179.000], ["M9", 323.171, 183.000], ["M9", 373.171, 167.000], ["M9", 373.171, 171.000],
+    ["M9", 373.171, 175.000], ["M9", 373.171, 179.000], ["M9", 373.171, 183.000], ["M9", 423.171, 167.000],
+    ["M9", 423.171, 171.000], ["M9", 423.171, 175.000], ["M9", 423.171, 179.000], ["M9", 423.171, 183.000],
+]
+sources.VSS = [
+    ["M9", 54.421, 42.000], ["M9", 54.421, 46.000], ["M9", 54.421, 50.000], ["M9", 54.421, 54.000],
+    ["M9", 54.421, 58.000], ["M9", 104.421, 42.000], ["M9", 104.421, 46.000], ["M9", 104.421, 50.000],
+    ["M9", 104.421, 54.000], ["M9", 104.421, 58.000], ["M9", 154.421, 42.000], ["M9", 154.421, 46.000],
+    ["M9", 154.421, 50.000], ["M9", 154.421, 54.000], ["M9", 154.421, 58.000], ["M9", 204.421, 42.000],
+    ["M9", 204.421, 46.000], ["M9", 204.421, 50.000], ["M9", 204.421, 54.000], ["M9", 204.421, 58.000],
+    ["M9", 254.421, 42.000], ["M9", 254.421, 46.000], ["M9", 254.421, 50.000], ["M9", 254.421, 54.000],
+    ["M9", 254.421, 58.000], ["M9", 304.421, 42.000], ["M9", 304.421, 46.000], ["M9", 304.421, 50.000],
+    ["M9", 304.421, 54.000], ["M9", 304.421, 58.000], ["M9", 354.421, 42.000], ["M9", 354.421, 46.000],
+    ["M9", 354.421, 50.000], ["M9", 354.421, 54.000], ["M9", 354.421, 58.000], ["M9", 404.421, 42.000],
+    ["M9", 404.421, 46.000], ["M9", 404.421, 50.000], ["M9", 404.421, 54.000], ["M9", 404.421, 58.000],
+    ["M9", 54.421, 92.000], ["M9", 54.421, 96.000], ["M9", 54.421, 100.000], ["M9", 54.421, 104.000],
+    ["M9", 54.421, 108.000], ["M9", 104.421, 92.000], ["M9", 104.421, 96.000], ["M9", 104.421, 100.000],
+    ["M9", 104.421, 104.000], ["M9", 104.421, 108.000], ["M9", 154.421, 92.000], ["M9", 154.421, 96.000],
+    ["M9", 154.421, 100.000], ["M9", 154.421, 104.000], ["M9", 154.421, 108.000], ["M9", 204.421, 92.000],
+    ["M9", 204.421, 96.000], ["M9", 204.421, 100.000], ["M9", 204.421, 104.000], ["M9", 204.421, 108.000],
+    ["M9", 254.421, 92.000], ["M9", 254.421, 96.000], ["M9", 254.421, 100.000], ["M9", 254.421, 104.000],
+    ["M9", 254.421, 108.000], ["M9", 304.421, 92.000], ["M9", 304.421, 96.000], ["M9", 304.421, 100.000],
+    ["M9", 304.421, 104.000], ["M9", 304.421, 108.000], ["M9", 354.421, 92.000], ["M9", 354.421, 96.000],
+    ["M9", 354.421, 100.000], ["M9", 354.421, 104.000], ["M9", 354.421, 108.000], ["M9", 404.421, 92.000],
+    ["M9", 404.421, 96.000], ["M9", 404.421, 100.000], ["M9", 404.421, 104.000], ["M9", 404.421, 108.000],
+    ["M9", 54.421, 142.000], ["M9", 54.421, 146.000], ["M9", 54.421, 150.000], ["M9", 54.421, 154.000],
+    ["M9", 54.421, 158.000], ["M9", 104.421, 142.000], ["M9", 104.421, 146.000], ["M9", 104.421, 150.000],
+    ["M9", 104.421, 154.000], ["M9", 104.421, 158.000], ["M9", 154.421, 142.000], ["M9", 154.421, 146.000],
+    ["M9", 154.421, 150.000], ["M9", 154.421, 154.000], ["M9", 154.421, 158.000], ["M9", 204.421, 142.000],
+    ["M9", 204.421, 146.000], ["M9", 204.421, 150.000], ["M9", 204.421, 154.000], ["M9", 204.421, 158.000],
+    ["M9", 254.421, 142.000], ["M9", 254.421, 146.000], ["M9", 254.421, 150.000], ["M9", 254.421, 154.000],
+    ["M9", 254.421, 158.000], ["M9", 304.421, 142.000], ["M9", 304.421, 146.000], ["M9", 304.421, 150.000],
+    ["M9", 304.421, 154.000], ["M9", 304.421, 158.000], ["M9", 354.421, 142.000], ["M9", 354.421, 146.000],
+    ["M9", 354.421, 150.000], ["M9", 354.421, 154.000], ["M9", 354.421, 158.000], ["M9", 404.421, 142.000],
+    ["M9", 404.421, 146.000], ["M9", 404.421, 150.000], ["M9", 404.421, 154.000], ["M9", 404.421, 158.000],
+    ["M9", 54.421, 192.000], ["M9", 54.421, 196.000], ["M9", 54.421, 200.000], ["M9", 54.421, 204.000],
+    ["M9", 54.421, 208.000], ["M9", 104.421, 192.000], ["M9", 104.421, 196.000], ["M9", 104.421, 200.000],
+    ["M9", 104.421, 204.000], ["M9", 104.421, 208.000], ["M9", 154.421, 192.000], ["M9", 154.421, 196.000],
+    ["M9", 154.421, 200.000], ["M9", 154.421, 204.000], ["M9", 154.421, 208.000], ["M9", 204.421, 192.000],
+    ["M9", 204.421, 196.000], ["M9", 204.421, 200.000], ["M9", 204.421, 204.000], ["M9", 204.421, 208.000],
+    ["M9", 254.421, 192.000], ["M9", 254.421, 196.000], ["M9", 254.421, 200.000], ["M9", 254.421, 204.000],
+    ["M9", 254.421, 208.000], ["M9", 304.421, 192.000], ["M9", 304.421, 196.000], ["M9", 304.421, 200.000],
+    ["M9", 304.421, 204.000], ["M9", 304.421, 208.000], ["M9", 354.421, 192.000], ["M9", 354.421, 196.000],
+    ["M9", 354.421, 200.000], ["M9", 354.421, 204.000], ["M9", 354.421, 208.000], ["M9", 404.421, 192.000],
+    ["M9", 404.421, 196.000], ["M9", 404.421, 200.000], ["M9", 404.421, 204.000], ["M9", 404.421, 208.000],
+]
 
 [[mode]]
 name = "func"
@@ -34,9 +133,9 @@ load_ff = 10
 # The lane partition, hardened on its own and placed four times
 [[macro]]
 name = "betio_lane"
-lef = "build/flow/betio_lane/views/betio_lane.lef"
+lef = "$lane_views/betio_lane.lef"
 gds = "build/flow/betio_lane/results/asap7/betio_lane/base/6_final.gds"
-lib = { slow = "build/flow/betio_lane/views/betio_lane_slow.lib", typical = "build/flow/betio_lane/views/betio_lane_typ.lib", fast = "build/flow/betio_lane/views/betio_lane_fast.lib" }
+lib = { slow = "$lane_views/betio_lane_slow.lib", typical = "$lane_views/betio_lane_typ.lib", fast = "$lane_views/betio_lane_fast.lib" }
 
 [[macro]]
 name = "fakeram_256x128"

@@ -1,4 +1,4 @@
-# Capture tile top level: floorplan and placement of the synthesized top, with the lanes as hardened blocks
+# Capture tile top level layout, with the lanes as hardened blocks
 
 TOP_DIR ?= build/flow_top
 TOP_NETLIST ?= $(CAP_NETLIST)
@@ -17,7 +17,8 @@ TOP_LAYOUT = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	NUM_CORES=$(THREADS) DONT_USE_CELLS='$(ASAP7_DONT_USE)' $(PNR_MAKE_ARGS) \
 	-o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
 
-.PHONY: floorplan-top place-top cts-top final-top early-placed-top congestion-top picture-top clean-top
+.PHONY: floorplan-top place-top cts-top grt-top route-top final-top supply-points-top early-placed-top congestion-top picture-top \
+	clean-top
 
 $(LANE_VIEW_FILES):
 	@echo "Missing lane view $@: build the lane's views first (views-lane), or point LANE_VIEWS at them"
@@ -25,7 +26,7 @@ $(LANE_VIEW_FILES):
 
 # Start the layout afresh from each new netlist, lane view or layout setting. The layout steps are told not to
 # remake the netlist copy, so that they leave synthesis to its own rule.
-TOP_LAYOUT_FILES := $(filter-out %/congestion.tcl %/picture.tcl,$(wildcard flow/betio_cap/*.tcl flow/betio_cap/config.mk flow/common/*.tcl)) \
+TOP_LAYOUT_FILES := $(filter-out %/congestion.tcl %/picture.tcl %/supply_points.tcl,$(wildcard flow/betio_cap/*.tcl flow/betio_cap/config.mk flow/common/*.tcl)) \
 	constraints/betio_cap_flow.sdc
 
 $(TOP_RESULTS)/1_2_yosys.v: $(TOP_NETLIST) $(TOP_SDC) $(LANE_VIEW_FILES) $(TOP_LAYOUT_FILES)
@@ -35,6 +36,9 @@ $(TOP_RESULTS)/1_2_yosys.v: $(TOP_NETLIST) $(TOP_SDC) $(LANE_VIEW_FILES) $(TOP_L
 	cp $(TOP_SDC) $(TOP_RESULTS)/1_2_yosys.sdc
 
 floorplan-top: $(TOP_RESULTS)/1_2_yosys.v
+	$(TOP_LAYOUT) floorplan
+
+$(TOP_RESULTS)/2_floorplan.odb: $(TOP_RESULTS)/1_2_yosys.v
 	$(TOP_LAYOUT) floorplan
 
 place-top: $(TOP_RESULTS)/1_2_yosys.v
@@ -48,13 +52,21 @@ $(TOP_RESULTS)/3_place.odb $(TOP_RESULTS)/3_place.def: $(TOP_RESULTS)/1_2_yosys.
 cts-top: $(TOP_RESULTS)/1_2_yosys.v
 	$(TOP_LAYOUT) cts
 
-# Clock tree, routing, fill and GDS with the flow's stock settings past placement
+# Global routing with its repair, and detailed routing, each from the saved database of the stage before
+grt-top: $(TOP_RESULTS)/1_2_yosys.v
+	$(TOP_LAYOUT) grt
+	@grep -E "GRT-9038|GRT-0096|Total" $(TOP_LOGS)/5_1_grt.log | tail -4
+
+route-top: $(TOP_RESULTS)/1_2_yosys.v
+	$(TOP_LAYOUT) route
+
+# Clock tree, routing, hold repair on the routed layout, fill cells, GDS and extraction
 final-top: $(TOP_RESULTS)/1_2_yosys.v
 	$(TOP_LAYOUT) finish
 
 # Global routing of the placed top, for its overflow
 congestion-top: $(TOP_RESULTS)/3_place.odb
-	RESULTS_DIR=$(TOP_RESULTS) REPORTS_DIR=$(TOP_REPORTS) $(PNR_TOOL_EXE) -exit flow/betio_cap/congestion.tcl \
+	RESULTS_DIR=$(TOP_RESULTS) REPORTS_DIR=$(TOP_REPORTS) TOP_FLOW_DIR=$(CURDIR)/flow/betio_cap $(PNR_TOOL_EXE) -exit flow/betio_cap/congestion.tcl \
 		> $(TOP_LOGS)/congestion.log 2>&1 || { tail -20 $(TOP_LOGS)/congestion.log; exit 1; }
 	@grep -E "^Total|GRT-9010" $(TOP_REPORTS)/congestion.txt
 
@@ -65,6 +77,12 @@ picture-top: $(TOP_RESULTS)/3_place.def
 	openroad -no_init -no_splash -exit flow/betio_cap/picture.tcl > $(TOP_LOGS)/picture.log 2>&1 \
 	|| { tail -20 $(TOP_LOGS)/picture.log; exit 1; }
 	@echo "Picture: $(TOP_DIR)/betio_cap_placed.png"
+
+# Feed points of the top's supplies under the chip's bumps, for the sign-off configuration's [power] table
+supply-points-top: $(TOP_RESULTS)/2_floorplan.odb
+	LAYOUT_DB=$< SUPPLY_POINTS=$(TOP_DIR)/supply_points.toml $(call run_layout,flow/betio_cap/supply_points.tcl,$(TOP_LOGS)/supply_points.log)
+	@cat $(TOP_LOGS)/supply_points.log | grep "^Supply points"
+	@echo "Feed points: $(TOP_DIR)/supply_points.toml"
 
 early-placed-top: $(TOP_RESULTS)/3_place.def
 	signoff run signoff/betio_cap.toml --early $< --out $(TOP_DIR)/early

@@ -63,13 +63,35 @@ export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/global_place.tcl
 export TIMING_GROUPS = compare:u_tracker.g_way*.u_bank.hit* compare_words:u_tracker.g_way*.u_bank.entry*
 export POST_DETAIL_PLACE_TCL = $(TOP_FLOW_DIR)/detail_place.tcl
 
-# Clock tree: strong buffers, wires estimated on M5, the tracker macros hung on the register tree, and timing
-# repaired once the port delays follow the tree
+# Clock tree: strong buffers, wires estimated on M5, the tracker macros balanced with the registers, the lanes'
+# clock pins early by their insertion delay, the register clock's root delayed to the core clock's latency in
+# steps of about one buffer, and timing repaired once the port delays follow the tree
 export PRE_CTS_TCL = $(TOP_FLOW_DIR)/cts_pre.tcl
 export CTS_BUF_LIST = BUFx12f_ASAP7_75t_R
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_FLOW_DIR)/cts_post.tcl
+export CLOCK_ALIGN_STEP = 12
 
-# Repair margins
+# Global routing: layer reserves by what each layer carries at the top, and timing repair without the routing
+# step's own design repair
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/global_route_pre.tcl
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/global_route_post.tcl
+
+# Hold repair on the extracted routed layout, for the ends that global-route estimates left under the
+# margin. The margin covers the 2 to 3 ps by which sign-off's extraction has read hold worse than the flow's.
+export POST_DETAIL_ROUTE_TCL = $(TOP_FLOW_DIR)/route_post.tcl
+export ROUTED_HOLD_MARGIN = 6
+export ROUTED_HOLD_SETUP_RESERVE = 60
+
+# Finishing: the lanes' routed GDS is merged into the top's, and the memories' views have none
+LANE_GDS ?= $(PROJECT_DIR)/build/flow/betio_lane/results/asap7/betio_lane/base/6_final.gds
+export ADDITIONAL_GDS = $(LANE_GDS)
+export GDS_ALLOW_EMPTY = fake.*
+
+# Repair margins. A hold margin would pad about 1,600 scan links between neighbouring flops, whose slack lies
+# evenly between 0 and 10 ps after the tree, and even a margin of 0 lets hold repair keep padding ends that
+# already meet (1,700 buffers after the last miss was mended, at global route). A margin just under zero mends
+# the misses alone; hold is checked again on the routed and extracted layout.
 export SETUP_SLACK_MARGIN = 0
-export HOLD_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = -1

@@ -3,25 +3,17 @@
 # Estimate clock wires on M5, where the tree's trunks will be routed
 set_wire_rc -clock -layer M5
 
-# Take the tracker macros' clock pins off the clock while the tree is built, so that they are not balanced as
-# macros ahead of the registers, and note the registers that share their clock net. The macros join the register
-# tree again in cts_post.tcl.
+# The tracker macros stay on the clock net, so the tree builder balances their clock pins with the registers
+# as ordinary sinks. Each lane's clock pin is balanced by the clock tree path of the lane's timing view, which
+# drives it early by the lane's own insertion delay.
 set block [ord::get_db_block]
-set ::sram_clock_peers {}
+set sram_pins 0
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne "fakeram_256x128"} continue
-    set pin [$inst findITerm clk]
-    set net [$pin getNet]
-    set peers {}
-    foreach iterm [$net getITerms] {
-        if {[[$iterm getMTerm] getName] eq "CLK" && [string match SDF* [[[$iterm getInst] getMaster] getName]]} {
-            lappend peers [[$iterm getInst] getName]
-        }
+    set net [[$inst findITerm clk] getNet]
+    if {$net eq "NULL" || [llength [$net getBTerms]] != 1 || [[lindex [$net getBTerms] 0] getName] ne "clk"} {
+        error "Tracker macro [$inst getName] is not clocked straight from the clk port"
     }
-    if {![llength $peers]} {
-        error "No register shares the clock net of [$inst getName]"
-    }
-    dict set ::sram_clock_peers [$inst getName] $peers
-    $pin disconnect
+    incr sram_pins
 }
-puts "Tracker macro clock pins taken off the tree: [dict size $::sram_clock_peers]"
+puts "Tracker macro clock pins on the core clock tree: $sram_pins"

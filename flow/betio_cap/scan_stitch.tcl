@@ -99,6 +99,8 @@ proc nearest {flops bterm skip} {
     return $best
 }
 
+set scan_out_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+
 # Sort the scan flops by clock
 set by_clock [dict create clk {} axi_clk {}]
 set strays {}
@@ -174,26 +176,36 @@ foreach chain [lsort -integer [dict keys $shares]] {
             [$inst findITerm QN] connect $previous
         }
     }
-    set scan_out [$block findBTerm "$::env(SCAN_OUT_PORT)\[$chain\]"]
-    set sink [$scan_out getNet]
-    set driver [driver_of $sink]
-    if {$driver ne "NULL" && [is_buffer [$driver getInst]]} {
-        set input [[$driver getInst] findITerm A]
-        set tied [$input getNet]
-        $input disconnect
-        $input connect $previous
-    } else {
-        set tied $sink
-        $scan_out disconnect
-        $scan_out connect $previous
-    }
 
-    # Remove the tie cell that held the output low in the netlist
-    set tie [driver_of $tied]
-    if {$tie ne "NULL" && [string match TIE* [[[$tie getInst] getMaster] getName]]} {
-        if {[llength [$tied getITerms]] == 1 && [llength [$tied getBTerms]] == 0} {
+    # Drive the port through a buffer of its own beside the last flop, as every other output port is driven. The
+    # buffer that placement put on the tied output is removed with the tie, or kept if logic shares its net.
+    set scan_out [$block findBTerm "$::env(SCAN_OUT_PORT)\[$chain\]"]
+    set tied [$scan_out getNet]
+    $scan_out disconnect
+    set port_driver [driver_of $tied]
+    if {$port_driver ne "NULL" && [is_buffer [$port_driver getInst]] && [llength [$tied getITerms]] == 1} {
+        set buffer [$port_driver getInst]
+        set tied [[$buffer findITerm A] getNet]
+        odb::dbInst_destroy $buffer
+    }
+    set buffer [odb::dbInst_create $block $scan_out_buffer "scan_out_buffer_$chain"]
+    set port_net [odb::dbNet_create $block "scan_out_net_$chain"]
+    [$buffer findITerm A] connect $previous
+    [$buffer findITerm Y] connect $port_net
+    $scan_out connect $port_net
+    lassign [centre [lindex $order end]] x y
+    $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+    $buffer setPlacementStatus PLACED
+
+    # Remove the tie cell that held the output low in the netlist, and rename a tie net that still feeds other
+    # constants and carries the port's name, which a DEF reader would join to the port
+    if {$tied ne "NULL"} {
+        set tie [driver_of $tied]
+        if {$tie ne "NULL" && [string match TIE* [[[$tie getInst] getMaster] getName]] && [llength [$tied getITerms]] == 1 && [llength [$tied getBTerms]] == 0} {
             odb::dbInst_destroy [$tie getInst]
             odb::dbNet_destroy $tied
+        } elseif {[$tied getName] eq [$scan_out getName]} {
+            $tied rename "scan_out_tie_$chain"
         }
     }
 
@@ -201,3 +213,6 @@ foreach chain [lsort -integer [dict keys $shares]] {
     puts "Scan chain $chain on [lindex $chain_clocks $chain]: [llength $order] flops"
 }
 close $report
+
+# Tie the new buffers to the supplies
+global_connect
