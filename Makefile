@@ -4,6 +4,7 @@ include tools/tools.mk
 include flow/common/asap7.mk
 include formal/model.mk
 include mk/checks_sim.mk
+include mk/checks_timing.mk
 
 BUILD := build/flow
 THREADS := 4

@@ -39,12 +39,29 @@ def net_with(text, connection):
     return statement(text, r"\S+ [^;]*?\( %s \)" % re.escape(connection))
 
 
-# First flop of a chain, from its scan input
+# Connections of a net, without the wiring of a routed one
+def connections(net):
+    return re.findall(r"\( (\S+) (\S+) \)", re.split(r"\s\+\s", net, 1)[0])
+
+
+def is_buffer(masters, inst):
+    return re.match(r"(BUF|HB)", masters.get(inst, "")) is not None
+
+
+# First flop of a chain, walking on from its scan input through buffers
 def first_flop(text, chain):
-    match = re.search(r"\( PIN scan_in\[%d\] \) \( (\S+) SI \)" % chain, text)
-    if not match:
-        raise ValueError("scan_in[%d] does not drive an SI pin directly" % chain)
-    return match.group(1)
+    masters = components(text)
+    connection = "PIN scan_in[%d]" % chain
+    for _ in range(16):
+        loads = connections(net_with(text, connection).group(0))
+        flop = next((inst for inst, pin in loads if pin == "SI"), None)
+        if flop:
+            return flop
+        buffer = next((inst for inst, pin in loads if pin == "A" and is_buffer(masters, inst)), None)
+        if not buffer:
+            break
+        connection = "%s Y" % buffer
+    raise ValueError("no flop found behind scan_in[%d]" % chain)
 
 
 # Last flop of a chain, walking back from its scan output through buffers
@@ -53,12 +70,12 @@ def last_flop(text, chain):
     connection = "PIN scan_out[%d]" % chain
     for _ in range(16):
         net = net_with(text, connection).group(0)
-        driver = re.search(r"\( (\S+) (QN|Y) \)", net)
+        driver = re.search(r"\( (\S+) (QN|Y) \)", re.split(r"\s\+\s", net, 1)[0])
         if not driver:
             break
         if driver.group(2) == "QN":
             return driver.group(1)
-        if not re.match(r"(BUF|HB)", masters.get(driver.group(1), "")):
+        if not is_buffer(masters, driver.group(1)):
             break
         connection = "%s A" % driver.group(1)
     raise ValueError("no flop found behind scan_out[%d]" % chain)
@@ -73,7 +90,7 @@ def move_pin_north(text):
 
 def break_chain(text):
     flop = first_flop(text, 2)
-    return replace_statement(text, re.escape("scan_in[2] ( PIN scan_in[2] )"),
+    return replace_statement(text, r"\S+ [^;]*?\( %s SI \)" % re.escape(flop),
                              lambda s: s.replace("( %s SI ) " % flop, ""))
 
 
@@ -123,6 +140,13 @@ def drop_scan_enable(text):
                              lambda s: s.replace(" ( %s SE )" % flop, ""))
 
 
+def lift_wire(text):
+    head, rest = text.split("\nNETS ", 1)
+    if "\n      NEW M5 " not in rest:
+        raise ValueError("no M5 wire to lift")
+    return head + "\nNETS " + rest.replace("\n      NEW M5 ", "\n      NEW M7 ", 1)
+
+
 def truncate(text):
     return text[:len(text) // 2]
 
@@ -133,14 +157,19 @@ def config_with(name, value):
     return change
 
 
+def swap_pins(first_name, second_name):
+    def change(text):
+        first = statement(text, re.escape("%s + NET" % first_name)).group(0)
+        second = statement(text, re.escape("%s + NET" % second_name)).group(0)
+        place = re.compile(r"\+ (FIXED|PLACED) \( \S+ \S+ \) \w+")
+        swapped_first = place.sub(place.search(second).group(0), first)
+        swapped_second = place.sub(place.search(first).group(0), second)
+        return text.replace(first, "\0").replace(second, swapped_second).replace("\0", swapped_first)
+    return change
+
+
 # Broken inputs of the top
-def swap_phy_pins(text):
-    first = statement(text, re.escape("phy0_data[0] + NET")).group(0)
-    second = statement(text, re.escape("phy0_data[1] + NET")).group(0)
-    place = re.compile(r"\+ (FIXED|PLACED) \( \S+ \S+ \) \w+")
-    swapped_first = place.sub(place.search(second).group(0), first)
-    swapped_second = place.sub(place.search(first).group(0), second)
-    return text.replace(first, "\0").replace(second, swapped_second).replace("\0", swapped_first)
+swap_phy_pins = swap_pins("phy0_data[0]", "phy0_data[1]")
 
 
 def widen_channel(text):
@@ -156,6 +185,8 @@ LANE_CASES = [
     ("cell_in_halo", cell_in_halo, None, "keepouts"),
     ("slvt_everywhere", make_slvt, None, "slvt"),
     ("die_squashed", squash_die, None, "aspect"),
+    ("lane_south_order_swapped", swap_pins("phy_data[39]", "phy_valid"), None, "pin_order"),
+    ("wire_above_top_layer", lift_wire, None, "layers"),
     ("utilization_setting", None, config_with("OUTLINE_UTILIZATION", "60"), "utilization"),
     ("layer_setting", None, config_with("MAX_ROUTING_LAYER", "M7"), "layers"),
     ("clocks_mixed", mix_clocks, None, "chain_clocks"),
@@ -163,6 +194,7 @@ LANE_CASES = [
     ("scan_enable_open", drop_scan_enable, None, "scan_enable"),
     ("def_truncated", truncate, None, "cannot read"),
 ]
+ROUTED_CASES = {"wire_above_top_layer"}
 CAP_CASES = [
     ("south_order_swapped", swap_phy_pins, None, "pin_order"),
     ("channel_widened", widen_channel, None, "channels"),
@@ -219,8 +251,11 @@ def run_level(level, def_file, cases, out_dir, settings, threads):
     config_text = open(config_path).read()
     results = []
     runnable = []
+    routed = "+ ROUTED " in text.split("\nNETS ", 1)[-1]
     for case in cases:
-        if case[3] in baseline_failed:
+        if case[0] in ROUTED_CASES and not routed:
+            print("Not run: %s needs a routed DEF" % case[0], flush=True)
+        elif case[3] in baseline_failed:
             results.append((case[0], False, "%s already fails on the baseline, so the case shows nothing" % case[3]))
         else:
             runnable.append(case)
@@ -243,8 +278,8 @@ def run_level(level, def_file, cases, out_dir, settings, threads):
 
 def main():
     parser = argparse.ArgumentParser(description="Feed the targets check broken inputs and expect each to fail.")
-    parser.add_argument("--lane", required=True, metavar="DEF", help="a placed lane")
-    parser.add_argument("--cap", metavar="DEF", help="a placed top, for the top's cases")
+    parser.add_argument("--lane", required=True, metavar="DEF", help="a placed or routed lane")
+    parser.add_argument("--cap", metavar="DEF", help="a placed or routed top, for the top's cases")
     parser.add_argument("--set", action="append", default=[], metavar="NAME=VALUE",
                         help="a make variable for the top's settings, such as LANE_VIEWS")
     parser.add_argument("--out", default=os.path.join(PROJECT, "build", "checks"))
