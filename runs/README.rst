@@ -98,6 +98,46 @@ the macros.
      - 0
      - 0
      - 3,777
+   * - `top_views_01 <top_views_01.rst>`_
+     - ``betio_lane`` views
+     - 07ce6af
+     - timing views of the routed lane
+     - +105.2 (inside the lane)
+     - 0.0
+     - +10.2 (inside the lane, FF)
+     - not a layout run
+     - not a layout run
+     - not a layout run
+   * - `top_cts_01 <top_cts_01.rst>`_
+     - ``betio_cap``
+     - 07ce6af
+     - clock tree and its repair
+     - +37.0
+     - 0.0
+     - +3.7
+     - not routed
+     - not routed
+     - not read
+   * - `top_route_01 <top_route_01.rst>`_
+     - ``betio_cap``
+     - 07ce6af
+     - GDS, hold repair on the routed layout
+     - +93.8 (flow), +100.1 (sign-off)
+     - 0.0
+     - +6.0 (flow), +4.7 (sign-off, FF)
+     - 70
+     - 0
+     - not read
+   * - `top_signoff_01 <top_signoff_01.rst>`_
+     - ``betio_cap``
+     - 07ce6af
+     - sign-off timing, layout, power and IR checks of top_route_01
+     - +100.1
+     - 0.0
+     - +4.7
+     - 70
+     - 0
+     - not read
 
 A new record is named after its level, its last stage and a running number, and
 gives the commit that the run was made on. When the tree held changes that were
