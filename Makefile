@@ -195,11 +195,11 @@ include flow/betio_cap/betio_cap.mk
 
 CI_DIR := build/ci
 
-# The benches pass, so the mutants check runs on every landing; coverage joins at RTL freeze.
-CI_FUNCTION_CHECKS ?= lock,design,bench,mutants
+# The benches and the mutants check run on every landing, and coverage has joined them since the RTL froze.
+CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 CI_STEPS := ci-function-lane ci-function-top ci-model ci-flow-lane ci-equiv-lane ci-targets-lane ci-check-tests \
-	ci-views-lane ci-early-lane ci-flow-top ci-targets-top ci-early-top
+	ci-views-lane ci-early-lane ci-flow-top ci-targets-top ci-early-top ci-check-sim ci-timing-checks
 .PHONY: ci ci-steps check-tools $(CI_STEPS)
 
 ci_step = start=$$(date +%s); echo "CI step $(1): started"; \
@@ -253,3 +253,10 @@ ci-targets-top: ci-flow-top
 
 ci-early-top: ci-flow-top
 	@$(call ci_step,top early sign-off,signoff run signoff/betio_cap.toml -j $(THREADS) -D lane_views=$(LANE_PLACED_VIEWS_DIR) --early $(TOP_RESULTS)/3_place.def --out $(CI_DIR)/early_cap)
+
+# The scan shift, reset and AXI reset checks on broken copies, on the placed layouts that CI builds
+ci-check-sim: ci-flow-lane ci-flow-top
+	@$(call ci_step,simulation checks on broken inputs,$(MAKE) --no-print-directory LANE_SCAN_STAGE=3_place test-checks-sim)
+
+ci-timing-checks:
+	@$(call ci_step,timing and IR checks on broken inputs,$(MAKE) --no-print-directory test-timing-checks)

@@ -857,3 +857,14 @@ and tracker cannot deadlock. Without the bypass, with an update taken from the
 macro output, without the check of outstanding records, with one lane's pulse
 path three cycles longer, with a lag margin below the largest lag or without
 the output reservation, the model fails.
+
+RTL freeze
+----------
+
+The RTL of both levels froze at commit d2e8205, after the last changes that
+the first full pass called for (the core reset order at the AXI port and the
+header bytes of runt frames). From then on an RTL change needs a reason from a
+report, a review finding or a failing test, named in its commit, and the
+coverage check (90% of lines and branches) runs in CI with the benches and the
+mutants. At freeze the benches reach 94.8% of lines and 97.8% of branches in
+the lane and 96.4% and 98.2% at the top.
