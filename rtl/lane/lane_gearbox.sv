@@ -246,11 +246,22 @@ module lane_gearbox (
         sw_locked <= (word_index == '0) ? decode : codeword_decode;
     end
 
+    // Arm the checks once a reset has written this mark, since netlist-level runs start from random values
+    localparam logic [15:0] CHECK_MARK = 16'hA5C3;
+
+    logic [15:0] check_mark;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            check_mark <= CHECK_MARK;
+        end
+    end
+
     // Check the buffer and the lag bound
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(in_valid && fill == 4'(SLOTS) && pop == 2'd0))
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || check_mark !== CHECK_MARK) !(in_valid && fill == 4'(SLOTS) && pop == 2'd0))
         else $error("lane_gearbox: word buffer overflow");
 
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !sw_valid || sw_lag <= 4'd13)
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || check_mark !== CHECK_MARK) !sw_valid || sw_lag <= 4'd13)
         else $error("lane_gearbox: lag %0d above 13", sw_lag);
 
 endmodule

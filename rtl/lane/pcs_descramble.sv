@@ -265,8 +265,19 @@ module pcs_descramble (
     // other cycle and the next block reaches lane j no sooner than 2j cycles after this one ends.
     assign block_payload = {assembly[255:64], held_lane};
 
+    // Arm the checks once a reset has written this mark, since netlist-level runs start from random values
+    localparam logic [15:0] CHECK_MARK = 16'hA5C3;
+
+    logic [15:0] check_mark;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            check_mark <= CHECK_MARK;
+        end
+    end
+
     // Words arrive at most every other cycle, and a word in lane 3 ends its block
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(cw_valid && $past(cw_valid)));
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(word_valid && (lane == 2'd3) && !complete));
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || check_mark !== CHECK_MARK) !(cw_valid && $past(cw_valid)));
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || check_mark !== CHECK_MARK) !(word_valid && (lane == 2'd3) && !complete));
 
 endmodule

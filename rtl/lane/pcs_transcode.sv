@@ -147,7 +147,18 @@ module pcs_transcode (
         end
     end
 
+    // Arm the checks once a reset has written this mark, since netlist-level runs start from random values
+    localparam logic [15:0] CHECK_MARK = 16'hA5C3;
+
+    logic [15:0] check_mark;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            check_mark <= CHECK_MARK;
+        end
+    end
+
     // Blocks of one 257b block leave before the next one arrives
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(block_valid && active));
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || check_mark !== CHECK_MARK) !(block_valid && active));
 
 endmodule

@@ -123,10 +123,21 @@ module rec_fifo (
         end
     end
 
+    // Arm the checks once a reset has written this mark, since netlist-level runs start from random values
+    localparam logic [15:0] CHECK_MARK = 16'hA5C3;
+
+    logic [15:0] check_mark;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            check_mark <= CHECK_MARK;
+        end
+    end
+
     // Never write over an unsent record, never send without a credit
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) held <= RECORDS);
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(word_valid && (word_index == 2'd1) && (held == RECORDS)));
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(issue && (credits == 4'd0)));
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(rec_credit && !issue && (credits == 4'hF)));
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || check_mark !== CHECK_MARK) held <= RECORDS);
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || check_mark !== CHECK_MARK) !(word_valid && (word_index == 2'd1) && (held == RECORDS)));
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || check_mark !== CHECK_MARK) !(issue && (credits == 4'd0)));
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || check_mark !== CHECK_MARK) !(rec_credit && !issue && (credits == 4'hF)));
 
 endmodule

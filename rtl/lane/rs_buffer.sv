@@ -75,11 +75,22 @@ module rs_buffer (
     assign read_data = word[59:0];
     assign read_lag = word[63:60];
 
+    // Arm the checks once a reset has written this mark, since netlist-level runs start from random values
+    localparam logic [15:0] CHECK_MARK = 16'hA5C3;
+
+    logic [15:0] check_mark;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            check_mark <= CHECK_MARK;
+        end
+    end
+
     // Never overwrite an unread word, never read an empty ring
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) occupancy + {8'd0, write_strobe} <= 9'(WORDS))
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || check_mark !== CHECK_MARK) occupancy + {8'd0, write_strobe} <= 9'(WORDS))
         else $error("rs_buffer: ring overflow");
 
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(read_enable && occupancy == '0))
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || check_mark !== CHECK_MARK) !(read_enable && occupancy == '0))
         else $error("rs_buffer: read from an empty ring");
 
 endmodule

@@ -425,8 +425,19 @@ module rs_chien
         end
     end
 
+    // Arm the checks once a reset has written this mark, since netlist-level runs start from random values
+    localparam logic [15:0] CHECK_MARK = 16'hA5C3;
+
+    logic [15:0] check_mark;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            check_mark <= CHECK_MARK;
+        end
+    end
+
     // Check the codeword spacing
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || check_mark !== CHECK_MARK)
                      !(kes_valid && (bank_active[new_bank] || (search_active && group != 8'(LAST_GROUP)))))
         else $error("rs_chien: key-equation results closer than one codeword apart");
 

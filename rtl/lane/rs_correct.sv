@@ -319,14 +319,25 @@ module rs_correct #(
         end
     end
 
+    // Arm the checks once a reset has written this mark, since netlist-level runs start from random values
+    localparam logic [15:0] CHECK_MARK = 16'hA5C3;
+
+    logic [15:0] check_mark;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            check_mark <= CHECK_MARK;
+        end
+    end
+
     // Check the list order and the write pattern
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(read_enable && word_index == '0 && !active_valid))
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || check_mark !== CHECK_MARK) !(read_enable && word_index == '0 && !active_valid))
         else $error("rs_correct: no error list before the first release of a codeword");
 
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(err_valid && active_valid && waiting_valid && !last_read))
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || check_mark !== CHECK_MARK) !(err_valid && active_valid && waiting_valid && !last_read))
         else $error("rs_correct: more than two error lists waiting");
 
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !($past(write_strobe) && write_strobe))
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || check_mark !== CHECK_MARK) !($past(write_strobe) && write_strobe))
         else $error("rs_correct: writes on consecutive cycles");
 
 endmodule

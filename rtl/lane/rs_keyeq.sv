@@ -268,8 +268,19 @@ module rs_keyeq
         end
     end
 
+    // Arm the checks once a reset has written this mark, since netlist-level runs start from random values
+    localparam logic [15:0] CHECK_MARK = 16'hA5C3;
+
+    logic [15:0] check_mark;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            check_mark <= CHECK_MARK;
+        end
+    end
+
     // Check the codeword spacing
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(syn_valid && (scaling | passing | finishing | evaluating)))
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || check_mark !== CHECK_MARK) !(syn_valid && (scaling | passing | finishing | evaluating)))
         else $error("rs_keyeq: syndromes arrived while the key equation was busy");
 
 endmodule

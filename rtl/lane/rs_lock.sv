@@ -137,14 +137,25 @@ module rs_lock (
         end
     end
 
+    // Arm the checks once a reset has written this mark, since netlist-level runs start from random values
+    localparam logic [15:0] CHECK_MARK = 16'hA5C3;
+
+    logic [15:0] check_mark;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            check_mark <= CHECK_MARK;
+        end
+    end
+
     // Check the verdict timing and the counters
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(last_word && role == ROLE_SKIPPED && awaiting_before))
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || check_mark !== CHECK_MARK) !(last_word && role == ROLE_SKIPPED && awaiting_before))
         else $error("rs_lock: candidate verdict arrived after the skipped codeword ended");
 
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(first_word && sw_locked && outstanding == 3'd7))
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || check_mark !== CHECK_MARK) !(first_word && sw_locked && outstanding == 3'd7))
         else $error("rs_lock: too many decoded codewords in flight");
 
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(err_valid && outstanding == '0 && !(first_word && sw_locked)))
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || check_mark !== CHECK_MARK) !(err_valid && outstanding == '0 && !(first_word && sw_locked)))
         else $error("rs_lock: error list without a decoded codeword");
 
 endmodule

@@ -123,8 +123,19 @@ module rs_syndrome
         end
     end
 
+    // Arm the checks once a reset has written this mark, since netlist-level runs start from random values
+    localparam logic [15:0] CHECK_MARK = 16'hA5C3;
+
+    logic [15:0] check_mark;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            check_mark <= CHECK_MARK;
+        end
+    end
+
     // Check the word spacing
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(sw_valid && first_half))
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || check_mark !== CHECK_MARK) !(sw_valid && first_half))
         else $error("rs_syndrome: words on consecutive cycles");
 
 endmodule
