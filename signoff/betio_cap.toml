@@ -2,6 +2,10 @@
 include = "signoff/betio_cap.limits.toml"
 design = "designs/betio_cap.json"
 
+# axi_clk is clk divided by two outside the tile, rising with every other clk edge, and the constraints time
+# the two together, so no path between them is a crossing.
+related_clocks = [["axi_clk", "clk"]]
+
 # The top's results and the lane's views, so that a run in another build folder can be judged with -D
 [vars]
 top_dir = "build/flow/betio_cap/results/asap7/betio_cap/base"
@@ -16,6 +20,9 @@ gds = "$top_dir/6_final.gds"
 # 16 um pad over the straps of its rail. The list is written by flow/betio_cap/supply_points.tcl
 # (make supply-points-top) from the top's power grid.
 [power]
+# Each lane draws its current through the top's grid: 31.2 mW on the workload in its own sign-off run
+# (runs/lane_route_03.rst), far above what its timing view states.
+macro_mw.betio_lane = 31.2
 sources.VDD = [
     ["M9", 23.171, 17.000], ["M9", 23.171, 21.000], ["M9", 23.171, 25.000], ["M9", 23.171, 29.000],
     ["M9", 23.171, 33.000], ["M9", 73.171, 17.000], ["M9", 73.171, 21.000], ["M9", 73.171, 25.000],
@@ -130,6 +137,21 @@ output_ns = [0.0, 0.28236]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
 
+# AXI4-Lite port bits that the register map does not use
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp", "s_axi_rresp"]
+reason = "every access completes with OKAY: unmapped addresses read 0 and ignore writes"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_wdata[16]",
+         "s_axi_wdata[17]", "s_axi_wdata[18]", "s_axi_wdata[19]", "s_axi_wdata[20]", "s_axi_wdata[21]",
+         "s_axi_wdata[22]", "s_axi_wdata[23]", "s_axi_wdata[24]", "s_axi_wdata[25]", "s_axi_wdata[26]",
+         "s_axi_wdata[27]", "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]",
+         "s_axi_wstrb[2]", "s_axi_wstrb[3]"]
+reason = "registers are 32-bit words, and every writable field lies in the low two bytes"
+
 # The lane partition, hardened on its own and placed four times
 [[macro]]
 name = "betio_lane"
@@ -167,10 +189,3 @@ scheme = "reset"
 from = ["rst_n", "axi_rst_n"]
 modes = ["func"]
 reason = "asynchronous reset pins of the core and register clock domains"
-
-# In shift the synchronizer stages are links of the scan chains and the tester holds both resets.
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "axi_rst_n"]
-modes = ["shift"]
-reason = "both resets are held inactive by the tester while the chains shift"

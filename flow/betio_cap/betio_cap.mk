@@ -18,7 +18,7 @@ TOP_LAYOUT = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	-o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
 
 .PHONY: floorplan-top place-top cts-top grt-top route-top final-top supply-points-top early-placed-top congestion-top picture-top \
-	clean-top
+	picture-top-routed clean-top
 
 $(LANE_VIEW_FILES):
 	@echo "Missing lane view $@: build the lane's views first (views-lane), or point LANE_VIEWS at them"
@@ -77,6 +77,14 @@ picture-top: $(TOP_RESULTS)/3_place.def
 	openroad -no_init -no_splash -exit flow/betio_cap/picture.tcl > $(TOP_LOGS)/picture.log 2>&1 \
 	|| { tail -20 $(TOP_LOGS)/picture.log; exit 1; }
 	@echo "Picture: $(TOP_DIR)/betio_cap_placed.png"
+
+# A small picture of the routed top
+picture-top-routed: $(TOP_RESULTS)/6_final.def
+	LEF_FILES='$(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(ASAP7_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(ASAP7_DIR)/lef/fakeram_256x128.lef $(LANE_VIEWS)/betio_lane.lef' \
+	DEF_FILE=$< IMAGE_FILE=$(CURDIR)/$(TOP_DIR)/betio_cap_routed.png QT_QPA_PLATFORM=offscreen \
+	openroad -no_init -no_splash -exit flow/betio_cap/picture_routed.tcl > $(TOP_LOGS)/picture_routed.log 2>&1 \
+	|| { tail -20 $(TOP_LOGS)/picture_routed.log; exit 1; }
+	@echo "Picture: $(TOP_DIR)/betio_cap_routed.png"
 
 # Feed points of the top's supplies under the chip's bumps, for the sign-off configuration's [power] table
 supply-points-top: $(TOP_RESULTS)/2_floorplan.odb
