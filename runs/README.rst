@@ -138,6 +138,16 @@ the macros.
      - 70
      - 0
      - not read
+   * - `top_signoff_02 <top_signoff_02.rst>`_
+     - ``betio_cap``
+     - 425d3d1
+     - GDS, whole sign-off: FAIL (gatesim, structure, crossings, ir, drc, levels, record)
+     - +79.6
+     - 0.0
+     - +5.0
+     - not read
+     - 0
+     - 5,879
 
 A new record is named after its level, its last stage and a running number, and
 gives the commit that the run was made on. When the tree held changes that were
