@@ -1,5 +1,5 @@
-Top whole sign-off 01
-=====================
+Top sign-off 02, the first whole run
+====================================
 
 The first whole sign-off run of the top: ``make views-lane``, ``make synth-top``
 and ``make final-top`` (8 threads, 4 minutes of layout) in the main build folder
