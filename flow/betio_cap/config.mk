@@ -83,7 +83,6 @@ export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/global_route_post.tcl
 export POST_DETAIL_ROUTE_TCL = $(TOP_FLOW_DIR)/route_post.tcl
 export ROUTED_HOLD_MARGIN = 6
 export ROUTED_HOLD_SETUP_RESERVE = 60
-export ROUTED_HOLD_LANE_MARGIN = 25
 
 # Finishing: the lanes' routed GDS is merged into the top's, and the memories' views have none
 LANE_GDS ?= $(PROJECT_DIR)/build/flow/betio_lane/results/asap7/betio_lane/base/6_final.gds

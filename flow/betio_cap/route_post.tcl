@@ -15,20 +15,11 @@ proc read_extracted_wires {path} {
 }
 read_extracted_wires $::env(RESULTS_DIR)/5_2_route_eco.spef
 
-# Endpoints whose hold slack lies under the margin at either corner, with the setup slack that a buffer may take.
-# Paths that start in a lane get a wider margin, because flat timing of the lane's netlist has read their hold
-# up to 15 ps worse than its timing view does.
+# Endpoints whose hold slack lies under the margin at either corner, with the setup slack that a buffer may take
 proc hold_misses {margin} {
-    set boundary_margin $::env(ROUTED_HOLD_LANE_MARGIN)
     set misses {}
-    foreach path [find_timing_paths -path_delay min -slack_max [expr {max($margin, $boundary_margin)}] \
-                      -group_path_count 10000 -endpoint_path_count 1] {
+    foreach path [find_timing_paths -path_delay min -slack_max $margin -group_path_count 10000 -endpoint_path_count 1] {
         set pin [get_property $path endpoint]
-        set start [get_full_name [get_property $path startpoint]]
-        set start_inst [[ord::get_db_block] findInst [lindex [split $start /] 0]]
-        set from_lane [expr {[string first / $start] > 0 && $start_inst ne "NULL" && \
-            [[$start_inst getMaster] getName] eq "betio_lane"}]
-        if {[get_property $path slack] >= ($from_lane ? $boundary_margin : $margin)} continue
         lappend misses [list [get_full_name $pin] [get_property $path slack] [get_property $pin slack_max]]
     }
     return $misses
