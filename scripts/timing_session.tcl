@@ -32,10 +32,11 @@ step "linked $::env(SESSION_TOP)"
 foreach {instance spef} $::env(SESSION_SPEF) {
     if {$instance eq ""} {
         read_spef $spef
+        step "read parasitics [file tail $spef]"
     } else {
         read_spef -path $instance $spef
+        step "read parasitics [file tail $spef] under $instance"
     }
-    step "read parasitics of [expr {$instance eq {} ? {the top} : $instance}]"
 }
 
 # Read the mode's constraints as for a built tree, so that the port budgets count from the mean clock arrival
@@ -56,16 +57,90 @@ foreach pattern $::env(SESSION_TYPICAL_MACROS) {
     set_timing_derate -late 1.10 -cell_delay $cells
 }
 
-# Record the time unit, the unannotated drivers and the constraint check
+# Record the time unit and the constraint check
 figure time_scale [sta::unit_scale time]
-with_output_to_variable annotation { report_parasitic_annotation }
-if {[regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
-    figure unannotated_drivers $unannotated
-}
 with_output_to_variable problems { check_setup -verbose }
 set problems_file [open $out/check_setup.txt w]
 puts $problems_file $problems
 close $problems_file
+
+# Sort the drivers without parasitics by kind. A driver whose net has no load has no wire to extract, as on
+# an unused adder output or input port. Every other one is unexplained and fails the run.
+proc driver_kind {pin blocks} {
+    set name [get_full_name $pin]
+    set scope [lindex [split $name /] 0]
+    set own [expr {[lsearch -exact $blocks $scope] >= 0 ? $scope : ""}]
+    set loads 0
+    set crossing 0
+    set iterator [$pin connected_pin_iterator]
+    while {[$iterator has_next]} {
+        set other [$iterator next]
+        set other_scope [lindex [split [get_full_name $other] /] 0]
+        if {[lsearch -exact $blocks $other_scope] < 0} {
+            set other_scope ""
+        }
+        if {$other_scope ne $own} {
+            set crossing 1
+        }
+        if {[$other is_load]} {
+            incr loads
+        }
+    }
+    $iterator finish
+    if {$crossing} {
+        set kind block_edge
+    } elseif {[catch {llength [get_property $pin clocks]} clocks] == 0 && $clocks > 0} {
+        set kind clock
+    } elseif {[string first {[} [file dirname $name]] >= 0} {
+        set kind escaped_name
+    } else {
+        set kind other
+    }
+    return [list $kind [expr {$loads ? "unexplained" : "no_load"}]]
+}
+
+# List the drivers without full parasitics
+with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated] ||
+    ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
+    error "unreadable parasitic annotation report"
+}
+set section ""
+set drivers {}
+foreach line [split $annotation \n] {
+    if {[regexp {^Found \d+ (partially )?unannotated} $line -> partially]} {
+        set section [expr {$partially eq "" ? "none" : "partial"}]
+    } elseif {[regexp {^ (\S.*)$} $line -> name] && $section ne ""} {
+        lappend drivers $section [string trim $name]
+    }
+}
+if {[llength $drivers] / 2 != $unannotated + $partial} {
+    error "read [expr {[llength $drivers] / 2}] of [expr {$unannotated + $partial}] unannotated drivers"
+}
+# Count them by part, kind and reason
+set listing [open $out/unannotated.tsv w]
+array set counts {}
+foreach {section name} $drivers {
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL" || $pin eq ""} {
+        set sort [list unknown unexplained]
+    } else {
+        set sort [driver_kind $pin $::env(SESSION_BLOCKS)]
+    }
+    lassign $sort kind reason
+    if {$section eq "partial"} {
+        set reason unexplained
+    }
+    puts $listing [join [list $name $section $kind $reason] \t]
+    incr counts($section\t$kind\t$reason)
+}
+close $listing
+figure unannotated_drivers $unannotated
+figure partially_annotated_drivers $partial
+foreach key [lsort [array names counts]] {
+    figure unannotated {*}[split $key \t] $counts($key)
+}
+step "$unannotated drivers unannotated, $partial partially"
 
 # Report the worst and total slack of every endpoint
 foreach side $::env(SESSION_CHECKS) {

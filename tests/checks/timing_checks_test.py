@@ -13,6 +13,7 @@ PROJECT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file
 SCRIPTS = os.path.join(PROJECT, "scripts")
 sys.path.insert(0, SCRIPTS)
 cap_margin = SourceFileLoader("cap_margin", os.path.join(SCRIPTS, "cap_margin")).load_module()
+import timing_runs  # noqa: E402
 
 
 def run(command):
@@ -191,6 +192,157 @@ def scale_case(folder):
         count, "times 1.08" if scaled else "wrong", "kept" if kept else "changed")
 
 
+# A lane's output crossing into the top: the lane's part under its port, the top's part from the lane's pin
+TOP_PARASITICS = """*SPEF "ieee 1481-1999"
+*DESIGN "small_top"
+*DATE "00:00:00 Monday January 1, 2024"
+*VENDOR "none"
+*PROGRAM "none"
+*VERSION "1"
+*DESIGN_FLOW "NAME_SCOPE LOCAL" "PIN_CAP NONE"
+*DIVIDER /
+*DELIMITER :
+*BUS_DELIMITER []
+*T_UNIT 1 NS
+*C_UNIT 1 PF
+*R_UNIT 1 OHM
+*L_UNIT 1 HENRY
+
+*NAME_MAP
+*1 n_cross
+*2 n_top
+*3 u_lane0
+*4 u9
+
+*D_NET *1 0.004
+*CONN
+*I *3:rec_valid O *D betio_lane
+*I *4:D I *D DFFHQNx1_ASAP7_75t_R
+*CAP
+1 *3:rec_valid 0.001
+2 *1:1 0.002
+3 *4:D 0.001
+*RES
+1 *3:rec_valid *1:1 20.0
+2 *1:1 *4:D 30.0
+*END
+
+*D_NET *2 0.001
+*CONN
+*I *4:QN O *D DFFHQNx1_ASAP7_75t_R
+*I u8:A I *D BUFx2_ASAP7_75t_R
+*CAP
+1 *4:QN 0.001
+*RES
+1 *4:QN u8:A 5.0
+*END
+"""
+
+LANE_PARASITICS = """*SPEF "ieee 1481-1999"
+*DESIGN "small_lane"
+*DATE "00:00:00 Monday January 1, 2024"
+*VENDOR "none"
+*PROGRAM "none"
+*VERSION "1"
+*DESIGN_FLOW "NAME_SCOPE LOCAL" "PIN_CAP NONE"
+*DIVIDER /
+*DELIMITER :
+*BUS_DELIMITER []
+*T_UNIT 1 NS
+*C_UNIT 1 PF
+*R_UNIT 1 OHM
+*L_UNIT 1 HENRY
+
+*NAME_MAP
+*7 rec_valid
+*8 output3
+
+*PORTS
+rec_valid O
+
+*D_NET *7 0.0015
+*CONN
+*P rec_valid O
+*I *8:Y O *D BUFx2_ASAP7_75t_R
+*CAP
+1 rec_valid 0.0005
+2 *8:Y 0.0002
+3 *7:4 0.0006
+4 *7:4 *9:2 0.0002
+*RES
+1 *8:Y *7:4 8.0
+2 *7:4 rec_valid 4.0
+*END
+"""
+
+
+def join_case(folder):
+    top = write(os.path.join(folder, "join_top.spef"), TOP_PARASITICS)
+    lane = write(os.path.join(folder, "join_lane.spef"), LANE_PARASITICS)
+    joined = os.path.join(folder, "join_joined.spef")
+    count, missing = timing_runs.join_parasitics(top, lane, ["u_lane0"], joined)
+    text = open(joined).read()
+    _, _, nets = timing_runs.read_parasitics(joined, lambda net, names: True)
+    net = nets.get("n_cross")
+    if count != 1 or missing or set(nets) != {"n_cross"}:
+        return False, "%d nets joined, %d missing, nets %s" % (count, len(missing), sorted(nets))
+    pins = sorted(words[1] for words in net["conn"])
+    capacitance = sum(float(words[-1]) for words in net["cap"])
+    path = [(words[1], words[2]) for words in net["res"]]
+    reaches = {"u_lane0/output3:Y"}
+    for first, second in path * len(path):
+        if first in reaches or second in reaches:
+            reaches |= {first, second}
+    passed = (pins == ["u9:D", "u_lane0/output3:Y"] and abs(net["total"] - 0.0055) < 1e-12 and
+              abs(capacitance - 0.0055) < 1e-12 and "u9:D" in reaches and "rec_valid" not in text.split("*CONN")[1])
+    return passed, "pins %s, total %.4f pF, capacitance %.4f pF, load %s" % (
+        " ".join(pins), net["total"], capacitance, "reached" if "u9:D" in reaches else "cut off")
+
+
+# A stand-in timer for the flat script: every report holds one path, and the summary lists the drivers without
+# parasitics that the case asks for
+STAND_IN_TIMER = r"""#!/usr/bin/env python3
+import json, os, re
+out = os.environ["SESSION_OUT"]
+os.makedirs(os.path.join(out, "paths"), exist_ok=True)
+path = {"checks": [{"startpoint": "a", "endpoint": "b", "slack": 5e-11, "data_arrival_time": 1e-10}]}
+names = ["all_max", "all_min", "crossing_max", "crossing_min"]
+blocks = re.findall(r"[{]([^}]*)[}]", os.environ["SESSION_BLOCKS"])
+names += ["inner_%s_min" % block for block in blocks] or ["inner_design_min"]
+groups = re.findall(r"[{]([^}]*)[}]", os.environ["SESSION_GROUPS"])[::2]
+names += ["group_%s_max" % group for group in groups]
+for name in names:
+    with open(os.path.join(out, "paths", name + ".json"), "w") as handle:
+        json.dump(path, handle)
+unexplained = int(os.environ.get("STAND_IN_UNEXPLAINED", "0"))
+with open(os.path.join(out, "summary.tsv"), "w") as handle:
+    handle.write("time_scale\t1e-12\n")
+    handle.write("unannotated_drivers\t%d\npartially_annotated_drivers\t0\n" % (3 + unexplained))
+    handle.write("unannotated\tnone\tother\tno_load\t3\n")
+    if unexplained:
+        handle.write("unannotated\tnone\tblock_edge\tunexplained\t%d\n" % unexplained)
+    handle.write("slack\tmax\t50\t0\t0\nslack\tmin\t10\t0\t0\n")
+print("SESSION finished")
+"""
+
+
+def stand_in_case(folder, name, unexplained, expected, message):
+    timer = write(os.path.join(folder, "stand_in_timer"), STAND_IN_TIMER)
+    os.chmod(timer, 0o755)
+    top = write(os.path.join(folder, "join_top.spef"), TOP_PARASITICS)
+    lane = write(os.path.join(folder, "join_lane.spef"), LANE_PARASITICS)
+    netlist = write(os.path.join(folder, "empty.v"), "module small();\nendmodule\n")
+    command = [os.path.join(SCRIPTS, "flat_timing"), "--timer", timer, "--lane-netlist", netlist, "--top-netlist",
+               netlist, "--lanes", "u_lane0", "--modes", "func", "--corners", "SS", "--lane-spef", "SS=" + lane,
+               "--top-spef", "SS=" + top, "--out", os.path.join(folder, name)]
+    environment = dict(os.environ, STAND_IN_UNEXPLAINED=str(unexplained))
+    result = subprocess.run(command, capture_output=True, text=True, cwd=PROJECT, env=environment)
+    output = (result.stdout + result.stderr).strip()
+    last = output.splitlines()[-1] if output else ""
+    return result.returncode == expected and message in last, "exit %d (expected %d): %s" % (
+        result.returncode, expected, last)
+
+
 def command_case(command, expected, message):
     status, output = run(command)
     last = output.strip().splitlines()[-1] if output.strip() else ""
@@ -239,6 +391,12 @@ def main():
     record("flat_top_parasitics_missing", command_case(flat + both, 2, "cannot run: no top parasitics for corner SS"))
     record("flat_file_missing", command_case(flat + ["--lane-spef", "SS=" + spef + ".gone", "--lane-spef",
                                                      "FF=" + spef], 2, ".spef.gone does not exist"))
+
+    # Parasitics joined across a lane's edge, and the rule on drivers left without them
+    record("flat_join_edge_net", join_case(args.out))
+    record("flat_no_load_drivers", stand_in_case(args.out, "flat_no_load", 0, 0, "FLAT TIMING PASS"))
+    record("flat_unexplained_driver", stand_in_case(args.out, "flat_unexplained", 2, 2,
+                                                    "drivers without parasitics that no rule explains"))
 
     failed = [name for name, passed in results if not passed]
     print("%d passed, %d failed" % (len(results) - len(failed), len(failed)))
