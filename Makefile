@@ -4,7 +4,6 @@ include tools/tools.mk
 include flow/common/asap7.mk
 include formal/model.mk
 include mk/checks_sim.mk
-include mk/checks_timing.mk
 
 BUILD := build/flow
 THREADS := 4
@@ -187,6 +186,9 @@ early-top: $(CAP_NETLIST)
 
 TOP_DIR := $(CAP_DIR)
 include flow/betio_cap/betio_cap.mk
+
+# Checks of the final layouts, which name both levels' results
+include mk/checks_timing.mk
 
 # ----------------------------------------------------------------------------------------------------------------
 # Continuous integration: the function checks of both levels, the model's self-tests, the lane flow through
