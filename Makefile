@@ -236,7 +236,7 @@ ci-targets-lane: ci-flow-lane
 	@$(call ci_step,lane targets,scripts/check_targets lane $(LANE_RESULTS)/3_place.def)
 
 ci-check-tests: ci-flow-lane ci-flow-top
-	@$(call ci_step,targets check on broken inputs,python3 tests/checks/check_targets_test.py --lane $(LANE_RESULTS)/3_place.def --cap $(TOP_RESULTS)/3_place.def --out $(CI_DIR)/checks)
+	@$(call ci_step,targets check on broken inputs,python3 tests/checks/check_targets_test.py --lane $(LANE_RESULTS)/3_place.def --cap $(TOP_RESULTS)/3_place.def --set LANE_VIEWS=$(CI_LANE_VIEWS) --out $(CI_DIR)/checks)
 
 ci-views-lane: ci-flow-lane
 	@$(call ci_step,lane views,$(MAKE) --no-print-directory views-lane-placed)
