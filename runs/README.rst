@@ -148,6 +148,26 @@ the macros.
      - not read
      - 0
      - 5,879
+   * - `flat_timing_01 <flat_timing_01.rst>`_
+     - both, flat
+     - 4202569
+     - flat timing of the final layouts
+     - +98.6
+     - 0.0
+     - +5.3
+     - see the levels' runs
+     - see the levels' runs
+     - see the levels' runs
+   * - `cap_margin_01 <cap_margin_01.rst>`_
+     - both
+     - 4202569
+     - setup at SS with 8% more wire capacitance
+     - +96.3 (top), +96.9 (lane)
+     - 0.0
+     - not timed
+     - see the levels' runs
+     - see the levels' runs
+     - see the levels' runs
 
 A new record is named after its level, its last stage and a running number, and
 gives the commit that the run was made on. When the tree held changes that were
