@@ -149,8 +149,11 @@ Power
 -----
 
 The tile has one supply pair, VDD and VSS, with its pins on M9. Feed each rail
-at points on the tile's M9 straps under the chip's bumps, one point for each
-rail every 50 um. The tile keeps static IR drop within 2.0% of the supply in
+through bumps on a 50 um grid, the ground bumps offset by half a pitch, each
+a pad of at least 16 um over the tile's M9 straps of its rail. The tile's
+analysis assumes exactly that; a bump map with fewer or smaller pads must be
+analysed again, because a single feed point a bump read 2.7% to 3.0% on the
+first grid. The tile keeps static IR drop within 2.0% of the supply in
 its own grid and 1.0% in each lane, 3% in all from the feed points. Drops in
 the chip's grid above the feed points come on top of that. The SRAM figures
 used for the analysis are 3.5 mW per 256x128 macro (eight at the top), 2.0 mW

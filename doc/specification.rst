@@ -758,9 +758,13 @@ tracks.
 
 The top's power grid has M1 and M2 rails, M7 straps at a 5.4 um pitch that
 join each lane's M6 pins and carry power over the lanes, and M8 and M9 straps
-(10.8 and 12.5 um pitch) that form the mesh. M7 also runs vertical signals.
-The top is fed at points on its M9 straps under the chip's bumps, one point
-for each rail every 50 um.
+(5.4 and 6.25 um pitch, 1.6 um wide) that form the mesh. M7 also runs vertical
+signals. The top is fed through the chip's bumps, one for each rail every
+50 um, the ground bumps offset by half a pitch. Each bump is taken as a 16 um
+pad over the M9 straps of its rail, which it feeds along the pad's width. The
+mesh is twice as dense as the first plan because each lane draws its current
+(31.2 mW on the workload) through it: at the first plan's pitch the top read
+2.09% on VSS.
 
 Static IR drop may reach 3% of the supply on each rail. Because the drops of
 the two levels add, 1.0% is given to the lane and 2.0% to the top. The SRAM
