@@ -168,6 +168,16 @@ the macros.
      - see the levels' runs
      - see the levels' runs
      - see the levels' runs
+   * - `top_signoff_03 <top_signoff_03.rst>`_
+     - ``betio_cap``
+     - cf7e31e (layout of 2d4759f)
+     - GDS, whole sign-off: SIGNOFF PASS
+     - +98.6
+     - 0.0
+     - +5.3
+     - 7
+     - 0
+     - 5,777
 
 A new record is named after its level, its last stage and a running number, and
 gives the commit that the run was made on. When the tree held changes that were

@@ -1,4 +1,20 @@
 name,figure,value
+betio_cap,bench_lookup_cycles,2
+betio_cap,bench_records,2605
+betio_cap,bench_records_lost,0
+betio_cap,cell_area_um2,5777.15
+betio_cap,core_area_um2,100344
+betio_cap,die_area_um2,101899
+betio_cap,excepted_endpoints,8
+betio_cap,exceptions,8
+betio_cap,hold_slack_ns,0.005331
+betio_cap,max_delays_ns,0.9412
+betio_cap,period_ns,0.9412
+betio_cap,power_mw,186.419
+betio_cap,setup_slack_ns,0.098562
+betio_cap,synth_cells,25935
+betio_cap,timed_endpoints,35870
+betio_cap,wire_length_um,513746
 betio_lane,bench_cycles_per_codeword,176
 betio_lane,cell_area_um2,3776.67
 betio_lane,core_area_um2,8654.69
