@@ -97,7 +97,7 @@ Open:
   and the kit-update ECO are not built yet.
 
 `make ci` passed in a fresh clone with an empty HOME on commit 4202569, 14 steps in 27 min 48
-s. Later commits change documents and run records only.
+s. Later commits change documents, run records and the routed picture's width only.
 
 ## Building and testing
 
