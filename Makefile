@@ -189,24 +189,31 @@ include flow/betio_cap/betio_cap.mk
 
 # Checks of the final layouts, which name both levels' results
 include mk/checks_timing.mk
+include mk/signoff.mk
 
 # ----------------------------------------------------------------------------------------------------------------
 # Continuous integration: the function checks of both levels, the model's self-tests, the lane flow through
 # placement with its equivalence, views and targets, and the early sign-off runs of both levels. Each step
-# reports its time, and `make --keep-going ci` runs every step that does not wait on a failed one.
+# reports its time, and `make --keep-going ci` runs every step that does not wait on a failed one. The lane's flow
+# comes first because the top's flow and the simulation checks wait on it.
 
 CI_DIR := build/ci
 
 # The benches and the mutants check run on every landing, and coverage has joined them since the RTL froze.
 CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
-CI_STEPS := ci-function-lane ci-function-top ci-model ci-flow-lane ci-equiv-lane ci-targets-lane ci-check-tests \
+CI_STEPS := ci-flow-lane ci-function-top ci-function-lane ci-model ci-equiv-lane ci-targets-lane ci-check-tests \
 	ci-views-lane ci-early-lane ci-flow-top ci-targets-top ci-early-top ci-check-sim ci-timing-checks
 .PHONY: ci ci-steps check-tools $(CI_STEPS)
 
-ci_step = start=$$(date +%s); echo "CI step $(1): started"; \
-	if $(2); then echo "CI step $(1): passed in $$(( $$(date +%s) - start )) s"; \
-	else echo "CI step $(1): FAILED after $$(( $$(date +%s) - start )) s"; exit 1; fi
+# Steps run side by side, so each writes its own log and shows its end only when it fails.
+empty :=
+space := $(empty) $(empty)
+ci_log = $(CI_DIR)/logs/$(subst $(space),_,$(1)).log
+ci_step = start=$$(date +%s); mkdir -p $(CI_DIR)/logs; echo "CI step $(1): started"; \
+	if ( $(2) ) > $(call ci_log,$(1)) 2>&1; then echo "CI step $(1): passed in $$(( $$(date +%s) - start )) s"; \
+	else echo "CI step $(1): FAILED after $$(( $$(date +%s) - start )) s, log $(call ci_log,$(1))"; \
+	tail -20 $(call ci_log,$(1)) | sed 's/^/  /'; exit 1; fi
 
 ci: $(CI_STEPS)
 
@@ -261,4 +268,4 @@ ci-check-sim: ci-flow-lane ci-flow-top
 	@$(call ci_step,simulation checks on broken inputs,$(MAKE) --no-print-directory LANE_SCAN_STAGE=3_place test-checks-sim)
 
 ci-timing-checks:
-	@$(call ci_step,timing and IR checks on broken inputs,$(MAKE) --no-print-directory test-timing-checks)
+	@$(call ci_step,timing and IR checks on broken inputs,$(MAKE) --no-print-directory test-timing-checks test-signoff-steps)

@@ -1,0 +1,86 @@
+# Release run: both levels rebuilt to GDS, signed off, and checked by the project's own scripts
+
+SIGNOFF_STEP_DIR := build/signoff_steps
+SIGNOFF_JOBS ?= 6
+LAYOUT_THREADS ?= 8
+LANE_SIGNOFF_JOBS ?= 6
+CAP_SIGNOFF_JOBS ?= 8
+SIGNOFF_RECORD ?= --record
+
+SIGNOFF_STEPS := lane-layout lane-views top-layout lane-signoff top-signoff reset-lane reset-top axi-reset \
+	scan-lane scan-top targets-lane targets-top flat-timing cap-margin-lane cap-margin-top ir-total
+
+.PHONY: signoff signoff-steps test-signoff-steps $(addprefix step-,$(SIGNOFF_STEPS))
+
+# Run every step that its inputs allow, then judge them all. A step whose inputs failed counts as not run.
+signoff:
+	@rm -rf $(SIGNOFF_STEP_DIR)
+	@mkdir -p $(SIGNOFF_STEP_DIR)
+	@echo "Release run on $$(git rev-parse --short HEAD 2>/dev/null || echo 'an unversioned tree'), $$(nproc) cores"
+	@started=$$(date +%s); \
+	$(MAKE) --no-print-directory --keep-going -j $(SIGNOFF_JOBS) signoff-steps; \
+	scripts/step_verdict --name signoff --wall $$(( $$(date +%s) - started )) $(SIGNOFF_STEP_DIR) $(SIGNOFF_STEPS)
+
+signoff-steps: $(addprefix step-,$(SIGNOFF_STEPS))
+
+step = scripts/run_step $(1) $(SIGNOFF_STEP_DIR) $(2)
+sub_make = $(MAKE) --no-print-directory
+
+# Layouts: the lane, its views, then the top on them
+step-lane-layout:
+	@$(call step,lane-layout,$(sub_make) THREADS=$(LAYOUT_THREADS) final-lane)
+
+step-lane-views: step-lane-layout
+	@$(call step,lane-views,$(sub_make) views-lane)
+
+step-top-layout: step-lane-views
+	@$(call step,top-layout,$(sub_make) THREADS=$(LAYOUT_THREADS) final-top)
+
+# Sign-off of each level; the top's levels check reads the lane's run
+step-lane-signoff: step-lane-layout
+	@$(call step,lane-signoff,signoff run signoff/betio_lane.toml -j $(LANE_SIGNOFF_JOBS) $(SIGNOFF_RECORD) \
+		--out $(LANE_SIGNOFF_DIR))
+
+step-top-signoff: step-top-layout step-lane-signoff
+	@$(call step,top-signoff,signoff run signoff/betio_cap.toml -j $(CAP_SIGNOFF_JOBS) $(SIGNOFF_RECORD) \
+		--out $(CAP_SIGNOFF_DIR))
+
+# Simulations: reset from the RTL, scan on the final layouts
+step-reset-lane:
+	@$(call step,reset-lane,$(sub_make) reset-xcheck-lane)
+
+step-reset-top:
+	@$(call step,reset-top,$(sub_make) reset-xcheck-top)
+
+step-axi-reset:
+	@$(call step,axi-reset,$(sub_make) axi-reset-check)
+
+step-scan-lane: step-lane-layout
+	@$(call step,scan-lane,$(sub_make) scan-flush-lane)
+
+step-scan-top: step-top-layout
+	@$(call step,scan-top,$(sub_make) scan-flush-top)
+
+# Targets of the final layouts
+step-targets-lane: step-lane-layout
+	@$(call step,targets-lane,$(sub_make) targets-lane-final)
+
+step-targets-top: step-top-layout
+	@$(call step,targets-top,$(sub_make) targets-top-final)
+
+# Timing and IR across the levels, from the sign-off runs
+step-flat-timing: step-lane-signoff step-top-signoff
+	@$(call step,flat-timing,$(sub_make) flat-timing)
+
+step-cap-margin-lane: step-lane-signoff
+	@$(call step,cap-margin-lane,$(sub_make) cap-margin-lane)
+
+step-cap-margin-top: step-lane-signoff step-top-signoff
+	@$(call step,cap-margin-top,$(sub_make) cap-margin-top)
+
+step-ir-total: step-lane-signoff step-top-signoff
+	@$(call step,ir-total,$(sub_make) ir-total)
+
+# The step runner and verdict on passing, failing, missing and unreadable steps
+test-signoff-steps:
+	python3 tests/checks/step_verdict_test.py
