@@ -862,6 +862,68 @@ macro output, without the check of outstanding records, with one lane's pulse
 path three cycles longer, with a lag margin below the largest lag or without
 the output reservation, the model fails.
 
+Size
+----
+
+The plan estimated about 24,000 cells for each lane and about 14,000 for the
+top's own logic. The lane synthesizes to 21,461 cells. The top's own logic
+synthesizes to 25,935 standard cells, besides its four lanes and eight
+tracker macros, so it is 85% over its estimate. The difference is storage
+that the estimate left out: three 256-bit record registers per lane in the
+merge, the 4-entry output queue of 256-bit records, four registered 128-bit
+tracker words and 39 32-bit event counters. Nothing was added to reach a size,
+and the sign-off size check allows twice each estimate.
+
+The table counts the top's synthesized netlist by unit with
+``scripts/cells_by_unit``. Registers and clock gates carry their unit's name.
+A combinational cell is counted with the unit whose registers its output
+reaches first, and with "ports and lanes" when it drives only output ports
+and lane inputs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+     - Registers and clock gates
+     - Main storage
+   * - AXI registers and counters (``u_regs``)
+     - 7,864
+     - 1,408
+     - 39 32-bit counters, filters and configuration
+   * - Merge (``u_merge``)
+     - 7,509
+     - 3,424
+     - three 256-bit record registers per lane
+   * - Exchange tracker logic (``u_tracker``)
+     - 4,753
+     - 1,208
+     - four registered 128-bit words, lookup pipeline
+   * - Output queue (``u_output``)
+     - 4,189
+     - 1,298
+     - four 256-bit entries
+   * - Band stages (``g_band``)
+     - 734
+     - 608
+     - record and time-bus stages between lanes and merge
+   * - Top registers (time bus, configuration copies, core reset)
+     - 118
+     - 98
+     -
+   * - Reset synchronizers
+     - 6
+     - 4
+     -
+   * - Logic into output ports and lane inputs
+     - 762
+     - 0
+     -
+   * - Total
+     - 25,935
+     - 8,048
+     -
+
 RTL freeze
 ----------
 
