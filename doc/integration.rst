@@ -118,32 +118,185 @@ synchronizer.
 Views handed off
 ----------------
 
+``make handoff`` writes the views of both levels, for the released kit and for
+the kit update, into ``build/handoff/KIT/LEVEL/``, where KIT is ``released``
+or ``updated`` and LEVEL is ``betio_lane`` or ``betio_cap``. Every step is a
+session on one thread, so run it as ``make -j 2 handoff``. ``make
+handoff-released`` and ``make handoff-updated`` build one kit, and ``make
+handoff-KIT-LEVEL`` (for example ``handoff-updated-betio_lane``) one level of
+it. The released views come from each level's routed layout (``6_final.odb``,
+``6_final.def`` and ``6_final.gds`` of its flow). The kit update's views come
+from the ECO's layouts in ``build/eco/LEVEL/`` and the extraction rules that
+``make kit-update`` writes. Once both levels are routed, the released half
+takes about 70 s. The views are built and never committed.
+
 .. list-table::
    :header-rows: 1
 
    * - View
-     - Content
+     - Files
+     - Made by
    * - GDS
-     - the tile's layout with the lanes merged in
+     - ``LEVEL.gds``
+     - a copy of the routed layout's GDS. The tile's holds the lanes' layout,
+       merged in by its flow.
    * - LEF
-     - abstract of the tile: outline, pins, blockages on M1 to M7, power pins
-       on M9
-   * - Liberty, slow and fast
-     - timing model of the tile at SS 0.63 V 100 C and FF, with the clock
-       insertion delays
-   * - Verilog netlist
-     - the routed netlist of the top, with the lanes as instances of
-       ``betio_lane``, and the lane's own netlist
+     - ``LEVEL.lef``
+     - ``write_abstract_lef -bloat_occupied_layers`` on the routed database.
+       The signal pins are on M5, and every layer in use is blocked over the
+       whole outline (M1 to M6 in the lane, M1 to M9 in the tile). The supply
+       pins are the lane's M6 straps and the tile's M9 straps.
+   * - Liberty
+     - ``LEVEL_SS.lib``, ``LEVEL_TT.lib``, ``LEVEL_FF.lib``
+     - ``write_timing_model``, one session for each corner
+   * - Netlist
+     - ``LEVEL.v``
+     - the routed database's netlist without taps and fill. The tile's netlist
+       holds the four lanes as instances of ``betio_lane``.
    * - SPEF
-     - extracted parasitics of the top and of the lane
+     - ``LEVEL_SS.spef``, ``LEVEL_TT.spef``, ``LEVEL_FF.spef``
+     - ``extract_parasitics`` on the routed database
    * - SDC
-     - constraints of each mode (``func`` and ``shift``) at both levels
+     - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
+     - ``write_sdc`` after the mode's committed constraints are read
    * - Pin order
-     - the south and north pin lists above, written by the pin placement
-       script
+     - ``LEVEL.pins``
+     - ``scripts/pin_order`` from the routed DEF
 
-The timing of the tracker SRAMs rests on a typical-only model with a 10%
-derate, so every figure through them is an estimate.
+Timing models
+~~~~~~~~~~~~~
+
+Each model is written in a session that holds one corner's cells, the level's
+SPEF and its main constraints (``constraints/LEVEL.sdc``) without the
+``set_driving_cell`` lines, with every clock propagated. Two things are
+avoided this way. With several corners loaded, every model would take the
+slow corner's clock-to-output. An input driver would be counted into every
+arc, and the chip adds its own. The lane's models are written by
+``flow/betio_lane/views.tcl``, the same script that writes the lane's views
+for the tile's layout, and they are identical to those views. The tile's model
+is written by ``flow/betio_cap/views.tcl``. It is one model of the whole tile,
+in which each lane is timed through the lane's hand-off model of the same
+corner and kit.
+
+The main constraints hold no case analysis, so the models also contain the
+arcs of ``scan_en``, ``test_mode`` and the scan ports, timed against the
+functional clocks. The largest input setup of the tile is that of ``scan_en``,
+whose buffer tree reaches every scan flop. Hold ``scan_en`` and ``test_mode``
+at 0 by case analysis in functional timing. The tile's released models give
+these figures (ps).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - SS
+     - TT
+     - FF
+   * - Clock insertion, largest
+     - 418.1
+     - 286.9
+     - 229.5
+   * - Clock insertion, smallest
+     - 320.2
+     - 231.2
+     - 179.4
+   * - Input setup, largest
+     - 887.2
+     - 583.5
+     - 425.2
+   * - Input hold, largest
+     - 305.2
+     - 224.2
+     - 175.4
+   * - Clock to output, largest
+     - 659.7
+     - 473.4
+     - 369.4
+   * - Clock to output, smallest
+     - 438.4
+     - 318.1
+     - 248.1
+
+The SRAMs (``fakeram_256x128`` at the top, ``fakeregfile_128x64`` and
+``fakeregfile_64x64`` in each lane) have typical Liberty only. Every session
+takes that view at all three corners, with the 10% derate of the constraints.
+No port path of either level starts or ends at an SRAM pin, so no arc of the
+models rests on an SRAM view. The tile's model session counts these paths at
+every corner, and the lane's were counted once in a session of their own.
+Every figure of timing inside a level that passes an SRAM is an estimate. This
+includes the worst slacks that the constraints step prints, the tracker's
+read and compare, and the paths through the codeword buffer and the record
+FIFO.
+
+Parasitics
+~~~~~~~~~~
+
+Each SPEF is extracted from the level's routed database by
+``scripts/handoff_spef.tcl``, which runs ``extract_parasitics`` with model 0
+of the rules and keeps the coupling capacitances. The released kit uses the
+platform's rules, ``$FLOW_HOME/platforms/asap7/rcx_patterns.rules``. The kit
+update uses ``build/kit_update/rcx_patterns.rules``, a copy of them with every
+capacitance of M1 to M7 raised by 8%. The ASAP7 rules hold one model and no
+separate minimum or maximum RC, so one extraction serves every corner. It is
+written three times, and the SS, TT and FF files of one kit are identical.
+Sign-off extracts with the same rules at every corner, and the ECO's
+configurations with the updated ones. The released extraction gives the same
+total capacitance as the flow's own ``6_final.spef``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Nets, released
+     - Capacitance, released
+     - Nets, updated
+     - Capacitance, updated
+   * - ``betio_lane``
+     - 23,843
+     - 18.582 pF
+     - 23,847
+     - 20.069 pF (+8.0%)
+   * - ``betio_cap``
+     - 36,989
+     - 82.895 pF
+     - not built yet
+     - not built yet
+
+The tile's SPEF holds the tile's own nets, which end at the lanes' pins. For
+flat timing, read the lane's SPEF once for each lane with ``read_spef -path
+u_laneN``.
+
+Constraints
+~~~~~~~~~~~
+
+The committed constraints set the port delays from the mean clock arrival
+through a procedure of the sign-off tool, which is not handed off. The mode's
+files, as ``signoff/LEVEL.toml`` lists them (``LEVEL_func.sdc`` and then
+``LEVEL.sdc`` for ``func``, ``LEVEL_shift.sdc`` for ``shift``), are therefore
+read on the routed level with all three corners loaded, and
+``scripts/handoff_sdc.tcl`` writes them back with ``write_sdc``. Each port
+delay then names one register clock pin (``-reference_pin``), the one nearest
+the mean clock arrival over all three corners, and each driving cell is named
+by cell alone, so that the libraries of any corner can take it. A second
+session reads the written file alone, and the step fails unless it gives the
+same worst setup and hold slack at every corner. Sign-off picks the reference
+pin of each corner alone. Against that, the written files give the same hold
+slack at every corner, and setup slack up to 1.4 ps smaller (the tile's
+``func`` mode at FF). The reasons for the exceptions are given in the
+committed files only.
+
+Pin order
+~~~~~~~~~
+
+``scripts/pin_order`` reads the routed DEF and writes one line for each
+signal pin: edge, index along the edge, name, position of the shape's centre
+in um, layer and direction. The south and north edges run west to east, and
+the east and west edges south to north. The supply pins follow, with their
+layers. The script fails on a pin statement that it cannot read, a pin that
+is not placed, and a pin that does not touch exactly one edge of the die.
+``make test-pin-order`` runs it on broken files of each kind and on the
+placed lane's DEF. The kit update keeps every pin, so the lane's two pin
+files are identical but for their first line.
 
 Power
 -----
