@@ -14,6 +14,13 @@ PHONY_LANE = lane synth-lane floorplan-lane place-lane cts-lane final-lane early
 
 all: lane
 
+# A stage is redone when the content of its inputs changes, not their dates, so that a new checkout reuses the
+# build folder. $(call content_stamp,NAME,FILES,SETTINGS) names a file whose date changes only with them.
+STAMP_DIR := build/stamps
+content_stamp = $(shell mkdir -p $(STAMP_DIR) && { cat $(2) && echo '$(3)'; } | sha1sum > $(STAMP_DIR)/$(1).new && \
+	{ cmp -s $(STAMP_DIR)/$(1).new $(STAMP_DIR)/$(1) && rm $(STAMP_DIR)/$(1).new || mv $(STAMP_DIR)/$(1).new $(STAMP_DIR)/$(1); } \
+	&& echo $(STAMP_DIR)/$(1) || echo $(STAMP_DIR)/missing-input-of-$(1))
+
 # Source lists come from the design descriptions
 design_files = $(shell python3 -c 'import glob, json, sys; d = json.load(open(sys.argv[1])); print(" ".join(f for p in d["files"] for f in sorted(glob.glob(p))))' $(1))
 
@@ -40,7 +47,7 @@ lane: place-lane
 
 synth-lane: $(LANE_NETLIST)
 
-$(LANE_NETLIST): $(LANE_SOURCES) $(LANE_SDC) tools/synth.tcl Makefile
+$(LANE_NETLIST): $(call content_stamp,lane_synthesis,$(LANE_SOURCES) $(LANE_SDC) tools/synth.tcl tools/tools.mk,$(LANE_LIBERTY) $(LANE_MARGINS) $(ASAP7_SYNTH_DONT_USE))
 	@echo "Synthesis of betio_lane"
 	@test -n "$(LANE_SOURCES)" || { echo "No lane sources in designs/betio_lane.json"; exit 1; }
 	@mkdir -p $(LANE_DIR)/synth
@@ -51,7 +58,7 @@ $(LANE_NETLIST): $(LANE_SOURCES) $(LANE_SDC) tools/synth.tcl Makefile
 # netlist copy, so that they leave synthesis to the rule above.
 LANE_LAYOUT_FILES := $(filter-out flow/betio_lane/views.tcl,$(wildcard flow/betio_lane/* flow/common/*.tcl))
 
-$(LANE_RESULTS)/1_2_yosys.v: $(LANE_NETLIST) $(LANE_LAYOUT_FILES)
+$(LANE_RESULTS)/1_2_yosys.v: $(LANE_NETLIST) $(call content_stamp,lane_layout,$(LANE_LAYOUT_FILES) $(LANE_SDC))
 	rm -rf $(LANE_DIR)/results $(LANE_DIR)/logs $(LANE_DIR)/reports $(LANE_DIR)/objects
 	@mkdir -p $(LANE_RESULTS)
 	cp $< $@
@@ -175,7 +182,7 @@ top: synth-top
 
 synth-top: $(CAP_NETLIST)
 
-$(CAP_NETLIST): $(CAP_SOURCES) $(CAP_SDC) tools/synth.tcl Makefile
+$(CAP_NETLIST): $(call content_stamp,top_synthesis,$(CAP_SOURCES) $(CAP_SDC) tools/synth.tcl tools/tools.mk,$(CAP_LIBERTY) $(ASAP7_SYNTH_DONT_USE))
 	@echo "Synthesis of betio_cap"
 	@mkdir -p $(CAP_DIR)/synth
 	@$(call run_synthesis,betio_cap,$(CAP_DIR)/synth,$(CAP_SOURCES),$(CAP_SDC),$(CAP_LIBERTY),betio_lane)
@@ -189,6 +196,11 @@ include flow/betio_cap/betio_cap.mk
 
 # Checks of the final layouts, which name both levels' results
 include mk/checks_timing.mk
+
+# The kit update's ECO of both levels, and the hand-off views of both kits
+include mk/eco.mk
+include mk/handoff.mk
+
 include mk/signoff.mk
 
 # ----------------------------------------------------------------------------------------------------------------

@@ -29,7 +29,7 @@ $(LANE_VIEW_FILES):
 TOP_LAYOUT_FILES := $(filter-out %/congestion.tcl %/picture.tcl %/supply_points.tcl,$(wildcard flow/betio_cap/*.tcl flow/betio_cap/config.mk flow/common/*.tcl)) \
 	constraints/betio_cap_flow.sdc
 
-$(TOP_RESULTS)/1_2_yosys.v: $(TOP_NETLIST) $(TOP_SDC) $(LANE_VIEW_FILES) $(TOP_LAYOUT_FILES)
+$(TOP_RESULTS)/1_2_yosys.v: $(TOP_NETLIST) $(LANE_VIEW_FILES) $(call content_stamp,top_layout_$(subst /,_,$(TOP_DIR)),$(TOP_SDC) $(TOP_LAYOUT_FILES))
 	rm -rf $(TOP_DIR)/results $(TOP_DIR)/logs $(TOP_DIR)/reports $(TOP_DIR)/objects
 	@mkdir -p $(TOP_RESULTS)
 	cp $(TOP_NETLIST) $@
