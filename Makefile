@@ -17,8 +17,8 @@ all: lane
 # A stage is redone when the content of its inputs changes, not their dates, so that a new checkout reuses the
 # build folder. $(call content_stamp,NAME,FILES,SETTINGS) names a file whose date changes only with them.
 STAMP_DIR := build/stamps
-content_stamp = $(shell mkdir -p $(STAMP_DIR) && { cat $(2) && echo '$(3)'; } | sha1sum > $(STAMP_DIR)/$(1).new && \
-	{ cmp -s $(STAMP_DIR)/$(1).new $(STAMP_DIR)/$(1) && rm $(STAMP_DIR)/$(1).new || mv $(STAMP_DIR)/$(1).new $(STAMP_DIR)/$(1); } \
+content_stamp = $(shell mkdir -p $(STAMP_DIR) && new=$(STAMP_DIR)/$(1).$$$$$$$$ && { cat $(2) && echo '$(3)'; } | sha1sum > $$new && \
+	{ cmp -s $$new $(STAMP_DIR)/$(1) && rm $$new || mv $$new $(STAMP_DIR)/$(1); } \
 	&& echo $(STAMP_DIR)/$(1) || echo $(STAMP_DIR)/missing-input-of-$(1))
 
 # Source lists come from the design descriptions
