@@ -17,9 +17,9 @@ all: lane
 # A stage is redone when the content of its inputs changes, not their dates, so that a new checkout reuses the
 # build folder. $(call content_stamp,NAME,FILES,SETTINGS) names a file whose date changes only with them.
 STAMP_DIR := build/stamps
-content_stamp = $(shell mkdir -p $(STAMP_DIR) && new=$(STAMP_DIR)/$(1).$$$$$$$$ && { cat $(2) && echo '$(3)'; } | sha1sum > $$new && \
-	{ cmp -s $$new $(STAMP_DIR)/$(1) && rm $$new || mv $$new $(STAMP_DIR)/$(1); } \
-	&& echo $(STAMP_DIR)/$(1) || echo $(STAMP_DIR)/missing-input-of-$(1))
+content_stamp = $(shell mkdir -p $(STAMP_DIR) && new=$(STAMP_DIR)/$(1).$$$$$$$$ && cat $(2) > $$new && echo '$(3)' >> $$new && \
+	sha1sum < $$new > $$new.sum && rm $$new && { cmp -s $$new.sum $(STAMP_DIR)/$(1) && rm $$new.sum || mv $$new.sum $(STAMP_DIR)/$(1); } \
+	&& echo $(STAMP_DIR)/$(1) || { rm -f $$new $$new.sum; echo $(STAMP_DIR)/missing-input-of-$(1); })
 
 # Source lists come from the design descriptions
 design_files = $(shell python3 -c 'import glob, json, sys; d = json.load(open(sys.argv[1])); print(" ".join(f for p in d["files"] for f in sorted(glob.glob(p))))' $(1))
