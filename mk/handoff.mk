@@ -99,19 +99,20 @@ $(3)/$(2).lef: $(HANDOFF_$(1)_$(2)_ODB) $(4)/$(2)_views.sdc $(HANDOFF_$(2)_VIEWS
 	VIEW_LIBERTY='$(call handoff_liberty,$(1),$(2),SS)' $$(call run_layout,$(HANDOFF_$(2)_VIEWS),$(4)/$(2)_lef.log)
 
 # Each mode's constraints are written as the timer holds them, then read back alone, and must give the same
-# worst slack at every corner.
+# worst slack at every corner and the same slack at every port.
 $(foreach mode,$(call handoff_modes,$(2)),$(3)/$(2)_$(mode).sdc): $(3)/$(2)_%.sdc: $(HANDOFF_$(1)_$(2)_ODB) \
 		$(foreach corner,$(HANDOFF_CORNERS),$(3)/$(2)_$(corner).spef $(call handoff_lane_view,$(1),$(2),$(corner))) \
 		$(call handoff_level_files,$(2)) scripts/handoff_sdc.tcl
 	@echo "Constraints of $(2), mode $$*, $(1) kit"
 	@$$(call handoff_sdc_session,$(1),$(2),$(3),$$(call handoff_mode_files,$(2),$$*),$(4)/$(2)_$$*.sdc,$(4)/$(2)_$$*_sdc.log)
 	@$$(call handoff_sdc_session,$(1),$(2),$(3),$(4)/$(2)_$$*.sdc,,$(4)/$(2)_$$*_sdc_check.log)
-	@grep "^worst slack" $(4)/$(2)_$$*_sdc.log > $(4)/$(2)_$$*_sdc.slack
-	@grep "^worst slack" $(4)/$(2)_$$*_sdc_check.log > $(4)/$(2)_$$*_sdc_check.slack
-	@test -s $(4)/$(2)_$$*_sdc.slack || { echo "No slack from the constraints of mode $$*"; exit 1; }
+	@grep -E "^(worst|port) slack" $(4)/$(2)_$$*_sdc.log > $(4)/$(2)_$$*_sdc.slack || true
+	@grep -E "^(worst|port) slack" $(4)/$(2)_$$*_sdc_check.log > $(4)/$(2)_$$*_sdc_check.slack || true
+	@grep -q "^worst slack" $(4)/$(2)_$$*_sdc.slack || { echo "No slack from the constraints of mode $$*"; exit 1; }
 	@cmp -s $(4)/$(2)_$$*_sdc.slack $(4)/$(2)_$$*_sdc_check.slack || { echo "The written constraints of mode $$* time \
-		differently:"; diff $(4)/$(2)_$$*_sdc.slack $(4)/$(2)_$$*_sdc_check.slack; exit 1; }
-	@sed "s/^/Mode $$* of $(2), $(1) kit: /" $(4)/$(2)_$$*_sdc.slack
+		differently:"; diff $(4)/$(2)_$$*_sdc.slack $(4)/$(2)_$$*_sdc_check.slack | head -20; exit 1; }
+	@grep "^worst slack" $(4)/$(2)_$$*_sdc.slack | sed "s/^/Mode $$* of $(2), $(1) kit: /"
+	@echo "Mode $$* of $(2), $(1) kit: $$$$(grep -c '^port slack' $(4)/$(2)_$$*_sdc.slack) ports time the same"
 	@cp $(4)/$(2)_$$*.sdc $$@
 endef
 

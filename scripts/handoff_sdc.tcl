@@ -19,9 +19,22 @@ foreach file $::env(SDC_FILES) {
 }
 set_propagated_clock [all_clocks]
 
+# Report the worst slack of each corner and the slack at every port, over all corners, so that a written file
+# that lost a port's delay, load, driver or case analysis shows
 foreach corner $::env(SDC_CORNERS) {
     puts [format "worst slack %s max %.2f min %.2f" $corner [worst_slack -max -corner $corner] \
         [worst_slack -min -corner $corner]]
+}
+proc slack_text {value} {
+    if {[string is double -strict $value]} {
+        return [format %.2f $value]
+    }
+    return $value
+}
+foreach port [lsort -command {apply {{a b} {string compare [get_full_name $a] [get_full_name $b]}}} \
+        [concat [all_inputs] [all_outputs]]] {
+    puts "port slack [get_full_name $port] max [slack_text [get_property $port slack_max]]\
+        min [slack_text [get_property $port slack_min]]"
 }
 
 # Write the constraints as the timer holds them, with the driver named by cell alone. The writer adds the
