@@ -279,7 +279,8 @@ delay then names one register clock pin (``-reference_pin``), the one nearest
 the mean clock arrival over all three corners, and each driving cell is named
 by cell alone, so that the libraries of any corner can take it. A second
 session reads the written file alone, and the step fails unless it gives the
-same worst setup and hold slack at every corner. Sign-off picks the reference
+same worst setup and hold slack at every corner and the same slack at every
+port. Sign-off picks the reference
 pin of each corner alone. Against that, the written files give the same hold
 slack at every corner, and setup slack up to 1.4 ps smaller (the tile's
 ``func`` mode at FF). The reasons for the exceptions are given in the
