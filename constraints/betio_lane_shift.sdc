@@ -8,10 +8,8 @@ create_clock -name clk -period $period [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
-# Select the scan inputs of every register.
-set_case_analysis 1 [get_ports scan_en]
-
-# Open every clock gate so that each chain shifts on every edge.
+# Open every clock gate so that each chain shifts on every edge. The scan enable stays free and is timed as an
+# input below, so that its tree to every scan flop, shift and capture are all timed at the shift clock.
 set_case_analysis 1 [get_ports test_mode]
 
 # On-chip variation
@@ -31,7 +29,7 @@ set_load 10 [all_outputs]
 # Port budgets from the mean clock arrival
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
-set data_inputs [get_ports {rst_n scan_in[*] phy_data[*] phy_valid time_bus[*] rec_credit cfg_enable cfg_nvme_type[*]}]
+set data_inputs [get_ports {rst_n scan_en scan_in[*] phy_data[*] phy_valid time_bus[*] rec_credit cfg_enable cfg_nvme_type[*]}]
 set_input_delay {*}$outside -max 1000 $data_inputs
 set_input_delay {*}$outside -min 0 $data_inputs
 set_output_delay {*}$outside -max 1000 [all_outputs]
