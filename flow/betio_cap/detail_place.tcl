@@ -8,6 +8,9 @@ source $::env(COMMON_DIR)/checks.tcl
 # across the east column run up to 400 um; the clock-tree step would repair them anyway. Note the figures before.
 estimate_parasitics -placement
 puts [format "Before setup repair: setup WNS %.1f ps, TNS %.1f ps" [worst_slack -max] [total_negative_slack -max]]
+# Bar the don't-use cells first: the flow's detailed placement step does not, and this repair would otherwise
+# bring in the fractional-drive cells.
+set_dont_use $::env(DONT_USE_CELLS)
 repair_timing -setup -skip_last_gasp
 detailed_placement
 
