@@ -50,6 +50,7 @@
       "+test=basic",
       "+test=burst",
       "+test=lock",
+      "+test=lock +case=lane_lock_early",
       "+test=reset",
       "+test=blocks",
       "+test=overflow",

@@ -311,6 +311,24 @@ class LanePlan:
         return lane.phy_lines(stream, bits, self.pattern, self.garbage)
 
 
+class PausedPattern(lane.PhyPattern):
+    # The PHY holds valid low for a stretch of cycles and then goes on with its pattern, so no bit is lost
+    def __init__(self, kind, start, cycles, phase=0, lead=0):
+        super().__init__(kind, phase, lead)
+        self.start = start
+        self.cycles = cycles
+
+    def valid(self, cycle):
+        if cycle < self.start:
+            return super().valid(cycle)
+        if cycle < self.start + self.cycles:
+            return False
+        return super().valid(cycle - self.cycles)
+
+    def describe(self):
+        return f"{super().describe()}, paused for {self.cycles} cycles from cycle {self.start}"
+
+
 def header(rng, r_ctl=0x06, s_id=0x010101, d_id=0x020202, frame_type=NVME, f_ctl=F_CTL_COMMAND,
            ox_id=None, rx_id=0xFFFF):
     return fc.Header(r_ctl=r_ctl, d_id=d_id, cs_ctl=0, s_id=s_id, type=frame_type, f_ctl=f_ctl,
@@ -808,6 +826,62 @@ that a new hunt starting 0 to 5 codewords after the third uncorrectable codeword
 records and counts. Codewords before {bad - 1} and from {resume} on carry 0 to 7 symbol errors.
 """
     return finish_lane_case("lane_lock", out, plan, codewords, description, after_loss=True)
+
+
+def case_lane_lock_early(out):
+    rng = random.Random(313)
+    plan = LanePlan(offset=2, pattern=lane.PhyPattern("smooth", phase=19, lead=3), seed=3013)
+    first = plan.first_decoded
+    plan.pad_to_codeword(first + 1)
+
+    # frames in the second and third decoded codewords, which are uncorrectable like the first
+    while True:
+        frame = random_frame(rng, 12)
+        if plan.earliest_end(frame, 1) >= (first + 3) * lane.BLOCKS_66_PER_CODEWORD:
+            break
+        plan.idle(rng.choice((0, 1, 2)))
+        plan.add_frame(frame)
+
+    # clean idle codewords while the lane hunts again, then frames
+    resume = first + 3 + 10
+    plan.pad_to_codeword(resume)
+    while True:
+        frame = random_frame(rng, 16)
+        if plan.earliest_end(frame, 1) >= (resume + 8) * lane.BLOCKS_66_PER_CODEWORD:
+            break
+        plan.idle(rng.choice((0, 1, 2)))
+        plan.add_frame(frame)
+    codewords = resume + 8 + TAIL_CODEWORDS
+
+    for codeword in range(first, first + 3):
+        plan.add_errors(codeword, 8, plan.rng.sample(range(rs.K, rs.N), 8))
+        plan.uncorrectable.add(codeword)
+    for codeword in range(resume, resume + 8):
+        plan.add_errors(codeword, plan.rng.randrange(8))
+
+    # the records after the relock must not depend on where the new hunt starts
+    reference = None
+    lines = plan.build(codewords)
+    for gap in range(0, 6):
+        result = lane.LaneReceiver(relock_gap=gap).run(lines)
+        summary = ([record.pack() for record in result.records], result.stats)
+        if reference is None:
+            reference = summary
+        elif summary != reference:
+            raise AssertionError(f"lane_lock_early: relock gap {gap} changes the records or counts")
+
+    description = f"""
+Smooth PHY pattern with an offset of {plan.offset} bits. The first three decoded codewords ({first}
+to {first + 2}) carry 8 symbol errors each, all in parity symbols, so they are uncorrectable and
+the lane loses its first lock on the third verdict after it locked. Every one of these verdicts
+belongs to the present lock and must count. The second and third codewords carry frames, whose
+records come flagged fec_uncorrectable. Error-free idle codewords at the same alignment follow, so
+the new hunt passes its first candidate, and frames resume in codeword {resume} with 0 to 7 symbol
+errors a codeword. records.hex holds the records before the loss, records_after.hex those after the
+relock. The model checks that a new hunt starting 0 to 5 codewords after the third uncorrectable
+codeword gives the same records and counts.
+"""
+    return finish_lane_case("lane_lock_early", out, plan, codewords, description, after_loss=True)
 
 
 def case_lane_workload(out):
@@ -1478,12 +1552,21 @@ checks {len(schedule.checks)} tracker outcomes against the schedule.
     return finish_top_case("top_tracker", out, plans, codewords, description, schedule)
 
 
+# Lane 3 of top_lanes pauses for 242 cycles before codeword 18, between two codewords, so that the
+# descrambler sees 248 cycles without a message word. At 255 it would take the stream for restarted and
+# wait for the next codeword to start, and drop the first 257b block after the pause.
+LANES_PAUSE_CODEWORD = 18
+LANES_PAUSE_CYCLES = 242
+
+
 def case_top_lanes(out):
     rng = random.Random(808)
+    pause_start = lane.PhyPattern("smooth", phase=36, lead=2).word_cycles(LANES_PAUSE_CODEWORD * 132 + 1)[-1]
     plans = top_plans([(1, lane.PhyPattern("smooth", phase=7, lead=2), False),
                        (3, lane.PhyPattern("smooth", phase=21, lead=2), False),
                        (2, lane.PhyPattern("burst", phase=13, lead=2), True),
-                       (0, lane.PhyPattern("smooth", phase=36, lead=2), False)], 8100)
+                       (0, PausedPattern("smooth", pause_start, LANES_PAUSE_CYCLES, phase=36, lead=2), False)],
+                      8100)
     start = traffic_start(plans)
     for plan in plans:
         plan.pad_to_codeword(start)
@@ -1614,7 +1697,9 @@ Lane 3, then lanes 0, 2 and 1, eight codewords apart, get three uncorrectable id
 (8 parity errors, a length mismatch, 8 parity errors) and lose the lock, then clean idle
 codewords at the same alignment until frames resume 13 codewords after the first bad one.
 Frames of the other lanes go on meanwhile. Each lane loses its lock a second time 32 codewords
-after the first, so a loss is also judged after a relock. On each link five exchanges open in the
+after the first, so a loss is also judged after a relock. Lane 3 holds valid low for
+{LANES_PAUSE_CYCLES} cycles before codeword {LANES_PAUSE_CODEWORD}, between two codewords, and keeps its lock, its
+descrambler state and every frame across the pause. On each link five exchanges open in the
 first codewords and close after codeword {closing}, with a continued frame from the responder between,
 and five exchanges of one set open, two early and three late, so that the fifth evicts the
 oldest and its close misses. A testbench that sets the time bus so that a high bit of the stamps
@@ -1630,6 +1715,7 @@ CASES = {
     "lane_basic": case_lane_basic,
     "lane_burst": case_lane_burst,
     "lane_lock": case_lane_lock,
+    "lane_lock_early": case_lane_lock_early,
     "lane_workload": case_lane_workload,
     "lane_blocks": case_lane_blocks,
     "lane_short": case_lane_short,
