@@ -259,10 +259,10 @@ total capacitance as the flow's own ``6_final.spef``.
    * - ``betio_cap``
      - 36,989
      - 82.895 pF
-     - 37,813
-     - 91.775 pF (+10.7%)
+     - 37,065
+     - 89.837 pF (+8.6%)
 
-The tile's updated SPEF also holds the 824 nets of the cells that its ECO
+The tile's updated SPEF also holds the 76 nets of the cells that its ECO
 added, which is why its capacitance rises by more than 8%. The tile's SPEF
 holds the tile's own nets, which end at the lanes' pins. For
 flat timing, read the lane's SPEF once for each lane with ``read_spef -path
