@@ -127,8 +127,8 @@ handoff-KIT-LEVEL`` (for example ``handoff-updated-betio_lane``) one level of
 it. The released views come from each level's routed layout (``6_final.odb``,
 ``6_final.def`` and ``6_final.gds`` of its flow). The kit update's views come
 from the ECO's layouts in ``build/eco/LEVEL/`` and the extraction rules that
-``make kit-update`` writes. Once both levels are routed, the released half
-takes about 70 s. The views are built and never committed.
+``make kit-update`` writes. Once both levels are routed and their ECO is done,
+each half takes about 70 s. The views are built and never committed.
 
 .. list-table::
    :header-rows: 1
