@@ -26,7 +26,7 @@ $(LANE_VIEW_FILES):
 
 # Start the layout afresh from each new netlist, lane view or layout setting. The layout steps are told not to
 # remake the netlist copy, so that they leave synthesis to its own rule.
-TOP_LAYOUT_FILES := $(filter-out %/congestion.tcl %/picture.tcl %/supply_points.tcl,$(wildcard flow/betio_cap/*.tcl flow/betio_cap/config.mk flow/common/*.tcl)) \
+TOP_LAYOUT_FILES := $(filter-out %/congestion.tcl %/picture.tcl %/picture_routed.tcl %/supply_points.tcl %/views.tcl,$(wildcard flow/betio_cap/*.tcl flow/betio_cap/config.mk flow/common/*.tcl)) \
 	constraints/betio_cap_flow.sdc
 
 $(TOP_RESULTS)/1_2_yosys.v: $(TOP_NETLIST) $(LANE_VIEW_FILES) $(call content_stamp,top_layout_$(subst /,_,$(TOP_DIR)),$(TOP_SDC) $(TOP_LAYOUT_FILES))
