@@ -252,7 +252,7 @@ ci-equiv-lane: ci-flow-lane
 	@$(call ci_step,lane equivalence,$(MAKE) --no-print-directory equiv-lane)
 
 ci-targets-lane: ci-flow-lane
-	@$(call ci_step,lane targets,scripts/check_targets lane $(LANE_RESULTS)/3_place.def)
+	@$(call ci_step,lane targets,scripts/check_targets lane $(LANE_RESULTS)/3_place.def && $(MAKE) --no-print-directory test-pin-order)
 
 ci-check-tests: ci-flow-lane ci-flow-top
 	@$(call ci_step,targets check on broken inputs,python3 tests/checks/check_targets_test.py --lane $(LANE_RESULTS)/3_place.def --cap $(TOP_RESULTS)/3_place.def --set LANE_VIEWS=$(CI_LANE_VIEWS) --out $(CI_DIR)/checks)
