@@ -17,10 +17,8 @@ foreach {launch capture} {clk axi_clk axi_clk clk} {
     set_clock_uncertainty -hold [expr {8 + $port_skew}] -from [get_clocks $launch] -to [get_clocks $capture]
 }
 
-# Select the scan inputs of every register.
-set_case_analysis 1 [get_ports scan_en]
-
-# Open every clock gate so that each chain shifts on every edge.
+# Open every clock gate so that each chain shifts on every edge. The scan enable stays free and is timed as an
+# input below, so that its tree to every scan flop, shift and capture are all timed at the shift clock.
 set_case_analysis 1 [get_ports test_mode]
 
 # On-chip variation
@@ -41,7 +39,7 @@ set_load 10 [all_outputs]
 source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival clk]
 set axi_outside [at_mean_arrival axi_clk]
-set core_inputs [get_ports {scan_in[*] phy*_data[*] phy*_valid time_bus[*] rec_ready}]
+set core_inputs [get_ports {scan_en scan_in[*] phy*_data[*] phy*_valid time_bus[*] rec_ready}]
 set core_outputs [get_ports {scan_out[*] rec_data[*] rec_valid}]
 set axi_inputs [get_ports {s_axi_awaddr[*] s_axi_awvalid s_axi_wdata[*] s_axi_wstrb[*] s_axi_wvalid s_axi_bready s_axi_araddr[*] s_axi_arvalid s_axi_rready}]
 set axi_outputs [get_ports {s_axi_awready s_axi_wready s_axi_bresp[*] s_axi_bvalid s_axi_arready s_axi_rdata[*] s_axi_rresp[*] s_axi_rvalid}]
