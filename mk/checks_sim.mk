@@ -15,9 +15,11 @@ scan_netlist = test -f $(1) || { echo "No layout database $(1)"; exit 1; }; \
 LANE_SCAN_NETLIST = $(CHECKS_NETLIST_DIR)/betio_lane_$(LANE_SCAN_STAGE).v
 CAP_SCAN_NETLIST = $(CHECKS_NETLIST_DIR)/betio_cap_$(CAP_SCAN_STAGE).v
 
-.PHONY: checks-sim scan-flush-lane scan-flush-top reset-xcheck-lane reset-xcheck-top axi-reset-check test-checks-sim
+.PHONY: checks-sim scan-flush-lane scan-flush-top reset-xcheck-lane reset-xcheck-top reset-xcheck-lane-netlist \
+	reset-xcheck-top-netlist axi-reset-check test-checks-sim
 
-checks-sim: scan-flush-lane scan-flush-top reset-xcheck-lane reset-xcheck-top axi-reset-check
+checks-sim: scan-flush-lane scan-flush-top reset-xcheck-lane reset-xcheck-top reset-xcheck-lane-netlist \
+	reset-xcheck-top-netlist axi-reset-check
 
 scan-flush-lane:
 	@$(call scan_netlist,$(LANE_RESULTS)/$(LANE_SCAN_STAGE).odb,$(LANE_SCAN_NETLIST))
@@ -38,17 +40,29 @@ reset-xcheck-lane:
 reset-xcheck-top:
 	scripts/reset_xcheck cap --out $(CHECKS_SIM_DIR)/reset_cap
 
+# The same reset and traffic on the layouts' netlists, from the same databases as the scan shift simulation
+reset-xcheck-lane-netlist:
+	@$(call scan_netlist,$(LANE_RESULTS)/$(LANE_SCAN_STAGE).odb,$(LANE_SCAN_NETLIST))
+	scripts/reset_xcheck lane --netlist $(LANE_SCAN_NETLIST) --out $(CHECKS_SIM_DIR)/reset_lane_netlist
+
+reset-xcheck-top-netlist:
+	@$(call scan_netlist,$(LANE_RESULTS)/$(LANE_SCAN_STAGE).odb,$(LANE_SCAN_NETLIST))
+	@$(call scan_netlist,$(TOP_RESULTS)/$(CAP_SCAN_STAGE).odb,$(CAP_SCAN_NETLIST))
+	scripts/reset_xcheck cap --netlist $(CAP_SCAN_NETLIST) --lane-netlist $(LANE_SCAN_NETLIST) \
+		--out $(CHECKS_SIM_DIR)/reset_cap_netlist
+
 # The top bench's core_reset_axi run with a checker bound to the core reset, which the bench itself cannot see
 axi-reset-check:
 	scripts/axi_reset_check --out $(CHECKS_SIM_DIR)/axi_reset
 
-# Both checks on broken copies: chains cut or crossed in netlists, a reset removed from the RTL. The top's case
-# runs on the placed top, which CI builds.
+# Both checks on broken copies: chains cut or crossed in netlists, a reset removed from the RTL or cut in the lane's
+# netlist. The top's cases run on the placed top, which CI builds.
 test-checks-sim:
 	@$(call scan_netlist,$(LANE_RESULTS)/$(LANE_SCAN_STAGE).odb,$(LANE_SCAN_NETLIST))
 	@$(call scan_netlist,$(TOP_RESULTS)/3_place.odb,$(CHECKS_NETLIST_DIR)/betio_cap_3_place.v)
 	python3 tests/checks/scan_flush_test.py --lane-netlist $(LANE_SCAN_NETLIST) \
 		--lane-chains $(LANE_RESULTS)/scan_chains.txt --cap-netlist $(CHECKS_NETLIST_DIR)/betio_cap_3_place.v \
 		--cap-chains $(TOP_RESULTS)/scan_chains.txt --out $(CHECKS_SIM_DIR)/scan_tests
-	python3 tests/checks/reset_xcheck_test.py --out $(CHECKS_SIM_DIR)/reset_tests
+	python3 tests/checks/reset_xcheck_test.py --lane-netlist $(LANE_SCAN_NETLIST) \
+		--cap-netlist $(CHECKS_NETLIST_DIR)/betio_cap_3_place.v --out $(CHECKS_SIM_DIR)/reset_tests
 	python3 tests/checks/axi_reset_check_test.py --out $(CHECKS_SIM_DIR)/axi_reset_tests

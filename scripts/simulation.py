@@ -45,6 +45,16 @@ def cell_models(work):
     return files, cells
 
 
+# Masters that a module of a netlist instantiates
+def netlist_masters(path, module):
+    text = open(path).read()
+    match = re.search(r"^module\s+%s\b.*?^endmodule" % re.escape(module), text, re.M | re.S)
+    if not match:
+        raise CannotRun("%s holds no module %s" % (path, module))
+    masters = set(re.findall(r"^\s*([A-Za-z_]\w*)\s+(?:\\\S+|[A-Za-z_][\w$]*)\s*\(", match.group(0), re.M))
+    return masters - {"module", "input", "output", "wire", "assign", "inout", "reg"}
+
+
 def macro_models():
     files = sorted(glob.glob(os.path.join(MACRO_MODELS, "*.v")))
     if not files:

@@ -42,6 +42,19 @@ module betio_cap_xcheck_tb;
         end
     end
 
+    // Internal signals by their RTL names, or by the flops and macros of a gate netlist, whose probes the check
+    // writes from the netlist's instance names
+`ifdef XCHECK_NETLIST
+    `include "xcheck_probes.svh"
+`else
+    `define XCHECK_CLEARING dut.tracker_clearing
+    `define XCHECK_UPDATE_VALID dut.u_tracker.update_valid
+    `define XCHECK_HIT dut.u_tracker.hit
+    `define XCHECK_ENTRIES {dut.u_tracker.entry[3], dut.u_tracker.entry[2], dut.u_tracker.entry[1], dut.u_tracker.entry[0]}
+    `define XCHECK_LANES(port) dut.lane_``port
+    `define XCHECK_TABLE_WORD(way, half, address) dut.u_tracker.g_way[way].u_bank.g_half[half].u_sram.u_macro.mem[address]
+`endif
+
     betio_cap dut (
         .clk           (clk),
         .axi_clk       (axi_clk),
@@ -102,11 +115,11 @@ module betio_cap_xcheck_tb;
                                        "lane_rec_stamp", "tracker_clearing"};
 
     function automatic logic [SIGNALS-1:0] unknown_signals();
-        return {$isunknown(dut.tracker_clearing), $isunknown(dut.lane_rec_stamp), $isunknown(dut.lane_rec_valid),
-                $isunknown(dut.lane_stat_rec_drop), $isunknown(dut.lane_stat_block_error),
-                $isunknown(dut.lane_stat_crc_error), $isunknown(dut.lane_stat_frame),
-                $isunknown(dut.lane_stat_cw_uncorrectable), $isunknown(dut.lane_stat_cw_corrected),
-                $isunknown(dut.lane_stat_lock_loss), $isunknown(dut.lane_stat_lock),
+        return {$isunknown(`XCHECK_CLEARING), $isunknown(`XCHECK_LANES(rec_stamp)), $isunknown(`XCHECK_LANES(rec_valid)),
+                $isunknown(`XCHECK_LANES(stat_rec_drop)), $isunknown(`XCHECK_LANES(stat_block_error)),
+                $isunknown(`XCHECK_LANES(stat_crc_error)), $isunknown(`XCHECK_LANES(stat_frame)),
+                $isunknown(`XCHECK_LANES(stat_cw_uncorrectable)), $isunknown(`XCHECK_LANES(stat_cw_corrected)),
+                $isunknown(`XCHECK_LANES(stat_lock_loss)), $isunknown(`XCHECK_LANES(stat_lock)),
                 $isunknown(scan_out), $isunknown(s_axi_rresp), $isunknown(s_axi_bresp), $isunknown(s_axi_rvalid),
                 $isunknown(s_axi_arready), $isunknown(s_axi_bvalid), $isunknown(s_axi_wready),
                 $isunknown(s_axi_awready), $isunknown(rec_valid)};
@@ -167,14 +180,13 @@ module betio_cap_xcheck_tb;
             reads++;
             reads_unknown += $isunknown(s_axi_rdata);
         end
-        if (cycle > 0 && dut.u_tracker.update_valid !== 1'b0) begin
+        if (cycle > 0 && `XCHECK_UPDATE_VALID !== 1'b0) begin
             if (lookups == 0) begin
                 first_lookup = cycle;
             end
             lookups++;
-            hits += dut.u_tracker.hit != 4'd0;
-            if ($isunknown(dut.u_tracker.hit) || $isunknown(dut.u_tracker.entry[0]) || $isunknown(dut.u_tracker.entry[1])
-                || $isunknown(dut.u_tracker.entry[2]) || $isunknown(dut.u_tracker.entry[3])) begin
+            hits += `XCHECK_HIT != 4'd0;
+            if ($isunknown(`XCHECK_HIT) || $isunknown(`XCHECK_ENTRIES)) begin
                 lookups_unknown++;
             end
         end
@@ -216,9 +228,9 @@ module betio_cap_xcheck_tb;
                 table_unknown[2 * way + half] = 0;
                 table_nonzero[2 * way + half] = 0;
                 for (int address = 0; address < 256; address++) begin
-                    if ($isunknown(dut.u_tracker.g_way[way].u_bank.g_half[half].u_sram.u_macro.mem[address])) begin
+                    if ($isunknown(`XCHECK_TABLE_WORD(way, half, address))) begin
                         table_unknown[2 * way + half]++;
-                    end else if (dut.u_tracker.g_way[way].u_bank.g_half[half].u_sram.u_macro.mem[address] != '0) begin
+                    end else if (`XCHECK_TABLE_WORD(way, half, address) != '0) begin
                         table_nonzero[2 * way + half]++;
                     end
                 end
