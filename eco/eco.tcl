@@ -221,6 +221,92 @@ proc kit_cell {base threshold} {
     return [lindex $cells 0]
 }
 
+# Pins that break a slew, capacitance or fanout limit
+proc limit_violators {} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -max_capacitance -max_fanout -violators
+    set text [sta::redirect_string_end]
+    set pins {}
+    foreach line [split $text "\n"] {
+        if {[regexp {^(\S+)\s+-?[0-9.]+\s+-?[0-9.]+\s+-?[0-9.]+ \(VIOLATED\)} $line -> pin]} {
+            lappend pins $pin
+        }
+    }
+    return [lsort -unique $pins]
+}
+
+# The next larger allowed cell of the same family and threshold voltage, or nothing
+proc larger_cell {cell_name} {
+    if {![regexp {^([A-Z0-9]+?)x[0-9p]+f?_ASAP7_75t_(R|L|SL)$} $cell_name -> family threshold]} {
+        return ""
+    }
+    set area [get_property [lindex [get_lib_cells */$cell_name] 0] area]
+    set best ""
+    set best_area 0
+    foreach cell [get_lib_cells */${family}x*_ASAP7_75t_$threshold] {
+        set name [get_name $cell]
+        if {![regexp "^${family}x\[0-9p\]+f?_ASAP7_75t_$threshold\$" $name] || [dont_use $name]} continue
+        set candidate [get_property $cell area]
+        if {$candidate > $area && ($best eq "" || $candidate < $best_area)} {
+            set best $cell
+            set best_area $candidate
+        }
+    }
+    return $best
+}
+
+proc dont_use {name} {
+    global banned
+    if {[dict exists $banned $name]} {
+        return 1
+    }
+    foreach pattern $::env(ECO_DONT_USE) {
+        if {[string match $pattern $name]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# Upsize the driver of each net that breaks a limit, a size at a time. repair_design is not used here, because it
+# also buffers every net that runs into or over a lane for sharper edges (RSZ-9972), which no limit asks for:
+# 745 buffers at the top, whose rerouting then cost over 100 ps of setup slack.
+proc upsize_violators {} {
+    set resized 0
+    for {set round 1} {$round <= 4} {incr round} {
+        set pins [limit_violators]
+        puts "Limit violations, round $round: [llength $pins] pins"
+        if {![llength $pins]} break
+        set drivers {}
+        foreach pin_name $pins {
+            set pin [sta::find_pin $pin_name]
+            if {$pin eq "NULL" || $pin eq ""} {
+                puts "Limit violations: cannot find the pin $pin_name"
+                continue
+            }
+            set net [get_nets -quiet -of_objects $pin]
+            if {![llength $net]} continue
+            foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+                dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+            }
+        }
+        set changed 0
+        foreach name [dict keys $drivers] {
+            set inst [get_cells $name]
+            set cell [larger_cell [get_property $inst ref_name]]
+            if {$cell eq ""} {
+                puts "Limit violations: no larger cell for $name ([get_property $inst ref_name])"
+                continue
+            }
+            replace_cell $inst $cell
+            incr changed
+        }
+        incr resized $changed
+        if {!$changed} break
+    }
+    puts "Limit violations: $resized drivers upsized, [llength [limit_violators]] pins left"
+}
+
 # Find the banned instances
 set found {}
 foreach inst [$block getInsts] {
@@ -312,7 +398,7 @@ extract_wires $::env(ECO_RULES) $reports/replaced.spef
 lappend summary [slack_line "replaced, updated rules"]
 set repaired [cell_states]
 global_route -start_incremental
-repair_design
+upsize_violators
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap -skip_gate_cloning -skip_cell_moves \
     -skip_placing_again
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -skip_pin_swap -skip_gate_cloning -skip_cell_moves \

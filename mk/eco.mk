@@ -63,6 +63,7 @@ $(ECO_LANE_FINAL) &: $(ECO_LANE_RESULTS)/6_1_fill.odb
 	@$(call eco_flow,betio_lane,flow/betio_lane/config.mk,LAYER_PARASITICS_FILE=$(ECO_LAYER_RC)) \
 		do-6_report do-gds > $(ECO_LANE_DIR)/final.log 2>&1 || { tail -20 $(ECO_LANE_DIR)/final.log; exit 1; }
 	@$(call eco_copy_final,betio_lane)
+	cp $(LANE_RESULTS)/scan_chains.txt $(ECO_LANE_RESULTS)/
 
 # Views of the updated lane, one session for each corner, from constraints without input drivers
 views-lane-eco: $(ECO_LANE_VIEWS)
@@ -134,6 +135,7 @@ $(ECO_CAP_FINAL) &: $(ECO_CAP_RESULTS)/6_1_fill.odb
 		LANE_VIEWS=$(CURDIR)/$(ECO_LANE_VIEWS_DIR) LANE_GDS=$(CURDIR)/$(ECO_LANE_DIR)/6_final.gds) \
 		do-6_report do-gds > $(ECO_CAP_DIR)/final.log 2>&1 || { tail -20 $(ECO_CAP_DIR)/final.log; exit 1; }
 	@$(call eco_copy_final,betio_cap)
+	cp $(TOP_RESULTS)/scan_chains.txt $(ECO_CAP_RESULTS)/
 
 # ----------------------------------------------------------------------------------------------------------------
 # Checks of both ECO layouts: every SRAM and lane instance where the released DEF has it, and no banned cell in
@@ -142,7 +144,7 @@ $(ECO_CAP_FINAL) &: $(ECO_CAP_RESULTS)/6_1_fill.odb
 LANE_MACRO_MASTERS := $(foreach macro,$(LANE_MACROS),$(macro))
 CAP_MACRO_MASTERS := $(foreach macro,$(CAP_MACROS),$(macro)) betio_lane
 
-.PHONY: macro-placement-lane-eco macro-placement-top-eco banned-cells-eco
+.PHONY: macro-placement-lane-eco macro-placement-top-eco banned-cells-eco eco-checks-sim eco-checks-timing
 
 eco-checks: macro-placement-lane-eco macro-placement-top-eco banned-cells-eco
 
@@ -164,3 +166,18 @@ test-eco-checks: $(ECO_LANE_FINAL)
 		--out $(ECO_CHECKS_DIR)/macro_placement_tests
 	python3 tests/checks/banned_cells_test.py --banned $(ECO_BANNED) --out $(ECO_CHECKS_DIR)/banned_cells_tests \
 		$(ECO_LANE_DIR)/6_final.v
+
+# The scan shift simulation, flat timing and the IR sum on the ECO layouts, through the released checks' own
+# targets. The ECO keeps every flop and chain, so the released chain lists hold. The sign-off folders are the
+# ECO configurations' runs: signoff run signoff/betio_lane_eco.toml --out build/eco/so_lane, and the top's with
+# at least the slack and ir checks, --out build/eco/so_cap.
+ECO_LANE_SIGNOFF_DIR ?= $(ECO_DIR)/so_lane
+ECO_CAP_SIGNOFF_DIR ?= $(ECO_DIR)/so_cap
+
+eco-checks-sim: $(ECO_LANE_FINAL) $(ECO_CAP_FINAL)
+	$(MAKE) --no-print-directory scan-flush-lane scan-flush-top LANE_RESULTS=$(ECO_LANE_RESULTS) \
+		TOP_RESULTS=$(ECO_CAP_RESULTS) CHECKS_SIM_DIR=$(ECO_DIR)/checks_sim
+
+eco-checks-timing:
+	$(MAKE) --no-print-directory flat-timing ir-total LANE_SIGNOFF_DIR=$(ECO_LANE_SIGNOFF_DIR) \
+		CAP_SIGNOFF_DIR=$(ECO_CAP_SIGNOFF_DIR) CHECKS_TIMING_DIR=$(ECO_DIR)/checks_timing

@@ -98,3 +98,21 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the plain ones after the floorplan, and the chains are stitched by location after placement"
+
+# Bounds on what the ECO changes, from its own count (build/eco/betio_lane/reports/eco_summary.txt): four
+# AOI211x1 cells replaced by an AND2x2 and a NOR3x1 each, and no repair needed under the updated rules
+[[goal]]
+figure = "cells_added"
+max = 8
+
+[[goal]]
+figure = "cells_removed"
+max = 4
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
