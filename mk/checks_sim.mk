@@ -15,11 +15,15 @@ scan_netlist = test -f $(1) || { echo "No layout database $(1)"; exit 1; }; \
 LANE_SCAN_NETLIST = $(CHECKS_NETLIST_DIR)/betio_lane_$(LANE_SCAN_STAGE).v
 CAP_SCAN_NETLIST = $(CHECKS_NETLIST_DIR)/betio_cap_$(CAP_SCAN_STAGE).v
 
-.PHONY: checks-sim scan-flush-lane scan-flush-top reset-xcheck-lane reset-xcheck-top reset-xcheck-lane-netlist \
-	reset-xcheck-top-netlist axi-reset-check test-checks-sim
+.PHONY: checks-sim checks-sim-layouts scan-flush-lane scan-flush-top reset-xcheck-lane reset-xcheck-top \
+	reset-xcheck-lane-netlist reset-xcheck-top-netlist axi-reset-check test-checks-sim
 
-checks-sim: scan-flush-lane scan-flush-top reset-xcheck-lane reset-xcheck-top reset-xcheck-lane-netlist \
-	reset-xcheck-top-netlist axi-reset-check
+checks-sim: checks-sim-layouts reset-xcheck-lane reset-xcheck-top axi-reset-check
+
+# The checks on the layouts' netlists, which the kit update also runs on its own results. They run one after
+# another, since each writes the netlists that the others read.
+.NOTPARALLEL: checks-sim-layouts
+checks-sim-layouts: scan-flush-lane scan-flush-top reset-xcheck-lane-netlist reset-xcheck-top-netlist
 
 scan-flush-lane:
 	@$(call scan_netlist,$(LANE_RESULTS)/$(LANE_SCAN_STAGE).odb,$(LANE_SCAN_NETLIST))
