@@ -325,3 +325,10 @@ throughout test. Chains 4k + 4 to 4k + 7 run through lane k, and chains 0 to
 3 through the top, chain 3 on ``axi_clk`` and the others on ``clk``. No chain
 mixes clocks. Chains are stitched by placement, so their lengths and order
 come from the layout.
+
+In shift timing, hold ``test_mode`` high by case analysis and time ``scan_en``
+like the other inputs, with at most 1.0 ns outside the tile and 0 as the
+minimum. The tile's own ``shift`` mode does the same, so the shift paths, the
+capture paths and the ``scan_en`` tree to every scan flop are signed off at
+200 MHz. ``scan_en`` may therefore fall between the last shift edge and the
+capture edge at the shift rate.

@@ -828,8 +828,15 @@ Scan
 
 Scan has 20 chains: four in each lane (``scan_in[4k+7:4k+4]`` of lane k) and
 four at the top, of which chain 3 runs on ``axi_clk``. No chain mixes clocks.
-Chains are stitched by placement. In shift mode ``scan_en`` and ``test_mode``
-are high, and ``test_mode`` forces every clock gate on.
+Chains are stitched by placement. ``test_mode`` is high throughout test and
+forces every clock gate on. ``scan_en`` is high while the chains shift and low
+in each capture cycle.
+
+The ``shift`` timing mode runs both clocks at 200 MHz. It holds ``test_mode``
+high by case analysis and times ``scan_en`` as an input with the 1.0 ns port
+budget of the mode, so shift, capture and the ``scan_en`` buffer tree to every
+scan flop are all timed at that rate. The ``func`` mode holds both controls
+low.
 
 Model checking
 --------------
