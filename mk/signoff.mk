@@ -8,7 +8,7 @@ CAP_SIGNOFF_JOBS ?= 8
 SIGNOFF_RECORD ?= --record
 
 SIGNOFF_STEPS := lane-layout lane-views top-layout lane-signoff top-signoff reset-lane reset-top axi-reset \
-	scan-lane scan-top targets-lane targets-top flat-timing cap-margin-lane cap-margin-top ir-total
+	layout-sims targets-lane targets-top flat-timing cap-margin-lane cap-margin-top ir-total handoff-released
 
 .PHONY: signoff signoff-steps test-signoff-steps $(addprefix step-,$(SIGNOFF_STEPS))
 
@@ -45,7 +45,7 @@ step-top-signoff: step-top-layout step-lane-signoff
 	@$(call step,top-signoff,signoff run signoff/betio_cap.toml -j $(CAP_SIGNOFF_JOBS) $(SIGNOFF_RECORD) \
 		--out $(CAP_SIGNOFF_DIR))
 
-# Simulations: reset from the RTL, scan on the final layouts
+# Simulations of the RTL
 step-reset-lane:
 	@$(call step,reset-lane,$(sub_make) reset-xcheck-lane)
 
@@ -55,11 +55,10 @@ step-reset-top:
 step-axi-reset:
 	@$(call step,axi-reset,$(sub_make) axi-reset-check)
 
-step-scan-lane: step-lane-layout
-	@$(call step,scan-lane,$(sub_make) scan-flush-lane)
-
-step-scan-top: step-top-layout
-	@$(call step,scan-top,$(sub_make) scan-flush-top)
+# Scan shift and four-state reset simulations of both levels' final netlists, one after another since they share
+# the netlist files
+step-layout-sims: step-top-layout
+	@$(call step,layout-sims,$(sub_make) checks-sim-layouts)
 
 # Targets of the final layouts
 step-targets-lane: step-lane-layout
@@ -80,6 +79,10 @@ step-cap-margin-top: step-lane-signoff step-top-signoff
 
 step-ir-total: step-lane-signoff step-top-signoff
 	@$(call step,ir-total,$(sub_make) ir-total)
+
+# Hand-off views of the released kit
+step-handoff-released: step-top-layout
+	@$(call step,handoff-released,$(sub_make) handoff-released)
 
 # The step runner and verdict on passing, failing, missing and unreadable steps
 test-signoff-steps:
