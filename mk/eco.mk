@@ -167,7 +167,7 @@ test-eco-checks: $(ECO_LANE_FINAL)
 	python3 tests/checks/banned_cells_test.py --banned $(ECO_BANNED) --out $(ECO_CHECKS_DIR)/banned_cells_tests \
 		$(ECO_LANE_DIR)/6_final.v
 
-# The scan shift simulation, flat timing and the IR sum on the ECO layouts, through the released checks' own
+# The scan shift and reset simulations, flat timing and the IR sum on the ECO layouts, through the released checks' own
 # targets. The ECO keeps every flop and chain, so the released chain lists hold. The sign-off folders are the
 # ECO configurations' runs: signoff run signoff/betio_lane_eco.toml --out build/eco/so_lane, and the top's with
 # at least the slack and ir checks, --out build/eco/so_cap.
@@ -175,7 +175,7 @@ ECO_LANE_SIGNOFF_DIR ?= $(ECO_DIR)/so_lane
 ECO_CAP_SIGNOFF_DIR ?= $(ECO_DIR)/so_cap
 
 eco-checks-sim: $(ECO_LANE_FINAL) $(ECO_CAP_FINAL)
-	$(MAKE) --no-print-directory scan-flush-lane scan-flush-top LANE_RESULTS=$(ECO_LANE_RESULTS) \
+	$(MAKE) --no-print-directory checks-sim-layouts LANE_RESULTS=$(ECO_LANE_RESULTS) \
 		TOP_RESULTS=$(ECO_CAP_RESULTS) CHECKS_SIM_DIR=$(ECO_DIR)/checks_sim
 
 eco-checks-timing:
