@@ -40,6 +40,15 @@ export FOOTPRINT_TCL = $(TOP_FLOW_DIR)/pins.tcl
 export SCAN_ENABLE_PORT = scan_en
 export POST_FLOORPLAN_TCL = $(TOP_FLOW_DIR)/floorplan_post.tcl
 export MACRO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/macros.tcl
+# Placement regions of the units (macros.tcl): the merge in the east column over a foot left to the output queue
+# and the port buffers, and the corner column east of the last lane, whose keep-out reaches into the band and
+# whose foot holds the time bus's first registers 20 um under the band. The 100 um wire from their pins gives
+# the port's hold budget the delay that two to four buffers a bit gave it.
+export TOP_OUTPUT_HEIGHT = 32
+export TOP_CORNER_WIDTH = 8.64
+export TOP_CORNER_BAND_DEPTH = 4.32
+export TOP_TIME_REGISTERS_HEIGHT = 10.8
+export TOP_TIME_REGISTERS_DEPTH = 21.6
 export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 0.54
 export TAP_DISTANCE = 25

@@ -9,6 +9,12 @@ foreach blockage [$block getBlockages] {
     }
 }
 
+# Free the cells of the units' regions (macros.tcl), so that legalization and repair may place the cells that they
+# add beside them
+foreach region [$block getRegions] {
+    odb::dbRegion_destroy $region
+}
+
 source $::env(TOP_FLOW_DIR)/scan_stitch.tcl
 set grid_check_args -floorplanning
 source $::env(COMMON_DIR)/checks.tcl

@@ -4,6 +4,10 @@
 # order of their scan_in pins; chain 3 takes every register of the register clock, so that no chain mixes clocks.
 # A chain enters at its scan_in pin, runs down the west half of its share and back up the east half, row band by
 # row band, to its scan_out pin. ASAP7's scan flops have QN only, so every link inverts.
+#
+# Within that order the flops of one clock gate are kept together. A link between two gates' branches meets hold
+# only by the skew that the tree leaves between them (30 ps after the tree, up to 80 ps on global routes), and
+# interleaved gates gave about 4,300 such links and 1,700 hold buffers.
 set block [ord::get_db_block]
 set units [expr {double([$block getDbUnitsPerMicron])}]
 set band [expr {$::env(SCAN_BAND_HEIGHT) * $units}]
@@ -50,6 +54,39 @@ proc clock_root {iterm} {
         set net [$input getNet]
     }
     return ""
+}
+
+# The clock gate that a clock pin hangs on, through buffers and inverters, or the port where no gate comes first
+proc clock_gate {iterm} {
+    set net [$iterm getNet]
+    for {set depth 0} {$net ne "NULL" && $depth < 32} {incr depth} {
+        if {[llength [$net getBTerms]]} {
+            return [[lindex [$net getBTerms] 0] getName]
+        }
+        set driver [driver_of $net]
+        if {$driver eq "NULL"} {
+            return ""
+        }
+        set inst [$driver getInst]
+        if {[string match ICG* [[$inst getMaster] getName]]} {
+            return [$inst getName]
+        }
+        set input [$inst findITerm A]
+        if {$input eq "NULL"} {
+            return ""
+        }
+        set net [$input getNet]
+    }
+    return ""
+}
+
+# Gather the flops of each clock gate, the gates in the order in which their first flop comes
+proc group_by_gate {order} {
+    set groups [dict create]
+    foreach inst $order {
+        dict lappend groups [clock_gate [$inst findITerm CLK]] $inst
+    }
+    concat {*}[dict values $groups]
 }
 
 # Order flops in row bands, alternating direction, so that consecutive flops stay close
@@ -144,13 +181,24 @@ foreach chain [lsort -integer [dict keys $shares]] {
 
     # Split the share at its median x
     set half [expr {[llength $members] / 2}]
-    set order [concat [serpentine [lrange $members 0 [expr {$half - 1}]] 1 $band] \
-        [serpentine [lrange $members $half end] 0 $band]]
+    set order [group_by_gate [concat [serpentine [lrange $members 0 [expr {$half - 1}]] 1 $band] \
+        [serpentine [lrange $members $half end] 0 $band]]]
 
     # Start at the flop nearest the scan_in pin and end at the one nearest the scan_out pin, never a synchronizer's
-    # first stage, so that the port paths stay short in functional timing too
+    # first stage, so that the port paths stay short in functional timing too. The first flop's gate goes first
+    # with it, so that the move adds no link between gates.
     set first [nearest $order [$block findBTerm "$::env(SCAN_IN_PORT)\[$chain\]"] {}]
-    set order [linsert [lreplace $order $first $first] 0 [lindex $order $first]]
+    set first_gate [clock_gate [[lindex $order $first] findITerm CLK]]
+    set leading [list [lindex $order $first]]
+    set rest {}
+    foreach inst [lreplace $order $first $first] {
+        if {[clock_gate [$inst findITerm CLK]] eq $first_gate} {
+            lappend leading $inst
+        } else {
+            lappend rest $inst
+        }
+    }
+    set order [concat $leading $rest]
     set last [nearest [lrange $order 1 end] [$block findBTerm "$::env(SCAN_OUT_PORT)\[$chain\]"] $::env(SCAN_NOT_LAST)]
     incr last
     set order [concat [lreplace $order $last $last] [list [lindex $order $last]]]
