@@ -931,6 +931,96 @@ and lane inputs.
      - 8,048
      -
 
+Test plan
+---------
+
+The lane and top benches drive the ports from the cases in ``tests/cases``,
+which ``model/gen_cases.py`` generates with the reference model, and check
+every record, counter and status output against them. Sign-off's mutants check
+draws mutants from the RTL of each level and runs the benches against them. A
+mutant that no run catches gets a run that does, or a proof that no port can
+show it. You run the proofs with ``make mutant-proofs``
+(``scripts/mutant_proof``), and ``make test-mutant-proofs`` shows the same
+script finding a caught mutant different.
+
+Each proof reads the original RTL and a copy with the one mutant, joins them in
+a miter with shared inputs, and proves with Yosys and ABC (signal
+correspondence, then property-directed reachability) that the compared outputs
+never differ. Both copies start from all zeros, memories included, and every
+input sequence is covered, with reset at any time. A clock gate is taken as a
+load enable of the registers behind it, high when the gate's enable or test
+input is high before the clock edge, which is what the gate's latch does. The
+inputs named in the table are held, and x values of the RTL are taken as 0. A
+proof whose scope stops inside a level also gives equality at the level's
+ports, because the rest of the level is the same in both copies and sees only
+the compared outputs. A net that a scope cuts is a free input shared by both
+copies, which covers every value it can take. The flow's equivalence tool
+compares macros at their pins, and on the ring buffer it gave no answer within
+530 s, so these proofs run on the open tools.
+
+The table lists the survivors of the draws at RTL freeze, by level and mutant
+number of the sign-off report.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level, mutant
+     - Change
+     - Answer
+   * - ``betio_lane`` 91
+     - ``rs_buffer.sv`` line 61: the upper macro's read enable ignores
+       ``read_address[7]``, so the idle half is read with every read
+     - Proof ``buffer_upper_read``: the outputs of ``rs_buffer`` are equal,
+       with both macros as their models. An extra read only reloads the upper
+       macro's output register, which the output multiplexer selects again
+       only after a read of that half.
+   * - ``betio_lane`` 109
+     - ``rs_lock.sv`` line 54: the count of decoded codewords that still owe
+       a verdict grows on every cycle, so a fresh lock passes over up to seven
+       of its own verdicts
+     - Lane bench run ``lock`` on case ``lane_lock_early``: the first three
+       decoded codewords are uncorrectable, and the lock must be lost at the
+       third verdict.
+   * - ``betio_cap`` 22
+     - ``event_counter.sv`` line 22: bit 30 of a 32-bit counter stuck at 0 in
+       the carry into the high bits
+     - Check ``counter_high_carry``: the counter, with steps of 1 and 3 bits,
+       equals a plain 32-bit adder register by register from every count, and
+       the mutant does not. No bench reaches it, because it needs 2^30 events
+       (1.0 s of traffic at one event a cycle), so it stays a survivor of the
+       draw.
+   * - ``betio_cap`` 24
+     - ``rs_correct.sv`` line 193: the test input of the waiting list's clock
+       gate stuck at 1, so the waiting list loads on every cycle
+     - Proof ``correct_waiting_gate``, with ``test_mode`` at 0: the outputs of
+       ``rs_correct`` are equal behind an error-list register like
+       ``rs_chien``'s, for any list released at any time and reads at any
+       time (the replay line's register is cut). The list register changes
+       only when a release also stores it, so the extra loads rewrite the
+       value that the waiting list already holds.
+   * - ``betio_cap`` 90
+     - ``pcs_descramble.sv`` line 76: the gap count restarts at 16 after a
+       message word, so the descrambler takes the stream for restarted after
+       239 cycles without a word instead of 255
+     - Top bench runs ``lanes``: in case ``top_lanes`` lane 3 holds
+       ``phy3_valid`` low for 242 cycles between two codewords, which leaves
+       248 cycles without a message word. No frame may be lost, and the first
+       257b block after the pause must be kept.
+   * - ``betio_cap`` 100
+     - ``pcs_transcode.sv`` line 140: the 66b block registers load on every
+       cycle, also when no block is valid
+     - Open. The framer takes a block only with its valid, so no port should
+       show it, but the proof ``transcode_emit`` (every lane output behind the
+       transcoder, with its inputs cut) found no answer in 10 minutes
+       (``make mutant-proofs-open``).
+   * - ``betio_cap`` 107
+     - ``rs_chien.sv`` line 234: ``root_take`` resets to 1, so a false root is
+       filed into an idle error list during reset and in the cycle after it
+     - Open. A list is loaded afresh before it is searched, and every entry
+       that a release reads is written after the load, so no port should show
+       it, but the proof ``chien_root_reset`` (the outputs of ``rs_chien``)
+       found no answer in 10 minutes (``make mutant-proofs-open``).
+
 RTL freeze
 ----------
 
