@@ -319,3 +319,11 @@ scheme = "reset"
 from = ["rst_n", "axi_rst_n"]
 modes = ["func"]
 reason = "asynchronous reset pins of the core and register clock domains"
+
+# The shift mode times the reset pins too, since scan_en is free there, and each still enters only its own
+# two-stage synchronizer.
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "axi_rst_n"]
+modes = ["shift"]
+reason = "asynchronous reset pins of the core and register clock domains, in scan shift"
