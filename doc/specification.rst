@@ -735,11 +735,45 @@ The height of the top is the stack of its rows:
 The sum, 225.60 um, snaps to 225.72 um, and the die is twice as wide, 451.44
 um. The first estimate, with 108 um lanes and a 22 um band, was 440 x 220 um.
 
-The band carries 336 wires across the cut east of lane 3: the four lanes'
-record words with valid and stamp (4 x 66), one copy of the time bus towards
-the lanes' band stages (64), and the credits and resets (8). At half use of the
-M4 and M6 tracks (0.048 and 0.064 um pitch, 36.5 tracks per micron together)
-they need 18.43 um.
+The band was sized for 336 wires across the cut east of lane 3: the four
+lanes' record words with valid and stamp (4 x 66), one copy of the time bus
+towards the lanes' band stages (64), and the credits and resets (8). At half
+use of the M4 and M6 tracks (0.048 and 0.064 um pitch, 36.5 tracks per micron
+together) they need 18.43 um.
+
+The routed top carries more than that, because tracker buses and clock nets
+cross the band too. Counted from the global routes at x = 330 um, the band
+carries 462 nets:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Nets
+   * - Record words, valid, stamp and credit
+     - 239
+   * - Tracker buses
+     - 136
+   * - Time bus
+     - 66
+   * - Registers and counters
+     - 12
+   * - Clock
+     - 6
+   * - Scan links
+     - 2
+   * - Merge and output queue
+     - 1
+
+At x = 340 um it carries 400, of which 237 are record words and 64 the time
+bus. To keep the band to this count, the tracker banks are placed in regions
+in their macro pairs' channels, the merge in the east column above a 32 um
+strip at its foot, and the time-bus input registers 90 to 100 um up a column
+just east of lane 3. A soft blockage keeps cells out of the band's corner east
+of lane 3, where every band wire turns and the supply via stacks leave three
+to five vertical tracks per routing cell. Before these regions, 673 nets
+crossed at x = 330 um and global routing overflowed by 7 tracks there
+(``runs/top_route_02.rst``).
 
 The four lanes stand in a row 10.8 um apart, within the 12 um that channels
 may take, so the row is 343.44 um wide. The east column, about 105 um wide,
