@@ -14,7 +14,6 @@ foreach library $::env(ECO_FAST_LIBERTY) {
 }
 read_db $::env(ECO_START)
 set block [ord::get_db_block]
-set db [ord::get_db]
 
 # Read the level's constraints with the clock tree built, so that port delays count from the mean arrival
 set ::clock_tree_built 1
@@ -40,6 +39,7 @@ if {![dict size $banned]} {
 }
 set_dont_use [concat [dict keys $banned] $::env(ECO_DONT_USE)]
 
+# Route on the level's own layers, with its own global routing settings where it has them
 set_routing_layers -signal $::env(ECO_MIN_LAYER)-$::env(ECO_MAX_LAYER)
 set_routing_layers -clock $::env(ECO_MIN_CLOCK_LAYER)-$::env(ECO_MAX_LAYER)
 set_global_routing_layer_adjustment $::env(ECO_MIN_LAYER)-$::env(ECO_MAX_LAYER) 0.25
