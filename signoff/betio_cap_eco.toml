@@ -347,28 +347,28 @@ from = ["rst_n", "axi_rst_n"]
 modes = ["func"]
 reason = "asynchronous reset pins of the core and register clock domains"
 
-# The shift mode times the reset pins too, and each still enters only its own two-stage synchronizer.
+# The shift mode times the reset pins too, since scan_en is free there, and each still enters only its own
+# two-stage synchronizer.
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "axi_rst_n"]
 modes = ["shift"]
 reason = "asynchronous reset pins of the core and register clock domains, in scan shift"
 
-# Bounds on what the ECO changes, from its own count (build/eco/betio_cap/reports/eco_summary.txt): 3,467
-# fractional-drive inverters swapped in place for INVx1, and 76 AOI, OAI and compound cells replaced by two
-# allowed cells each, with no repair needed under the updated rules. A new release of the top changes these
-# counts, and the ECO's summary then gives the new ones.
+# Bounds on what the ECO changes, from its own count (build/eco/betio_cap/reports/eco_summary.txt): 19
+# AOI211x1 and 2 AOI221x1 cells replaced by two allowed cells each, and no repair needed under the updated rules.
+# A new release of the top changes these counts, and the ECO's summary then gives the new ones.
 [[goal]]
 figure = "cells_added"
-max = 152
+max = 42
 
 [[goal]]
 figure = "cells_removed"
-max = 76
+max = 21
 
 [[goal]]
 figure = "cells_resized"
-max = 3467
+max = 0
 
 [[goal]]
 figure = "cells_moved"
