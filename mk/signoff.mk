@@ -1,14 +1,19 @@
-# Release run: both levels rebuilt to GDS, signed off, and checked by the project's own scripts
+# Release run: both levels rebuilt to GDS, signed off and checked by the project's own scripts, then the kit
+# update's ECO of both levels, signed off and checked the same way, and the hand-off views of both kits
 
 SIGNOFF_STEP_DIR := build/signoff_steps
 SIGNOFF_JOBS ?= 6
 LAYOUT_THREADS ?= 8
 LANE_SIGNOFF_JOBS ?= 6
-CAP_SIGNOFF_JOBS ?= 8
+CAP_SIGNOFF_JOBS ?= 10
+ECO_THREADS ?= 4
 SIGNOFF_RECORD ?= --record
 
-SIGNOFF_STEPS := lane-layout lane-views top-layout lane-signoff top-signoff reset-lane reset-top axi-reset \
+RELEASED_STEPS := lane-layout lane-views top-layout lane-signoff top-signoff reset-lane reset-top axi-reset \
 	layout-sims targets-lane targets-top flat-timing cap-margin-lane cap-margin-top ir-total handoff-released
+ECO_STEPS := kit-update eco-lane eco-lane-equiv eco-lane-signoff eco-top eco-top-signoff eco-checks eco-layout-sims \
+	eco-timing handoff-updated
+SIGNOFF_STEPS := $(RELEASED_STEPS) $(ECO_STEPS)
 
 .PHONY: signoff signoff-steps test-signoff-steps $(addprefix step-,$(SIGNOFF_STEPS))
 
@@ -83,6 +88,43 @@ step-ir-total: step-lane-signoff step-top-signoff
 # Hand-off views of the released kit
 step-handoff-released: step-top-layout
 	@$(call step,handoff-released,$(sub_make) handoff-released)
+
+# ----------------------------------------------------------------------------------------------------------------
+# The kit update, closed by ECO on copies of the released databases, lane first. The lane's ECO and its sign-off
+# run beside the released top's sign-off; the top's ECO sign-off waits for it, one top run at a time.
+
+step-kit-update:
+	@$(call step,kit-update,$(sub_make) kit-update)
+
+step-eco-lane: step-lane-layout step-kit-update
+	@$(call step,eco-lane,$(sub_make) THREADS=$(ECO_THREADS) eco-lane views-lane-eco)
+
+step-eco-lane-equiv: step-eco-lane
+	@$(call step,eco-lane-equiv,$(sub_make) THREADS=$(ECO_THREADS) equiv-lane-eco)
+
+step-eco-lane-signoff: step-eco-lane step-lane-signoff
+	@$(call step,eco-lane-signoff,signoff run signoff/betio_lane_eco.toml -j $(LANE_SIGNOFF_JOBS) $(SIGNOFF_RECORD) \
+		--out $(ECO_LANE_SIGNOFF_DIR))
+
+step-eco-top: step-top-layout step-eco-lane
+	@$(call step,eco-top,$(sub_make) THREADS=$(ECO_THREADS) eco-top)
+
+step-eco-top-signoff: step-eco-top step-eco-lane-signoff step-top-signoff
+	@$(call step,eco-top-signoff,signoff run signoff/betio_cap_eco.toml -j $(CAP_SIGNOFF_JOBS) $(SIGNOFF_RECORD) \
+		--out $(ECO_CAP_SIGNOFF_DIR))
+
+# Macro places, banned cells, simulations, flat timing and IR on the updated layouts
+step-eco-checks: step-eco-top
+	@$(call step,eco-checks,$(sub_make) eco-checks)
+
+step-eco-layout-sims: step-eco-top
+	@$(call step,eco-layout-sims,$(sub_make) eco-checks-sim)
+
+step-eco-timing: step-eco-lane-signoff step-eco-top-signoff
+	@$(call step,eco-timing,$(sub_make) eco-checks-timing)
+
+step-handoff-updated: step-eco-top
+	@$(call step,handoff-updated,$(sub_make) handoff-updated)
 
 # The step runner and verdict on passing, failing, missing and unreadable steps
 test-signoff-steps:
