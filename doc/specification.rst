@@ -1009,7 +1009,7 @@ number of the sign-off report.
        macro's output register, which the output multiplexer selects again
        only after a read of that half.
    * - ``betio_lane`` 109
-     - ``rs_lock.sv`` line 54: the count of decoded codewords that still owe
+     - ``rs_lock.sv`` line 55: the count of decoded codewords that still owe
        a verdict grows on every cycle, so a fresh lock passes over up to seven
        of its own verdicts
      - Lane bench run ``lock`` on case ``lane_lock_early``: the first three
@@ -1054,6 +1054,9 @@ number of the sign-off report.
        that a release reads is written after the load, so no port should show
        it, but the proof ``chien_root_reset`` (the outputs of ``rs_chien``)
        found no answer in 10 minutes (``make mutant-proofs-open``).
+
+Sign-off counts only what a bench catches, so the lane's draw keeps survivor
+91 and the top's draw keeps 22, 24, 100 and 107.
 
 RTL freeze
 ----------
