@@ -4,6 +4,7 @@ include tools/tools.mk
 include flow/common/asap7.mk
 include formal/model.mk
 include mk/checks_sim.mk
+include mk/mutants.mk
 
 BUILD := build/flow
 THREADS := 4
@@ -214,7 +215,7 @@ CI_DIR := build/ci
 # The benches and the mutants check run on every landing, and coverage has joined them since the RTL froze.
 CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
-CI_STEPS := ci-flow-lane ci-function-top ci-function-lane ci-model ci-equiv-lane ci-targets-lane ci-check-tests \
+CI_STEPS := ci-flow-lane ci-function-top ci-function-lane ci-model ci-mutant-proofs ci-equiv-lane ci-targets-lane ci-check-tests \
 	ci-views-lane ci-early-lane ci-flow-top ci-targets-top ci-early-top ci-check-sim ci-timing-checks
 .PHONY: ci ci-steps check-tools $(CI_STEPS)
 
@@ -244,6 +245,9 @@ ci-function-top:
 
 ci-model:
 	@$(call ci_step,model self-tests,python3 model/test_model.py)
+
+ci-mutant-proofs:
+	@$(call ci_step,mutant proofs,$(MAKE) --no-print-directory test-mutant-proofs mutant-proofs)
 
 ci-flow-lane:
 	@$(call ci_step,lane flow,$(MAKE) --no-print-directory place-lane)
