@@ -145,7 +145,10 @@ in the last column.
 Lanes 0 and 1 are the two directions of link 0, and lanes 2 and 3 those of
 link 1. The PHY must never present more than 33 valid words on one lane in any
 50 consecutive cycles, and the time bus must count up by one every ``clk``
-cycle.
+cycle. Pauses longer than the pattern's 17 cycles are allowed only between
+codewords and under 255 cycles; a longer gap is taken as a loss of lock, and a
+long pause inside a codeword is not supported (see the specification's line
+input).
 
 Record port
 -----------

@@ -58,6 +58,16 @@ which reads three 10-bit symbols a cycle. The gearbox between the port and the
 decoder therefore holds 11 PMA words: the 9 that a burst leaves behind, one
 more for the bits held from before the burst and one for the word being read.
 
+Under that pattern ``phy_valid`` is never low for more than 17 cycles in a
+row, and the lane is built for it. A longer pause between codewords leaves the
+stream intact as long as the descrambler sees a message word at least every
+254 cycles. After a longer gap it takes the stream for restarted, as after a
+loss of lock, and drops the 257b block in flight. A long pause inside a
+codeword is not supported: a 250-cycle pause there breaks the order in which
+the decoder expects the codeword's error list, which the lane's assertion
+reports. The top bench pauses lane 3 for 242 cycles between codewords, inside
+the first limit.
+
 Each six-symbol word leaving the gearbox carries its lag, the number of cycles
 since the PMA word that held its last bit was presented. Under the PHY pattern
 the lag never exceeds 13 cycles. The counter saturates at 15.
