@@ -178,6 +178,36 @@ the macros.
      - 7
      - 0
      - 5,777
+   * - `scan_enable_01 <scan_enable_01.rst>`_
+     - both
+     - c934fcb, cc0037f (layouts of 9e9c2b4)
+     - sign-off timing checks with ``scan_en`` timed in shift
+     - +98.6 (top), +100.7 (lane); ``scan_en`` +2,717.3 and +3,402.7 in shift
+     - 0.0
+     - +5.3 (top), +9.8 (lane); ``scan_en`` +62.8 and +18.3 in shift
+     - see the levels' runs
+     - see the levels' runs
+     - see the levels' runs
+   * - `top_place_02 <top_place_02.rst>`_
+     - ``betio_cap``
+     - 3737118 (layout of 0e57039)
+     - global route, series of trials
+     - +36.5
+     - 0.0
+     - +4.6
+     - 0
+     - not routed
+     - see record
+   * - `top_route_02 <top_route_02.rst>`_
+     - ``betio_cap``
+     - 3737118 (layout of 0e57039)
+     - GDS; sign-off ``--only`` slack, electrical, routing, placement: 4 passed
+     - +80.0
+     - 0.0
+     - +5.6
+     - 0
+     - 0
+     - 5,729
 
 A new record is named after its level, its last stage and a running number, and
 gives the commit that the run was made on. When the tree held changes that were
