@@ -39,7 +39,8 @@ LANE_LIBERTY := $(ASAP7_SLOW_CELLS) $(foreach macro,$(LANE_MACROS),$(ASAP7_LIB_D
 # with 80 ps in hand (picoseconds per instance pattern).
 LANE_MARGINS := 80:u_syndrome.* 80:u_chien.*
 
-LANE_LAYOUT = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# The flow's own stages run one at a time under a parallel make, since its rules are not safe side by side.
+LANE_LAYOUT = $(MAKE) --no-print-directory -j 1 -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/betio_lane/config.mk WORK_HOME=$(CURDIR)/$(LANE_DIR) \
 	NUM_CORES=$(THREADS) DONT_USE_CELLS='$(ASAP7_DONT_USE)' $(PNR_MAKE_ARGS) \
 	-o $(LANE_RESULTS)/1_2_yosys.v -o $(LANE_RESULTS)/1_2_yosys.sdc

@@ -22,7 +22,7 @@ $(KIT_UPDATE_FILES) &: scripts/kit_update
 
 # One ECO session on a copy of a level's released database, then the flow's final report and GDS merge on its
 # result, as a variant of the level's own flow: $(call eco_level,LEVEL,DESIGN_CONFIG,FLOW_ARGS)
-eco_flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/$(2) \
+eco_flow = $(MAKE) --no-print-directory -j 1 -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/$(2) \
 	WORK_HOME=$(CURDIR)/$(ECO_DIR)/$(1)/flow FLOW_VARIANT=eco NUM_CORES=$(THREADS) \
 	DONT_USE_CELLS='$(ASAP7_DONT_USE)' RCX_RULES=$(ECO_RULES) $(3) $(PNR_MAKE_ARGS)
 eco_results = $(CURDIR)/$(ECO_DIR)/$(1)/flow/results/asap7/$(1)/eco

@@ -11,7 +11,8 @@ TOP_LOGS := $(CURDIR)/$(TOP_DIR)/logs/asap7/betio_cap/base
 LANE_VIEWS ?= $(CURDIR)/build/flow/betio_lane/views
 LANE_VIEW_FILES := $(LANE_VIEWS)/betio_lane.lef $(LANE_VIEWS)/betio_lane_slow.lib $(LANE_VIEWS)/betio_lane_fast.lib
 
-TOP_LAYOUT = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# The flow's own stages run one at a time under a parallel make, since its rules are not safe side by side.
+TOP_LAYOUT = $(MAKE) --no-print-directory -j 1 -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/betio_cap/config.mk WORK_HOME=$(CURDIR)/$(TOP_DIR) \
 	TOP_NETLIST_FILE=$(abspath $(TOP_NETLIST)) TOP_SDC_FILE=$(abspath $(TOP_SDC)) LANE_VIEWS=$(LANE_VIEWS) \
 	NUM_CORES=$(THREADS) DONT_USE_CELLS='$(ASAP7_DONT_USE)' $(PNR_MAKE_ARGS) \
