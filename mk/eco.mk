@@ -21,7 +21,7 @@ $(KIT_UPDATE_FILES) &: scripts/kit_update
 		--out $(KIT_UPDATE_DIR)
 
 # One ECO session on a copy of a level's released database, then the flow's final report and GDS merge on its
-# result, as a variant of the level's own flow: $(call eco_level,LEVEL,DESIGN_CONFIG,FLOW_ARGS)
+# result, as a variant of the level's own flow: $(call eco_flow,LEVEL,DESIGN_CONFIG,FLOW_ARGS)
 eco_flow = $(MAKE) --no-print-directory -j 1 -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/$(2) \
 	WORK_HOME=$(CURDIR)/$(ECO_DIR)/$(1)/flow FLOW_VARIANT=eco NUM_CORES=$(THREADS) \
 	DONT_USE_CELLS='$(ASAP7_DONT_USE)' RCX_RULES=$(ECO_RULES) $(3) $(PNR_MAKE_ARGS)
@@ -30,7 +30,8 @@ eco_results = $(CURDIR)/$(ECO_DIR)/$(1)/flow/results/asap7/$(1)/eco
 # Final files of each level, as the hand-off takes them
 eco_final = $(foreach suffix,odb def gds v sdc spef,$(ECO_DIR)/$(1)/6_final.$(suffix))
 eco_copy_final = for suffix in odb def gds v spef; do cp $(call eco_results,$(1))/6_final.$$suffix $(ECO_DIR)/$(1)/; done; \
-	cp $(call eco_results,$(1))/6_1_fill.sdc $(ECO_DIR)/$(1)/6_final.sdc
+	cp $(call eco_results,$(1))/6_1_fill.sdc $(ECO_DIR)/$(1)/6_final.sdc; \
+	klayout -zz -r eco/gds_fixed_time.py -rd gds=$(ECO_DIR)/$(1)/6_final.gds
 
 # ----------------------------------------------------------------------------------------------------------------
 # Lane
@@ -58,7 +59,7 @@ $(ECO_LANE_RESULTS)/6_1_fill.odb: $(ECO_LANE_DIR)/start.odb $(KIT_UPDATE_FILES) 
 	$(call run_layout,eco/eco.tcl,$(ECO_LANE_DIR)/eco.log)
 	@grep -E "^(Slack|Capacitance|Banned|Cells)" $(ECO_LANE_DIR)/reports/eco_summary.txt
 
-$(ECO_LANE_FINAL) &: $(ECO_LANE_RESULTS)/6_1_fill.odb
+$(ECO_LANE_FINAL) &: $(ECO_LANE_RESULTS)/6_1_fill.odb eco/gds_fixed_time.py
 	@echo "Final report and GDS of the lane's ECO"
 	@$(call eco_flow,betio_lane,flow/betio_lane/config.mk,LAYER_PARASITICS_FILE=$(ECO_LAYER_RC)) \
 		do-6_report do-gds > $(ECO_LANE_DIR)/final.log 2>&1 || { tail -20 $(ECO_LANE_DIR)/final.log; exit 1; }
@@ -129,7 +130,7 @@ $(ECO_CAP_RESULTS)/6_1_fill.odb: $(ECO_CAP_DIR)/start.odb $(KIT_UPDATE_FILES) $(
 	$(call run_layout,eco/eco.tcl,$(ECO_CAP_DIR)/eco.log)
 	@grep -E "^(Slack|Capacitance|Banned|Cells)" $(ECO_CAP_DIR)/reports/eco_summary.txt
 
-$(ECO_CAP_FINAL) &: $(ECO_CAP_RESULTS)/6_1_fill.odb
+$(ECO_CAP_FINAL) &: $(ECO_CAP_RESULTS)/6_1_fill.odb eco/gds_fixed_time.py
 	@echo "Final report and GDS of the top's ECO"
 	@$(call eco_flow,betio_cap,flow/betio_cap/config.mk,LAYER_PARASITICS_FILE=$(CURDIR)/$(ECO_CAP_DIR)/layer_rc.tcl \
 		LANE_VIEWS=$(CURDIR)/$(ECO_LANE_VIEWS_DIR) LANE_GDS=$(CURDIR)/$(ECO_LANE_DIR)/6_final.gds) \
