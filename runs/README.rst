@@ -208,6 +208,26 @@ the macros.
      - 0
      - 0
      - 5,729
+   * - `eco_lane_01 <eco_lane_01.rst>`_
+     - ``betio_lane``
+     - 9d66245 (released lane of 3737118)
+     - kit update ECO, GDS, whole sign-off: SIGNOFF PASS
+     - +96.9
+     - 0.0
+     - +9.8
+     - 0
+     - 0
+     - 3,777
+   * - `eco_top_01 <eco_top_01.rst>`_
+     - ``betio_cap``
+     - 9d66245 (released top from the layout of 0e57039)
+     - kit update ECO, GDS, sign-off ``--only`` all but drc, coverage, mutants: 27 passed
+     - +69.3
+     - 0.0
+     - +5.8
+     - 0
+     - 0
+     - 5,730
 
 A new record is named after its level, its last stage and a running number, and
 gives the commit that the run was made on. When the tree held changes that were

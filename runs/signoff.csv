@@ -28,3 +28,16 @@ betio_lane,setup_slack_ns,0.100702
 betio_lane,synth_cells,21461
 betio_lane,timed_endpoints,19918
 betio_lane,wire_length_um,113255
+betio_lane_eco,bench_cycles_per_codeword,176
+betio_lane_eco,cell_area_um2,3776.96
+betio_lane_eco,core_area_um2,8654.69
+betio_lane_eco,die_area_um2,9069.93
+betio_lane_eco,excepted_endpoints,0
+betio_lane_eco,exceptions,3
+betio_lane_eco,hold_slack_ns,0.009766
+betio_lane_eco,period_ns,0.9412
+betio_lane_eco,power_mw,31.2761
+betio_lane_eco,setup_slack_ns,0.096915
+betio_lane_eco,synth_cells,21461
+betio_lane_eco,timed_endpoints,24727
+betio_lane_eco,wire_length_um,113257
