@@ -7,7 +7,8 @@ reason, and every finding names the bench run, model or layout check that
 covers it. R1 to R12 came from the review of the plan before design work. R13
 came up in the sustained-workload bench run, R14 and R15 in the model of the
 exchange messages, and R16 to R21 in a second reading of the plan, each then
-shown with a directed test on the design as it stood.
+shown with a directed test on the design as it stood. E1 to E4 came from the
+review of the kit-update ECO before its scripts were written.
 
 .. list-table::
    :header-rows: 1
@@ -231,3 +232,52 @@ shown with a directed test on the design as it stood.
        largest wait.
      - lane bench run ``burst`` (every stamp against line time), top bench
        run ``order`` (a bursty lane against an evenly fed one)
+   * - E1
+     - The ECO keeps every unchanged cell in place, but a cell that repair
+       upsizes no longer fits its site and moves, a buffer that repair
+       removes counts as removed, and an AND2x2 with a NOR3x1 (0.918 um)
+       needs more room than the AOI211x1 (0.648 um) that it replaces. A
+       frozen placement therefore fails, and a list of exceptions taken
+       from one failing run is out of date on the next.
+     - serious
+     - The ECO configurations freeze the ports, pin shapes, pin order and
+       outline only. Their goals bound the cells added, removed, resized
+       and moved from the ECO's own count, and ``scripts/macro_placement``
+       holds every SRAM and lane instance to its released place and
+       orientation.
+     - ``frozen`` and ``goals`` of both ECO configurations;
+       ``scripts/macro_placement`` at both levels, and its test that fails
+       on a moved macro (``make test-eco-checks``)
+   * - E2
+     - The kit's layer RC file ends with ``set_wire_rc`` estimates for
+       signal and clock wires that a per-layer change leaves as released,
+       and it gives M1 almost no capacitance. Unrouted ECO nets use the
+       estimates and nets annotated from the released SPEF ignore the layer
+       RC, so repair sees the released capacitance and the 8% first shows
+       at sign-off.
+     - serious
+     - The generated layer RC scales the per-layer values and both wire
+       estimates, and the generated extraction rules carry every M1 to M7
+       capacitance, M1 included. Each ECO session extracts its copy with
+       the updated rules, repairs against that, and extracts again after
+       rerouting.
+     - ``eco_lane_01``: the largest lane net 0.0180 to 0.0195 pF and all
+       nets 18.582 to 20.069 pF (x1.080), the session's setup 11 ps under
+       sign-off's; ``eco_top_01`` likewise
+   * - E3
+     - The trees are not rebuilt, so a leaf buffer with 57.9 ps of clock-pin
+       slew at TT would meet the 60 ps limit on the released kit and break
+       it with 8% more wire load.
+     - minor
+     - None needed: the released top's worst clock-pin slew at TT is well
+       under the limit, so 8% more wire leaves room.
+     - ``clocks`` of both ECO configurations: worst clock-pin slew at TT
+       28.7 ps in the lane and 28.1 ps at the top
+   * - E4
+     - The plan gave the merge two record registers per lane in one place
+       and three in another, a difference of 1,024 flops on which the
+       top's size correction rests.
+     - minor
+     - Both places give three registers per lane, as built. The
+       specification's size table counts the merge's 3,424 registers.
+     - ``size`` of both levels' configurations, released and ECO
