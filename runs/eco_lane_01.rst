@@ -2,10 +2,10 @@ Lane kit update ECO 01
 ======================
 
 ``make kit-update eco-lane views-lane-eco`` (``mk/eco.mk``, 4 threads) on a copy
-of the released lane database of commit 3737118, then
-``signoff run signoff/betio_lane_eco.toml -j 4``, whole. The ECO session took
-25 seconds, the flow's final report and GDS merge 7 seconds, the three timing
-views and the abstract 15 seconds, and each whole sign-off run about 20 minutes.
+of the released lane database of commit 3737118, then ``signoff run
+signoff/betio_lane_eco.toml -j 4``, whole, three times. The ECO session took 25
+seconds, the flow's final report and GDS merge 7 seconds, the three timing views
+and the abstract 15 seconds, and each whole sign-off run about 20 minutes.
 
 Kit update
 ----------
@@ -96,10 +96,13 @@ The first whole run failed ``exceptions`` on a ``set_case_analysis`` in
 ``constraints/betio_lane_shift.sdc``, which was being changed while the run read
 it, and ``record``, for want of a row of ``betio_lane_eco`` in
 ``runs/signoff.csv``. The ECO was then run again with the final scripts (same
-cells, same slacks) and the second whole run, with ``--record``, passed::
+cells, same slacks) and the second whole run, with ``--record``, passed with 29
+checks. The GDS files are now written without write times, so that a rebuilt
+ECO gives the same files and the top's ``levels`` check keeps matching this run.
+The third whole run, on that GDS, passed with the recorded figures::
 
-   SIGNOFF PASS betio_lane_eco: 29 passed; not applicable: antenna, rebuilt,
-   levels, faults, record
+   SIGNOFF PASS betio_lane_eco: 30 passed; not applicable: antenna, rebuilt,
+   levels, faults
    setup/func/SS 0.096915 ns (at least 0),
    u_chien.divide_conjugate[6]$_DFF_P_/QN to u_chien.divide_inverse[1]$_DFF_P_/D
    hold/func/FF 0.009766 ns (at least 0),
@@ -115,5 +118,10 @@ outline against the released DEF, and ``goals`` on the counts above.
 places and orientations, and ``scripts/banned_cells`` found no banned instance
 in the ECO netlist (and the four above in the released one).
 
-The scan shift simulation, flat timing and the IR sum run with the top's ECO
-(eco_top_01).
+``make eco-checks-sim`` ran the scan shift simulation and the four-state reset
+simulation on the ECO lane's netlist::
+
+   SCAN FLUSH PASS: betio_lane, 4 chains, 4809 flops, 1275 shift cycles, 1 s
+   RESET XCHECK PASS: betio_lane netlist, 10 signals known from the release and 1 while valid, 3000 cycles, 1 s
+
+Flat timing and the IR sum ran with the top's ECO (eco_top_01).

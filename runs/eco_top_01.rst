@@ -128,6 +128,14 @@ runs::
    compare_words         -   +190.6
    IR TOTAL PASS: VSS drops 1.628% of VDD in the lane and the top together (at most 3.0%)
 
+``make eco-checks-sim`` ran the scan shift simulation and the four-state reset
+simulation on the ECO top's netlist, with the ECO lane's netlist in each lane::
+
+   SCAN FLUSH PASS: betio_cap, 20 chains, 27225 flops, 2700 shift cycles, 2 s
+   RESET XCHECK PASS: betio_cap netlist, 19 signals known from the release and 2 while valid, 5594 cycles, 3 s
+
+``levels``, run again after the lane's last sign-off run, passed against it.
+
 Every wire-bound tree keeps more than 60 ps under the update. Hold inside the
 lanes is the same flat as alone (+9.8 ps at FF).
 
