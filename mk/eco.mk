@@ -12,7 +12,7 @@ ECO_DIR := build/eco
 ECO_FILL_CELLS := $(foreach threshold,R L SL,$(foreach cell,FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10,$(cell)_ASAP7_75t_$(threshold)))
 ECO_CHECKS_DIR := $(ECO_DIR)/checks
 
-.PHONY: kit-update eco-lane views-lane-eco equiv-lane-eco eco-top eco-checks test-eco-checks
+.PHONY: kit-update eco-lane views-lane-eco equiv-lane-eco eco-top eco-checks test-kit-update test-eco-checks
 
 kit-update: $(KIT_UPDATE_FILES)
 
@@ -158,10 +158,13 @@ macro-placement-top-eco: $(ECO_CAP_FINAL)
 banned-cells-eco: $(ECO_LANE_FINAL) $(ECO_CAP_FINAL)
 	scripts/banned_cells --banned $(ECO_BANNED) $(ECO_LANE_DIR)/6_final.v $(ECO_CAP_DIR)/6_final.v
 
-# The three scripts on broken inputs: kit views, the lane's ECO layout and its netlist
-test-eco-checks: $(ECO_LANE_FINAL)
+# The three scripts on broken inputs: the kit's files, the lane's ECO layout and its netlist. The kit update's
+# test needs no layout, so CI can run it alone.
+test-kit-update:
 	python3 tests/checks/kit_update_test.py --layer-rc $(ASAP7_DIR)/setRC.tcl --rules $(KIT_RULES) \
 		--out $(ECO_CHECKS_DIR)/kit_update_tests
+
+test-eco-checks: test-kit-update $(ECO_LANE_FINAL)
 	python3 tests/checks/macro_placement_test.py --released $(LANE_RESULTS)/6_final.def \
 		--changed $(ECO_LANE_DIR)/6_final.def --macros $(LANE_MACRO_MASTERS) --master $(lastword $(LANE_MACROS)) \
 		--out $(ECO_CHECKS_DIR)/macro_placement_tests
