@@ -285,4 +285,4 @@ ci-check-sim: ci-flow-lane ci-flow-top
 	@$(call ci_step,simulation checks on broken inputs,$(MAKE) --no-print-directory LANE_SCAN_STAGE=3_place test-checks-sim)
 
 ci-timing-checks:
-	@$(call ci_step,timing and IR checks on broken inputs,$(MAKE) --no-print-directory test-timing-checks test-signoff-steps)
+	@$(call ci_step,timing and IR checks on broken inputs,$(MAKE) --no-print-directory test-timing-checks test-signoff-steps test-kit-update)

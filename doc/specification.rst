@@ -882,6 +882,34 @@ budget of the mode, so shift, capture and the ``scan_en`` buffer tree to every
 scan flop are all timed at that rate. The ``func`` mode holds both controls
 low.
 
+Kit update
+----------
+
+After sign-off the kit is updated, and both levels are closed again by ECO on
+copies of their released databases, with outlines, pins and macro places kept.
+The update bans, in all three threshold voltages, every AOI and OAI cell with
+three or more input groups (211, 221, 222, 311, 321, 322, 331, 332 and 333, at
+any drive), the compound cells A2O1A1I, A2O1A1O1I and O2A1O1I, and every
+inverter with a fractional drive (INVxp33, INVxp67, CKINVDCx5p33, CKINVDCx6p67
+and CKINVDCx9p33). That is 87 cells of the kit's Liberty. Two-group AOI and OAI
+cells and all AO and OA cells stay allowed. The update also raises the
+capacitance of M1 to M7 by 8%, both in the layer RC values with the signal and
+clock wire estimates and in every coupling and fringe capacitance of the
+extraction rules for Metal 1 to 7. Resistances, vias and M8 and M9 are
+unchanged. The kit's layer RC gives M1 almost no capacitance, so M1's change
+shows only in extraction.
+
+``scripts/kit_update`` applies the update at build time (``make kit-update``)
+and prints the banned cells and every value that it changed. Each banned
+instance is replaced in place by allowed cells of the same function, for
+example an AOI211 by an AND2 into a NOR3 and an AOI221 by an AO22 into a NOR2,
+and a banned clock cell by an allowed one of equal or higher drive. The new
+cells are placed with every other cell locked, timing is repaired against
+parasitics extracted with the updated rules, and only the changed nets are
+rerouted (``eco/eco.tcl``, ``make eco-lane eco-top``). The released lane holds
+4 banned instances and the released top 21 (``runs/eco_lane_01.rst``,
+``runs/eco_top_01.rst``).
+
 Model checking
 --------------
 

@@ -113,9 +113,10 @@ step-eco-top-signoff: step-eco-top step-eco-lane-signoff step-top-signoff
 	@$(call step,eco-top-signoff,signoff run signoff/betio_cap_eco.toml -j $(CAP_SIGNOFF_JOBS) $(SIGNOFF_RECORD) \
 		--out $(ECO_CAP_SIGNOFF_DIR))
 
-# Macro places, banned cells, simulations, flat timing and IR on the updated layouts
+# Macro places and banned cells with their tests on broken inputs, simulations, flat timing and IR on the
+# updated layouts
 step-eco-checks: step-eco-top
-	@$(call step,eco-checks,$(sub_make) eco-checks)
+	@$(call step,eco-checks,$(sub_make) eco-checks test-eco-checks)
 
 step-eco-layout-sims: step-eco-top
 	@$(call step,eco-layout-sims,$(sub_make) eco-checks-sim)
