@@ -228,6 +228,16 @@ the macros.
      - 0
      - 0
      - 5,730
+   * - `top_signoff_04 <top_signoff_04.rst>`_
+     - ``betio_cap``
+     - 06f7b7f (layout of 0e57039 and e034327)
+     - GDS, whole sign-off: SIGNOFF PASS
+     - +80.0
+     - 0.0
+     - +5.6
+     - 0
+     - 0
+     - 5,729
 
 A new record is named after its level, its last stage and a running number, and
 gives the commit that the run was made on. When the tree held changes that were
