@@ -182,8 +182,8 @@ The main constraints hold no case analysis, so the models also contain the
 arcs of ``scan_en``, ``test_mode`` and the scan ports, timed against the
 functional clocks. The largest input setup of the tile is that of ``scan_en``,
 whose buffer tree reaches every scan flop. Hold ``scan_en`` and ``test_mode``
-at 0 by case analysis in functional timing. The tile's released models give
-these figures (ps).
+at 0 by case analysis in functional timing. The tile's released models of
+release 1.0 (``runs/release_01.rst``) give these figures (ps).
 
 .. list-table::
    :header-rows: 1
@@ -193,29 +193,29 @@ these figures (ps).
      - TT
      - FF
    * - Clock insertion, largest
-     - 418.1
-     - 286.9
-     - 229.5
+     - 445.8
+     - 311.9
+     - 252.0
    * - Clock insertion, smallest
-     - 320.2
-     - 231.2
-     - 179.4
+     - 340.1
+     - 242.8
+     - 187.6
    * - Input setup, largest
-     - 887.2
-     - 583.5
-     - 425.2
+     - 1,130.7
+     - 738.8
+     - 530.8
    * - Input hold, largest
-     - 305.2
-     - 224.2
-     - 175.4
+     - 333.6
+     - 241.6
+     - 190.7
    * - Clock to output, largest
-     - 659.7
-     - 473.4
-     - 369.4
+     - 718.9
+     - 504.5
+     - 391.5
    * - Clock to output, smallest
-     - 438.4
-     - 318.1
-     - 248.1
+     - 474.7
+     - 338.2
+     - 260.3
 
 The SRAMs (``fakeram_256x128`` at the top, ``fakeregfile_128x64`` and
 ``fakeregfile_64x64`` in each lane) have typical Liberty only. Every session

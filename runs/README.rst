@@ -238,6 +238,16 @@ the macros.
      - 0
      - 0
      - 5,729
+   * - `release_01 <release_01.rst>`_
+     - both, released and ECO
+     - 7754667
+     - ``make signoff`` from a clean checkout: four SIGNOFF PASS, every own check PASS
+     - +80.0 (top), +100.7 (lane); ECO +69.3 and +96.9
+     - 0.0
+     - +5.6 (top), +9.8 (lane); ECO +5.8 and +9.8
+     - 0
+     - 0
+     - 5,729 (top), 3,777 (lane)
 
 A new record is named after its level, its last stage and a running number, and
 gives the commit that the run was made on. When the tree held changes that were

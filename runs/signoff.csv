@@ -2,31 +2,47 @@ name,figure,value
 betio_cap,bench_lookup_cycles,2
 betio_cap,bench_records,2605
 betio_cap,bench_records_lost,0
-betio_cap,cell_area_um2,5777.15
+betio_cap,cell_area_um2,5728.77
 betio_cap,core_area_um2,100344
 betio_cap,die_area_um2,101899
 betio_cap,excepted_endpoints,8
-betio_cap,exceptions,8
-betio_cap,hold_slack_ns,0.005331
+betio_cap,exceptions,7
+betio_cap,hold_slack_ns,0.005555
 betio_cap,max_delays_ns,0.9412
 betio_cap,period_ns,0.9412
-betio_cap,power_mw,186.419
-betio_cap,setup_slack_ns,0.098562
+betio_cap,power_mw,186.498
+betio_cap,setup_slack_ns,0.079963
 betio_cap,synth_cells,25935
-betio_cap,timed_endpoints,35870
-betio_cap,wire_length_um,513746
+betio_cap,timed_endpoints,43863
+betio_cap,wire_length_um,634405
+betio_cap_eco,bench_lookup_cycles,2
+betio_cap_eco,bench_records,2605
+betio_cap_eco,bench_records_lost,0
+betio_cap_eco,cell_area_um2,5730.19
+betio_cap_eco,core_area_um2,100344
+betio_cap_eco,die_area_um2,101899
+betio_cap_eco,excepted_endpoints,8
+betio_cap_eco,exceptions,7
+betio_cap_eco,hold_slack_ns,0.005843
+betio_cap_eco,max_delays_ns,0.9412
+betio_cap_eco,period_ns,0.9412
+betio_cap_eco,power_mw,186.605
+betio_cap_eco,setup_slack_ns,0.069276
+betio_cap_eco,synth_cells,25935
+betio_cap_eco,timed_endpoints,43863
+betio_cap_eco,wire_length_um,634429
 betio_lane,bench_cycles_per_codeword,176
 betio_lane,cell_area_um2,3776.67
 betio_lane,core_area_um2,8654.69
 betio_lane,die_area_um2,9069.93
 betio_lane,excepted_endpoints,0
-betio_lane,exceptions,4
+betio_lane,exceptions,3
 betio_lane,hold_slack_ns,0.0098
 betio_lane,period_ns,0.9412
 betio_lane,power_mw,31.2212
 betio_lane,setup_slack_ns,0.100702
 betio_lane,synth_cells,21461
-betio_lane,timed_endpoints,19918
+betio_lane,timed_endpoints,24727
 betio_lane,wire_length_um,113255
 betio_lane_eco,bench_cycles_per_codeword,176
 betio_lane_eco,cell_area_um2,3776.96

@@ -9,120 +9,163 @@ and sends the records to the capture writer on a 256-bit valid/ready port. Filte
 sit behind an AXI4-Lite port. The kit is ASAP7 and the core clock is 1.0625 GHz (941.2 ps).
 
 The design has two levels: the lane partition `betio_lane`, hardened once and placed four
-times, and the top `betio_cap` with its own logic and eight tracker SRAMs.
+times, and the top `betio_cap` with its own logic and eight tracker SRAMs. After sign-off, a
+kit update (banned AOI, OAI and fractional-drive cells, 8% more capacitance on M1 to M7) is
+closed by ECO on copies of both released databases.
 
 ![Routed top level](doc/betio_cap_routed.png)
 
 *Routed top (`make final-top picture-top-routed`): four lanes along the south edge, the band of
 top rows above them, the tracker SRAMs along the north edge and the east column.*
 
-## Targets and results
+## Release 1.0
 
-Both levels are routed to GDS and have a whole sign-off run each, and both are **signed
-off**. The lane `betio_lane`: SIGNOFF PASS, 28 checks, on commit da88583 (its RTL of 15424cf,
-whose netlist is byte-identical to that of its layout from cb73762; `runs/lane_route_03.rst`).
-The top `betio_cap`: SIGNOFF PASS, 29 checks, on commit cf7e31e with the layout of 2d4759f
-(`runs/top_signoff_03.rst`), its `levels` check passing against the lane's run. Both runs wrote
-their figures to `runs/signoff.csv`. The RTL froze at commit d2e8205 (see the specification);
-the one later RTL change, commit 15424cf, only arms the lane's assertions and leaves the lane
-netlist byte-identical. The figures below come from those commits.
+Release 1.0 is commit 7754667. One `make signoff` from a clean checkout of that commit
+(`runs/release_01.rst`) rebuilt both levels to GDS, the kit update and both ECOs, and the
+hand-off views of both kits, and gave **SIGNOFF PASS for all four sign-off configurations**:
+`betio_lane` (27 checks), `betio_cap` (28), `betio_lane_eco` (28) and
+`betio_cap_eco` (29). Sign-off's `lock` check had nothing to compare in that clone, which stood
+away from the locked limits; the same commit passes `signoff run --only lock` for all four. Every
+one of the project's own checks passed in the same run. All 26 steps took 1 h 27 min on this
+machine's 15 cores. Both levels are **signed off** on the
+released kit and under the kit update. The figures below come from that run, and
+`runs/signoff.csv` holds its recorded sign-off figures.
 
-Figures come from the whole sign-off runs at the slow corner (SS, 0.63 V, 100 C) for setup and
-the fast corner (FF) for hold, with 5% OCV, 30 ps of setup and 8 ps of hold uncertainty (70 and
-48 ps between `clk` and `axi_clk`), on sign-off's own extraction. Paths through the SRAMs rest on
-their typical-only views with a 10% derate and are estimates.
+Setup is read at the slow corner (SS, 0.63 V, 100 C) and hold at the fast corner (FF), with 5%
+OCV, 30 ps of setup and 8 ps of hold uncertainty (70 and 48 ps between `clk` and `axi_clk`), on
+sign-off's own extraction. Paths through the SRAMs rest on their typical-only views with a 10%
+derate and are estimates.
 
 | target (specification) | limit | measured | source |
 |---|---|---|---|
-| core clock, lane | 941.2 ps at SS | setup slack +100.7 ps (SS), hold +9.8 ps (FF) | `lane_route_03` |
-| core clock, top | 941.2 ps at SS | setup slack +98.6 ps (SS), hold +5.3 ps (FF) | `top_signoff_03` |
-| flat timing across the hierarchy | slack at least 0 | setup +98.6 ps (func SS), hold +5.3 ps (func FF), every mode and corner met | `flat_timing_01` |
-| wire-bound trees at sign-off | +60 ps | syndrome +147.9, Chien +100.9, tracker compare +153.6 (hit vector) and +219.2 (registered words) ps | `cap_margin_01`, `flat_timing_01` |
-| +8% wire capacitance on M1 to M7 (kit update) | slack at least 0 | lane +96.9 ps (syndrome +140.6, Chien +96.9); top +96.3 ps (tracker compare +146.7 and +196.6) | `cap_margin_01` |
-| lane outline | 1.5 tall:wide, 52% utilization | 77.76 x 116.64 um (1.50), 53.3% on the final layout | `make targets-lane-final` |
-| top outline | 2:1, channels at most 12 um | 451.44 x 225.72 um (2.00), channels 10.8 um | `make targets-top-final` |
+| core clock, lane | 941.2 ps at SS | setup slack +100.7 ps (SS), hold +9.8 ps (FF) | sign-off `betio_lane` |
+| core clock, top | 941.2 ps at SS | setup slack +80.0 ps (SS), hold +5.6 ps (FF) | sign-off `betio_cap` |
+| flat timing across the hierarchy | slack at least 0 | setup +80.0 ps (func SS), hold +0.04 ps (func FF, a time-bus input against the flat design's mean clock), every mode and corner met | `make flat-timing` |
+| wire-bound trees at sign-off | +60 ps | syndrome +147.9, Chien +100.9, tracker compare +169.0 (hit vector) and +206.2 (registered words) ps | `make flat-timing` |
+| +8% wire capacitance on M1 to M7 | slack at least 0 | lane +96.9 ps, top +69.3 ps | `make cap-margin-lane cap-margin-top` |
+| lane outline | 1.5 tall:wide, 52% utilization, at most 9,100 um² | 77.76 x 116.64 um (9,069.9 um²) | `make targets-lane-final`, sign-off `goals` |
+| top outline | 2:1, channels at most 12 um, at most 102,000 um² | 451.44 x 225.72 um (101,899 um²), channels 10.8 um | `make targets-top-final`, sign-off `goals` |
 | routing layers | lane M1–M6; top M1–M7, M8 and M9 power only | as set; sign-off `routing` passes at both levels | sign-off |
-| SLVT share | at most 25% per level | lane 1.2%, top 7.6% of final cells | `make targets-*-final` |
+| global-route overflow, top | none | 0 | top layout |
+| SLVT share | at most 25% per level | lane 1.2%, top 9.1% of final cells | `make targets-*-final` |
 | south pin order | PHY lanes 0 to 3, time bus, records | in order at both levels | `make targets-*-final` |
-| scan | 4 chains per lane, 4 at the top (one on `axi_clk`) | 20 chains, every one shifts a pattern through in simulation of the final netlists | `make scan-flush-top scan-flush-lane` |
+| scan | 4 chains per lane, 4 at the top (one on `axi_clk`), shift at 200 MHz | 20 chains shift a pattern through in simulation of both final netlists; `scan_en` timed in shift (setup +2.7 ns, hold +62.8 ps at the top) | `make checks-sim-layouts`, sign-off |
 | static IR drop | 1% lane + 2% top, 3% together | lane 0.53%; top 0.94% (VDD) and 1.14% (VSS); together 1.47% and 1.63% | sign-off `ir`, `make ir-total` |
-| no control output unknown after reset | four-state simulation | both levels pass | `make reset-xcheck-lane reset-xcheck-top` |
+| no control output unknown after reset | four-state simulation | RTL and final netlists of both levels pass | `make reset-xcheck-lane reset-xcheck-top checks-sim-layouts` |
 | decoder rate | at most 176 cycles a codeword | 176 | lane bench `burst` |
 | sustained capture | `records` at least 1,000, `records_lost` 0 | 2,605 and 0 | top bench `workload` |
 | tracker rate | `lookup_cycles` at most 2.0 | 2.00 | top bench `workload` |
-| mutants | 26 of 30, 14 of 20 in control | pass at both levels | sign-off `mutants` |
-| coverage | 90% of lines and branches | lane 94.8% and 97.8%, top 96.4% and 98.2% | sign-off `coverage`, in CI since freeze |
-| size | lane about 24,000 cells, top about 14,000 own | lane 21,461 synthesized, top 25,935 own synthesized | sign-off `size` |
-| power on the workload | none set | lane 31.2 mW; top 186.4 mW with the four lanes | sign-off `power` |
+| mutants | 85% of 30, 70% of 20 in control | lane 30 of 30 and 19 of 20, top 28 of 30 and 18 of 20 | sign-off `mutants` |
+| coverage | 90% of lines and branches | lane 94.9% and 97.9%, top 96.4% and 98.2% | sign-off `coverage` |
+| size | lane about 24,000 cells, top about 14,000 own | lane 21,461 synthesized; top 25,935 own synthesized, the difference being the merge's, output queue's, tracker's and counters' storage (specification, "Size") | sign-off `size` |
+| power on the workload | none set | lane 31.2 mW; top 186.5 mW with the four lanes | sign-off `power` |
+| hold buffers at the top | hundreds | 645 (287 after the tree, 353 at global route, 5 on the routed layout) | top layout |
+
+The kit update's ECO, from the same run:
+
+| figure | lane | top |
+|---|---|---|
+| banned instances found and replaced | 4 (AOI211x1) | 21 (19 AOI211x1, 2 AOI221x1) |
+| cells added, removed, resized, moved | 8, 4, 0, 0 | 42, 21, 0, 0 |
+| largest net, released to updated rules | 0.0180 to 0.0195 pF (x1.080) | 0.0193 to 0.0209 pF (x1.080) |
+| setup at SS, before and after the update | +100.7 to +96.9 ps | +80.0 to +69.3 ps |
+| hold at FF, before and after the update | +9.8 to +9.8 ps | +5.6 to +5.8 ps |
+| outline, ports, pin shapes and order | unchanged (sign-off `frozen`) | unchanged (sign-off `frozen`) |
+| SRAM and lane places | unchanged (`scripts/macro_placement`) | unchanged |
+| banned instances left | 0 | 0 |
+| equivalence | sign-off `equiv` and `rtl`; `make equiv-lane-eco` | sign-off `equiv` and `rtl` |
+
+Flat timing of the updated tile gives setup +69.3 ps and hold +3.0 ps, every wire-bound tree keeps
+more than 60 ps, and the IR sum is 1.63%. The scan shift and four-state reset simulations pass on
+both updated netlists.
 
 ## What is closed and what is open
 
 Closed:
 
 * RTL of both levels at full size, frozen at d2e8205, with the reference model, the Murphi
-  models (`make model`) and the review table (`doc/design_review.rst`, R1 to R21). The second
-  reading of the plan (R16 to R21) brought two fixes, the AXI port stopping before the core
-  enters reset and the 40 ps bound on the skew between `clk` and `axi_clk`, and directed runs
-  for the four cases that already held.
-* The lane: routed, GDS, SIGNOFF PASS, with its figures recorded.
-* The top: clock tree with the floorplan's own settings on the routed lane's views, routing
-  with no router violation, hold repair on the routed layout, GDS, and a whole sign-off run
-  (SIGNOFF PASS, figures recorded in `runs/signoff.csv`).
-* The project's own checks on the final layouts, each seen to fail on a broken input: scan
-  shift simulation, four-state reset simulation, AXI handshakes against the core reset, flat
-  timing, the +8% capacitance run, the IR sum and the targets check.
+  models (`make model`) and the review table (`doc/design_review.rst`: R1 to R21 for the
+  plan, E1 to E4 for the ECO).
+* Both levels routed to GDS and signed off, on the released kit and under the kit update, in
+  one run on one commit. Global routing of the top has no overflow: the tracker banks, the
+  merge and the time-bus registers stand in placement regions of the plan, which cut the nets
+  across the band's east end from 673 to 462 (`runs/top_route_02.rst`).
+* The top's hold buffers fell from 2,197 to 645, mostly by keeping each scan chain's flops of
+  one clock gate together (scan links across clock gates 1,755 to 19).
+* `scan_en` is timed in the shift mode at both levels with the 1.0 ns shift budget, so shift,
+  capture and the enable trees are signed off at 200 MHz (`runs/scan_enable_01.rst`).
+* The kit update is applied by script at build time, and each banned instance is replaced in
+  place with every other cell locked. Outlines, pins and the places of every SRAM and lane are
+  those of the released layouts.
+* The project's own checks, each seen to fail on a broken input, on the released and the
+  updated layouts: scan shift simulation of all 20 chains, four-state reset simulation of the
+  RTL and of both final netlists, AXI handshakes against the core reset, flat timing, the
+  +8% capacitance run, the IR sum, the targets, macro places and banned cells.
+* Hand-off views of both levels and both kits (`make handoff`, listed in
+  `doc/integration.rst`).
+* `make ci` passes in a fresh clone with an empty HOME in 14 min 33 s on commit dd1839c, with four
+  steps side by side, while a top sign-off ran beside it (27 min 48 s before, one step at a time).
+  Later commits add the kit update's test to CI and change documents and records.
 
 Open:
 
-* Global routing of the top ends with 7 tracks of overflow (70 in `top_route_01`) around the
-  band's east end, where about 820 wires cross a band sized for 336; detailed routing still
-  finishes clean, but the band's height was not revisited.
-* The top's hold repair adds 2,197 buffers (1,020 at the tree, 1,107 at global route, 70 on the
-  routed layout) for scan-in ports, time-bus inputs and scan links behind different clock
-  gates, against the hundreds aimed for.
-* The top's own synthesized cells are 25,935 against the 14,000 estimate. The worst setup path
-  of the top is a register counter's carry chain, slower since the core reset passes a gate.
-* DRC was judged on 212 of the top's 1,058 windows and 36 of the lane's 96, as sign-off draws
-  them. LVS traces metal to the cells' pins only, because the kit has no LVS deck.
-* The feed points assume 16 um bump pads on a 50 um grid per rail; the chip's bump map was not
-  at hand. With one point per bump the first grid read 2.72% and 2.97% (`top_signoff_01`).
-* The lanes' power counts in the top's IR drop as the 31.2 mW of the lane's own run, spread by
-  sign-off as it spreads a macro's; the lane's own drop (0.53%) is added by `make ir-total`.
-* Mutant survivors: a clock gate's test pin, an extra read of an idle SRAM half, a carry into a
-  counter's high bit, and control mutants in the descrambler, transcoder and Chien unit that
-  are probably invisible at the ports but not proved.
+* The top's setup slack fell from +98.6 to +80.0 ps with the placement regions: a tracker
+  bank's registered word runs through the update logic in the middle gap to the output queue
+  at the foot of the east column. Every wire-bound tree keeps more than 60 ps, and the update
+  leaves +69.3 ps.
+* The top still adds 645 hold buffers. Most are short band wires from each lane's record
+  pins into their band register at the fast corner (183), scan links behind one clock gate
+  (124), the time-bus inputs (67, about one a bit, because the tree is balanced at SS only)
+  and the 23 scan-in ports.
+* Mutant survivors: the lane's extra read of an idle SRAM half and the top's clock gate test
+  pin are proved invisible at their units' outputs, and the top's carry into a counter's bit
+  31 is checked against a plain adder from every count (`make mutant-proofs`). The proofs for
+  the transcoder's block load and the Chien unit's `root_take` reset found no answer in 600 s
+  (`make mutant-proofs-open`) and stay open. Two more survivors are now caught by new runs.
+* A long PHY pause inside a codeword is not supported (a 250-cycle pause breaks the
+  decoder's order, which an assertion reports); the specification states the pauses that the
+  lane takes.
+* DRC is judged on the windows that sign-off draws (a fifth of the top's), and LVS traces
+  metal to the cells' pins only, because the kit has no LVS deck.
+* The feed points assume 16 um bump pads on a 50 um grid per rail; the chip's bump map was
+  not at hand. The lanes' power counts in the top's IR drop as the 31.2 mW of the lane's own
+  run, and the lane's own drop is added by `make ir-total`.
 * `stat_symbols_corrected` is unknown for about 2,000 cycles after reset; it is defined only
-  while `stat_cw_corrected` is high, where it is known.
-* The hand-off views (routed abstracts and timing models of the top, SPEF, the pin-order file)
-  and the kit-update ECO are not built yet.
-
-`make ci` passed in a fresh clone with an empty HOME on commit 4202569, 14 steps in 27 min 48
-s. Later commits change documents, run records and the routed picture's width only.
+  while `stat_cw_corrected` is high, where it is known. In the netlist reset simulation the
+  scan outputs are reported but not judged: with `scan_en` low they show a chain's last flop,
+  a data register without reset.
+* The ECO's replacements for banned cells that neither level holds (AOI222, the 3xx cells,
+  A2O1A1O1I and others) are checked against the Liberty functions by hand only. The top ECO
+  configuration's goals are the counts of this release and must be taken again from
+  `build/eco/betio_cap/reports/eco_summary.txt` after any new release of the top.
+* In the tile's GDS, the standard cells' shapes stand twice once the lane's GDS is merged in.
+  The copies are identical and DRC passes.
 
 ## Building and testing
 
 The test command is `make ci`, which `.ci/run` calls. It needs the sign-off command
 `signoff` (installed on the machine, read `signoff help`), the OpenROAD flow scripts in
-`$FLOW_HOME`, Verilator and Python 3. The synthesis, layout, simulation and equivalence tools
-and the step each runs are listed in [tools/README.rst](tools/README.rst).
+`$FLOW_HOME`, Verilator, Yosys and Python 3. The synthesis, layout, simulation and
+equivalence tools and the step each runs are listed in [tools/README.rst](tools/README.rst).
 
 | command | what it does |
 |---|---|
-| `make ci` | function checks with coverage and mutants of both levels, the model's self-tests, both levels placed, equivalence of the lane, targets checks, early sign-off of both levels, and the own checks' tests on broken inputs |
-| `make final-lane` | synthesis, layout and GDS of the lane |
-| `make views-lane` | the routed lane's abstract and timing views, one corner a session (`views-lane-placed` for a placed lane) |
-| `make final-top` | synthesis, layout and GDS of the top on the routed lane's views |
-| `make supply-points-top` | the top's feed points under the bumps, for the sign-off configuration's `[power]` table |
-| `signoff run signoff/betio_lane.toml`, then `signoff/betio_cap.toml` | the whole sign-off of each level, the lane first |
-| `make checks-sim` | scan shift simulation of both levels' final netlists, four-state reset simulation, AXI handshakes against the core reset |
-| `make flat-timing`, `make cap-margin-lane cap-margin-top`, `make ir-total` | flat timing across the hierarchy, setup with 8% more wire capacitance, lane and top IR drop together (read the sign-off runs under `build/signoff/`) |
-| `make targets-lane-final targets-top-final` | outline, channels, pins, scan, layers and SLVT share of the final layouts |
-| `make equiv-lane` | equivalence of the synthesized and placed lane netlists with the RTL |
+| `make signoff` | the release run: both levels to GDS, the kit update and both ECOs, the four sign-off runs, every own check and the hand-off views, as timed steps side by side with one verdict (about two hours) |
+| `make ci` | function checks with coverage and mutants of both levels, the model's self-tests and the mutant proofs, both levels placed, equivalence of the lane, targets checks, early sign-off of both levels, and the own checks' tests on broken inputs |
+| `make final-lane`, `make views-lane`, `make final-top` | synthesis, layout and GDS of the lane, its views (one corner a session), and the top on them |
+| `make kit-update`, `make eco-lane views-lane-eco eco-top` | the kit update under `build/kit_update/`, and the ECO of each level on a copy of its released database |
+| `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC of each mode and the pin order of both levels and both kits |
+| `signoff run signoff/NAME.toml` | the whole sign-off of one configuration: `betio_lane`, `betio_cap`, `betio_lane_eco`, `betio_cap_eco`, in that order |
+| `make checks-sim`, `make eco-checks-sim` | scan shift and four-state reset simulations, AXI handshakes against the core reset |
+| `make flat-timing cap-margin-lane cap-margin-top ir-total`, `make eco-checks-timing` | flat timing across the hierarchy, setup with 8% more wire capacitance, lane and top IR drop together |
+| `make targets-lane-final targets-top-final`, `make eco-checks` | outline, channels, pins, scan, layers and SLVT share; macro places and banned cells after the ECO |
+| `make equiv-lane`, `make equiv-lane-eco` | equivalence of the lane's netlists with the RTL |
+| `make mutant-proofs` | the proofs for mutants that no port shows (`mutant-proofs-open` for the two undecided ones) |
 | `make model` | the Murphi models of the exchange messages and of the merge feeding the tracker (needs the `rumur` package; not in CI) |
 | `python3 model/gen_cases.py --out tests/cases` | regenerates the benches' cases from the reference model |
 
 Build results go to `build/`, which may be a link to a cache folder. Nothing under it is
-committed.
+committed. A stage is redone when the content of its inputs changes, not their dates.
 
 ## Where things are
 
@@ -135,8 +178,8 @@ committed.
 | `formal/` | Murphi models |
 | `constraints/` | SDC of each level and mode |
 | `flow/` | layout settings and scripts of each level |
+| `eco/` | the kit update's ECO session |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
-| `designs/`, `signoff/` | design descriptions and sign-off configurations, with the locked limits |
-| `scripts/`, `mk/`, `tests/checks/` | the project's own checks (targets, scan shift, reset, flat timing, capacitance margin, IR sum), their make targets and their tests |
-| `doc/` | specification, interface, integration notes and the review table |
-| `runs/` | the run table and run records |
+| `designs/`, `signoff/` | design descriptions and sign-off configurations (released and ECO), with the locked limits |
+| `scripts/`, `mk/`, `tests/checks/` | the project's own checks, the kit update, the hand-off writers, the release run, their make targets and their tests |
+| `runs/` | run records and the table of runs |
