@@ -29,7 +29,8 @@ away from the locked limits; the same commit passes `signoff run --only lock` fo
 one of the project's own checks passed in the same run. All 26 steps took 1 h 27 min on this
 machine's 15 cores. Both levels are **signed off** on the
 released kit and under the kit update. The figures below come from that run, and
-`runs/signoff.csv` holds its recorded sign-off figures.
+`runs/signoff.csv` holds its recorded sign-off figures. Commits after 7754667 change documents,
+run records and the picture only.
 
 Setup is read at the slow corner (SS, 0.63 V, 100 C) and hold at the fast corner (FF), with 5%
 OCV, 30 ps of setup and 8 ps of hold uncertainty (70 and 48 ps between `clk` and `axi_clk`), on
