@@ -104,9 +104,9 @@ Closed:
   +8% capacitance run, the IR sum, the targets, macro places and banned cells.
 * Hand-off views of both levels and both kits (`make handoff`, listed in
   `doc/integration.rst`).
-* `make ci` passes in a fresh clone with an empty HOME in 14 min 33 s on commit dd1839c, with four
-  steps side by side, while a top sign-off ran beside it (27 min 48 s before, one step at a time).
-  Later commits add the kit update's test to CI and change documents and records.
+* `make ci` passes in a fresh clone with an empty HOME: 15 steps in 11 min 12 s on commit 3cea732,
+  four side by side on an otherwise idle machine (27 min 48 s before, one step at a time). The
+  longest step is the top's function checks (11 min, most of it mutants).
 
 Open:
 
