@@ -59,14 +59,16 @@ decoder therefore holds 11 PMA words: the 9 that a burst leaves behind, one
 more for the bits held from before the burst and one for the word being read.
 
 Under that pattern ``phy_valid`` is never low for more than 17 cycles in a
-row, and the lane is built for it. A longer pause between codewords leaves the
-stream intact as long as the descrambler sees a message word at least every
-254 cycles. After a longer gap it takes the stream for restarted, as after a
-loss of lock, and drops the 257b block in flight. A long pause inside a
-codeword is not supported: a 250-cycle pause there breaks the order in which
-the decoder expects the codeword's error list, which the lane's assertion
-reports. The top bench pauses lane 3 for 242 cycles between codewords, inside
-the first limit.
+row. A loss of signal or a PHY retrain can hold it low for longer, anywhere in
+the stream. A pause between codewords leaves the stream intact as long as the
+descrambler sees a message word at least every 254 cycles. After a longer gap
+it takes the stream for restarted, as after a loss of lock, and drops the 257b
+block in flight. A pause inside a codeword can also make the codeword's error
+list late, and such a codeword is released uncorrected and flagged (see
+"Late error lists"). Release 1.0 and the kit update do not handle a late list
+and support only the PHY's own pattern inside a codeword. The top bench pauses
+lane 3 for 242 cycles between codewords, and one lane for 100 cycles inside a
+codeword.
 
 Each six-symbol word leaving the gearbox carries its lag, the number of cycles
 since the PMA word that held its last bit was presented. Under the PHY pattern
@@ -130,6 +132,50 @@ The key equation takes 14 x (passes + 1) + 9 cycles, with one pass over its
 15 slots for 15 elements and two passes for 8 to 14. Within L cycles at most
 one word is written every second cycle, so the ring holds at most 218 words
 (1,308 of its 1,536 symbols) with 15 elements and 225 words with 8.
+
+Late error lists
+~~~~~~~~~~~~~~~~
+
+A word is written into the ring when it leaves the gearbox, which is its lag
+(at least 2 cycles) after the PMA word that holds its last bit is presented.
+Word 0 of a codeword is read L - 2 cycles after it was written (433 cycles with
+15 elements, 447 with 8), and the codeword's error list is taken
+4 + key-equation latency + 187 cycles after its last word was written (228 and
+242). The list is therefore in time when the codeword spans at most 204 cycles
+from the write of its first word to the write of its last. At line rate it
+spans 198 to 199 cycles, and the densest legal pattern is line rate itself, so
+the PHY cannot catch up after a stall. From a stall of about 6 cycles inside a
+codeword, its list may be late.
+
+The rule is set by when the list arrives, not by the pause's length. When word
+0 of a codeword is read and no list is active, the codeword is late:
+
+* Word 0 is released uncorrected and flagged uncorrectable, and in the same
+  cycle an empty list is made active. It has no entry and cannot be decoded,
+  so every later word of the codeword is also released uncorrected and
+  flagged, and the transcoder treats the codeword as any uncorrectable one.
+* The codeword's own list is owed. It is dropped when it arrives, which is
+  during the codeword's read-out. A list that arrives in the very cycle of the
+  word-0 read is the owed one and is dropped too. A list one cycle before that
+  read is in time.
+* The next codeword's list waits and becomes active at the late codeword's
+  last read, as for any codeword, so the codewords after it are corrected as
+  usual, without a reset or a loss of lock.
+* The late codeword pulses ``stat_cw_uncorrectable`` once, at its word-0 read,
+  and never ``stat_cw_corrected``, so it adds nothing to the symbol count.
+* The lock counts the decoder's own verdict on the codeword, carried by the
+  dropped list, so a late codeword with a decodable list does not count
+  towards a loss of lock.
+
+A codeword that has begun is always written and decoded whole, even across a
+loss of lock, so its list always arrives. The owed mark is therefore cleared
+only by the dropped list and by reset.
+
+A pause of 254 cycles or more inside a codeword also restarts the descrambler,
+as between codewords. The rest of the codeword in flight and the first 257b
+block after the pause are then discarded, as after a loss of lock, and a frame
+cut by the restart is closed as the framer closes a frame interrupted by an
+error block (``eof_kind`` 2 and ``crc_error`` set).
 
 Transcoding and descrambling
 ----------------------------
