@@ -202,6 +202,7 @@ include mk/checks_timing.mk
 # The kit update's ECO of both levels, and the hand-off views of both kits
 include mk/eco.mk
 include mk/handoff.mk
+include mk/r11.mk
 
 include mk/signoff.mk
 
@@ -216,7 +217,7 @@ CI_DIR := build/ci
 # The benches and the mutants check run on every landing, and coverage has joined them since the RTL froze.
 CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
-CI_STEPS := ci-flow-lane ci-function-top ci-function-lane ci-model ci-mutant-proofs ci-equiv-lane ci-targets-lane ci-check-tests \
+CI_STEPS := ci-flow-lane ci-function-top ci-function-top-r11 ci-function-lane ci-function-lane-r11 ci-model ci-mutant-proofs ci-equiv-lane ci-targets-lane ci-check-tests \
 	ci-views-lane ci-early-lane ci-flow-top ci-targets-top ci-early-top ci-check-sim ci-timing-checks
 .PHONY: ci ci-steps check-tools $(CI_STEPS)
 
@@ -243,6 +244,13 @@ ci-function-lane:
 
 ci-function-top:
 	@$(call ci_step,top function,signoff run signoff/betio_cap.toml -j $(THREADS) --only $(CI_FUNCTION_CHECKS) --out $(CI_DIR)/function_cap)
+
+# Release 1.1's patched copy of the RTL and benches, with the late-list cases
+ci-function-lane-r11: $(R11_SOURCES_DONE)
+	@$(call ci_step,lane function release 1.1,signoff run signoff/betio_lane_r11.toml -j $(THREADS) --only $(CI_FUNCTION_CHECKS) --out $(CI_DIR)/function_lane_r11)
+
+ci-function-top-r11: $(R11_SOURCES_DONE)
+	@$(call ci_step,top function release 1.1,signoff run signoff/betio_cap_r11.toml -j $(THREADS) --only $(CI_FUNCTION_CHECKS) --out $(CI_DIR)/function_cap_r11)
 
 ci-model:
 	@$(call ci_step,model self-tests,python3 model/test_model.py)

@@ -1,5 +1,6 @@
 # Release run: both levels rebuilt to GDS, signed off and checked by the project's own scripts, then the kit
-# update's ECO of both levels, signed off and checked the same way, and the hand-off views of both kits
+# update's ECO of both levels, signed off and checked the same way, the hand-off views of both kits, and release
+# 1.1's ECO of the lane with the sign-off of both levels on it
 
 SIGNOFF_STEP_DIR := build/signoff_steps
 SIGNOFF_JOBS ?= 6
@@ -13,7 +14,9 @@ RELEASED_STEPS := lane-layout lane-views top-layout lane-signoff top-signoff res
 	layout-sims targets-lane targets-top flat-timing cap-margin-lane cap-margin-top ir-total handoff-released
 ECO_STEPS := kit-update eco-lane eco-lane-equiv eco-lane-signoff eco-top eco-top-signoff eco-checks eco-layout-sims \
 	eco-timing handoff-updated
-SIGNOFF_STEPS := $(RELEASED_STEPS) $(ECO_STEPS)
+R11_STEPS := r11-sources r11-cases r11-eco-lane r11-equiv-lane r11-top-gds r11-lane-signoff r11-top-signoff r11-checks \
+	r11-layout-sims r11-timing
+SIGNOFF_STEPS := $(RELEASED_STEPS) $(ECO_STEPS) $(R11_STEPS)
 
 .PHONY: signoff signoff-steps test-signoff-steps $(addprefix step-,$(SIGNOFF_STEPS))
 
@@ -126,6 +129,42 @@ step-eco-timing: step-eco-lane-signoff step-eco-top-signoff
 
 step-handoff-updated: step-eco-top
 	@$(call step,handoff-updated,$(sub_make) handoff-updated)
+
+# ----------------------------------------------------------------------------------------------------------------
+# Release 1.1, a functional ECO on the kit update's lane. The lane's ECO and its sign-off run beside the top's
+# sign-offs, and the top's release 1.1 sign-off waits for the kit update's, one top run at a time.
+
+step-r11-sources:
+	@$(call step,r11-sources,$(sub_make) r11-sources r11-synth-lane)
+
+step-r11-cases: step-r11-sources
+	@$(call step,r11-cases,$(sub_make) r11-cases-released r11-cases)
+
+step-r11-eco-lane: step-eco-lane step-r11-sources
+	@$(call step,r11-eco-lane,$(sub_make) THREADS=$(ECO_THREADS) r11-eco-lane r11-views-lane)
+
+step-r11-equiv-lane: step-r11-eco-lane
+	@$(call step,r11-equiv-lane,$(sub_make) THREADS=$(ECO_THREADS) r11-equiv-lane)
+
+step-r11-top-gds: step-r11-eco-lane step-eco-top
+	@$(call step,r11-top-gds,$(sub_make) r11-top-gds)
+
+step-r11-lane-signoff: step-r11-eco-lane step-eco-lane-signoff
+	@$(call step,r11-lane-signoff,signoff run signoff/betio_lane_r11.toml \
+		-j $(LANE_SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(R11_LANE_SIGNOFF_DIR))
+
+step-r11-top-signoff: step-r11-top-gds step-r11-lane-signoff step-eco-top-signoff
+	@$(call step,r11-top-signoff,signoff run signoff/betio_cap_r11.toml \
+		-j $(CAP_SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(R11_CAP_SIGNOFF_DIR))
+
+step-r11-checks: step-r11-eco-lane step-eco-top
+	@$(call step,r11-checks,$(sub_make) r11-checks)
+
+step-r11-layout-sims: step-r11-eco-lane step-eco-top
+	@$(call step,r11-layout-sims,$(sub_make) r11-checks-sim)
+
+step-r11-timing: step-r11-lane-signoff step-r11-top-signoff
+	@$(call step,r11-timing,$(sub_make) r11-checks-timing)
 
 # The step runner and verdict on passing, failing, missing and unreadable steps
 test-signoff-steps:
