@@ -311,24 +311,6 @@ class LanePlan:
         return lane.phy_lines(stream, bits, self.pattern, self.garbage)
 
 
-class PausedPattern(lane.PhyPattern):
-    # The PHY holds valid low for a stretch of cycles and then goes on with its pattern, so no bit is lost
-    def __init__(self, kind, start, cycles, phase=0, lead=0):
-        super().__init__(kind, phase, lead)
-        self.start = start
-        self.cycles = cycles
-
-    def valid(self, cycle):
-        if cycle < self.start:
-            return super().valid(cycle)
-        if cycle < self.start + self.cycles:
-            return False
-        return super().valid(cycle - self.cycles)
-
-    def describe(self):
-        return f"{super().describe()}, paused for {self.cycles} cycles from cycle {self.start}"
-
-
 def header(rng, r_ctl=0x06, s_id=0x010101, d_id=0x020202, frame_type=NVME, f_ctl=F_CTL_COMMAND,
            ox_id=None, rx_id=0xFFFF):
     return fc.Header(r_ctl=r_ctl, d_id=d_id, cs_ctl=0, s_id=s_id, type=frame_type, f_ctl=f_ctl,
@@ -591,7 +573,7 @@ def finish_lane_case(name, out, plan, codewords, description, corrupted=(), rece
     write_stats(os.path.join(path, "stats.hex"), result.stats)
 
     lock_bit, lock_cycle = result.locks[0]
-    decoded = result.codewords
+    decoded = [info for info in result.codewords if info.counted]
     text = [f"{name}", "", description.strip(), "",
             f"phy.hex lines (cycles)      {len(lines)}",
             f"PHY pattern                 {plan.pattern.describe()}",
@@ -1565,7 +1547,7 @@ def case_top_lanes(out):
     plans = top_plans([(1, lane.PhyPattern("smooth", phase=7, lead=2), False),
                        (3, lane.PhyPattern("smooth", phase=21, lead=2), False),
                        (2, lane.PhyPattern("burst", phase=13, lead=2), True),
-                       (0, PausedPattern("smooth", pause_start, LANES_PAUSE_CYCLES, phase=36, lead=2), False)],
+                       (0, lane.PausedPattern("smooth", [(pause_start, LANES_PAUSE_CYCLES)], phase=36, lead=2), False)],
                       8100)
     start = traffic_start(plans)
     for plan in plans:

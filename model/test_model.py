@@ -339,6 +339,172 @@ def test_line_time():
     assert record.duration == 3
 
 
+# late error lists and long pauses
+SMOOTH_CYCLES = lane.PhyPattern("smooth").word_cycles(40 * 132)
+
+
+def paused_lines(blocks, count, pauses, errors=None, seed=21):
+    # codeword c occupies PMA words 132c to 132c + 131, since the stream starts on a boundary
+    encoder = lane.LineEncoder(0, random.Random(seed).getrandbits(58) | 1)
+    stream, bits = encoder.encode(blocks, count, errors or {})
+    return lane.phy_lines(stream, bits, lane.PausedPattern("smooth", pauses))
+
+
+def pause_before_word(word, cycles):
+    return (SMOOTH_CYCLES[word - 1] + 1, cycles)
+
+
+def codeword_info(result, codeword):
+    return next(info for info in result.codewords if info.start_bit == codeword * lane.CODEWORD_BITS)
+
+
+def frame_in_codeword(codeword, first_block, words, rng):
+    # blocks of idles up to the frame, and the frame
+    frame = fc.Frame(fc.Header(r_ctl=0x01, type=0x28, s_id=0x010203, d_id=0x040506,
+                               parameter=rng.getrandbits(32)), rng.randbytes(4 * words), eof=0x46)
+    return [pcs.idle_block()] * (codeword * lane.BLOCKS_66_PER_CODEWORD + first_block) + frame.blocks()
+
+
+def test_ring_timing():
+    for pattern in (lane.PhyPattern("smooth", phase=9), lane.PhyPattern("burst", phase=21)):
+        cycles = pattern.word_cycles(8 * 132)
+        timing = lane.RingTiming(cycles)
+        previous = None
+        for codeword in range(7):
+            writes = timing.codeword(codeword * lane.CODEWORD_BITS, (codeword + 1) * lane.CODEWORD_BITS)
+            assert (writes[-1] - writes[0] <= lane.READ_DELAY - lane.LIST_DELAY - 1) == (not lane.list_is_late(writes))
+            assert codeword == 0 or writes[-1] - writes[0] <= 199
+            for k, write in enumerate(writes):
+                last_bit = codeword * lane.CODEWORD_BITS + lane.RING_WORD_BITS * (k + 1) - 1
+                assert write >= cycles[last_bit // lane.WORD_BITS] + lane.WRITE_LAG
+                assert previous is None or write >= previous + 2
+                previous = write
+
+
+def test_late_list_edges():
+    # The list one cycle before the read of word 0 is in time; in that cycle or later it is late.
+    errors = {6: [(rs.K + 1, 0x155), (rs.K + 5, 0x2AA), (rs.N - 1, 0x001)]}
+    spans = {}
+    for cycles in range(0, 30):
+        pauses = [pause_before_word(6 * 132 + 66, cycles)] if cycles else []
+        result = lane.LaneReceiver().run(paused_lines([], 14, pauses, errors))
+        info = codeword_info(result, 6)
+        spans.setdefault(info.last_write - info.first_write, (cycles, info, result.stats))
+    base = lane.READ_DELAY - lane.LIST_DELAY
+    for offset in (-1, 0, 1):
+        cycles, info, stats = spans[base + offset]
+        arrival = info.last_write + lane.LIST_DELAY
+        read = info.first_write + lane.READ_DELAY
+        assert arrival - read == offset, (cycles, arrival, read)
+        assert info.late == (offset >= 0) and info.ok and info.corrected == 3
+        assert stats["cw_corrected"] == (1 if offset < 0 else 0)
+        assert stats["cw_uncorrectable"] == (0 if offset < 0 else 1)
+        assert stats["symbols_corrected"] == (3 if offset < 0 else 0)
+        assert stats["lock_losses"] == 0
+
+
+def test_late_codeword_released_uncorrected():
+    rng = random.Random(22)
+    blocks = frame_in_codeword(6, 16, 60, rng)
+    # two payload symbols of the frame, which lie in 257b block 6, and one parity symbol
+    errors = {6: [(160, 0x0F0), (170, 0x00F), (rs.N - 2, 0x3FF)]}
+    for codeword in range(7, 12):
+        errors[codeword] = [(position, rng.randrange(1, 1024)) for position in rng.sample(range(rs.N), codeword - 5)]
+    clean = lane.LaneReceiver().run(paused_lines(blocks, 14, [], errors))
+    late = lane.LaneReceiver().run(paused_lines(blocks, 14, [pause_before_word(6 * 132 + 100, 100)], errors))
+    assert not codeword_info(clean, 6).late and codeword_info(late, 6).late
+    assert len(clean.records) == len(late.records) == 1
+    good, bad = clean.records[0], late.records[0]
+    assert (good.crc_error, good.fec_uncorrectable) == (0, 0)
+    assert (bad.crc_error, bad.fec_uncorrectable) == (1, 1)
+    assert bad.frame_words == good.frame_words and bad.s_id == good.s_id
+    assert clean.stats["cw_corrected"] == 6 and clean.stats["cw_uncorrectable"] == 0
+    assert late.stats["cw_corrected"] == 5 and late.stats["cw_uncorrectable"] == 1
+    assert late.stats["symbols_corrected"] == clean.stats["symbols_corrected"] - 3
+
+
+def test_late_list_lock_verdict():
+    # A late codeword adds its decoder's own verdict to the lock count.
+    rng = random.Random(23)
+
+    def parity_errors():
+        return [(position, rng.randrange(1, 1024)) for position in rng.sample(range(rs.K, rs.N), 8)]
+
+    pause = [pause_before_word(6 * 132 + 66, 50)]
+    good_late = lane.LaneReceiver().run(paused_lines([], 14, pause, {4: parity_errors(), 5: parity_errors(),
+                                                                     7: parity_errors()}))
+    assert codeword_info(good_late, 6).late
+    assert good_late.stats["cw_uncorrectable"] == 4 and good_late.stats["lock_losses"] == 0
+    bad_late = lane.LaneReceiver().run(paused_lines([], 14, pause, {4: parity_errors(), 5: parity_errors(),
+                                                                    6: parity_errors()}))
+    assert bad_late.stats["lock_losses"] == 1 and codeword_info(bad_late, 6).loses_lock
+
+
+def test_burst_resume_after_pause_between_codewords():
+    # The gearbox empties during a pause, and a burst that resumes mid-way writes the next codeword's
+    # first word at once but its last one behind a queue, so that codeword's list can be late.
+    pattern = lane.PhyPattern("burst", phase=20)
+    first_word = 8 * 132
+    pause = [(pattern.word_cycles(first_word)[-1] + 1, 20)]
+    encoder = lane.LineEncoder(0, random.Random(26).getrandbits(58) | 1)
+    stream, bits = encoder.encode([], 14, {8: [(rs.K + 3, 0x0A5)]})
+    lines = lane.phy_lines(stream, bits, lane.PausedPattern("burst", pause, phase=20))
+    result = lane.LaneReceiver().run(lines)
+    info = codeword_info(result, 8)
+    assert info.first_cycle >= pause[0][0] + 20
+    assert info.late and info.last_write - info.first_write > 204
+    assert [codeword_info(result, k).late for k in range(2, 14)].count(True) == 1
+    assert result.stats["cw_uncorrectable"] == 1 and result.stats["cw_corrected"] == 0
+
+
+def test_descrambler_restart():
+    # A frame crosses the pause in codeword 6. A second frame starts in the first 257b block of 7 and ends later.
+    rng = random.Random(24)
+    blocks = frame_in_codeword(6, 20, 80, rng)
+    blocks += [pcs.idle_block()] * (7 * lane.BLOCKS_66_PER_CODEWORD + 2 - len(blocks))
+    blocks += fc.Frame(fc.Header(r_ctl=0x06, type=0x28, ox_id=0x0777), rng.randbytes(80), eof=0x46).blocks()
+    start = 6 * 132 + 60
+    for cycles, restarts in ((200, False), (300, True)):
+        result = lane.LaneReceiver().run(paused_lines(blocks, 12, [pause_before_word(start, cycles)]))
+        info = codeword_info(result, 6)
+        assert info.late
+        if not restarts:
+            assert info.blocks_taken == lane.BLOCKS_PER_CODEWORD and len(result.records) == 2
+            assert [record.ox_id for record in result.records] == [0xFFFF, 0x0777]
+            continue
+
+        # 257b blocks whose last ring word comes after the pause are lost, then the first block of 7
+        taken = [n for n in range(lane.BLOCKS_PER_CODEWORD)
+                 if SMOOTH_CYCLES[6 * 132 + lane.ring_word_end(pcs.BLOCK_BITS * (n + 1) - 1) // lane.WORD_BITS]
+                 < SMOOTH_CYCLES[start]]
+        assert info.blocks_taken == len(taken)
+
+        # The cut frame takes the second frame's data blocks and ends at its EOF code, as one record.
+        assert len(result.records) == 1
+        record = result.records[0]
+        assert record.ox_id == 0xFFFF and record.s_id == 0x010203
+        assert record.crc_error == 1 and record.fec_uncorrectable == 1 and record.eof_kind == 1
+
+
+def test_loss_releases_codewords_in_flight():
+    rng = random.Random(25)
+    bad = {4 + k: [(position, rng.randrange(1, 1024)) for position in rng.sample(range(rs.K, rs.N), 8)]
+           for k in range(3)}
+    bad[7] = [(9, 0x100)]
+    plain = lane.LaneReceiver().run(paused_lines([], 16, [], bad))
+    paused = lane.LaneReceiver().run(paused_lines([], 16, [pause_before_word(7 * 132 + 66, 100)], bad))
+
+    # Without a pause, codewords 7 and 8 began before the third list. With one in 7, 8 has not.
+    assert [info.start_bit // lane.CODEWORD_BITS for info in plain.codewords if not info.counted] == [7, 8]
+    assert plain.locks[1][0] == 9 * lane.CODEWORD_BITS
+    assert plain.stats["cw_corrected"] == 1 and plain.stats["cw_uncorrectable"] == 3
+    assert [info.start_bit // lane.CODEWORD_BITS for info in paused.codewords if not info.counted] == [7]
+    assert codeword_info(paused, 7).late
+    assert paused.locks[1][0] == 8 * lane.CODEWORD_BITS
+    assert paused.stats["cw_corrected"] == 0 and paused.stats["cw_uncorrectable"] == 4
+    assert paused.stats["lock_losses"] == 1
+
+
 # merge and tracker
 def test_merge_order():
     lanes = [[fc.Record(timestamp=t) for t in stamps] for stamps in ([10, 20, 30], [10, 11], [], [9, 20])]

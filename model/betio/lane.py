@@ -23,6 +23,14 @@ STAT_NAMES = ("frames", "crc_errors", "cw_corrected", "cw_uncorrectable", "symbo
 PATTERN_VALID = 33
 PATTERN_PERIOD = 50
 
+# ring timing with 15 key-equation elements
+RING_WORDS = CODEWORD_BITS // RING_WORD_BITS
+MESSAGE_RING_WORDS = -(-MESSAGE_BITS // RING_WORD_BITS)
+WRITE_LAG = 2
+LIST_DELAY = 228
+READ_DELAY = 433
+RESTART_GAP = 255
+
 
 class PhyPattern:
     # The smooth pattern spreads 33 valid words evenly over 50 cycles, and the burst pattern
@@ -60,6 +68,29 @@ class PhyPattern:
         return text
 
 
+class PausedPattern(PhyPattern):
+    # The PHY holds valid low for stretches of cycles and then goes on with its pattern, so no bit is
+    # lost. Each pause is (first cycle, cycles), counted on the paused line.
+    def __init__(self, kind, pauses, phase=0, lead=0):
+        super().__init__(kind, phase, lead)
+        self.pauses = sorted(pauses)
+
+    def valid(self, cycle):
+        shift = 0
+        for start, cycles in self.pauses:
+            if cycle < start:
+                break
+            if cycle < start + cycles:
+                return False
+            shift += cycles
+        return super().valid(cycle - shift)
+
+    def describe(self):
+        if len(self.pauses) == 1:
+            start, cycles = self.pauses[0]
+            return f"{super().describe()}, paused for {cycles} cycles from cycle {start}"
+        return f"{super().describe()}, paused {len(self.pauses)} times"
+
 
 def ring_word_end(bit):
     """Last bit of the six-symbol ring word that holds codeword bit `bit`.
@@ -68,6 +99,62 @@ def ring_word_end(bit):
     it, because the ring stores one lag per word.
     """
     return (bit // RING_WORD_BITS) * RING_WORD_BITS + RING_WORD_BITS - 1
+
+
+class RingTiming:
+    # The gearbox writes a ring word WRITE_LAG cycles after the PMA word with its last bit, or two
+    # cycles after the word before it, whichever is later. Every codeword that leaves the gearbox
+    # is passed in order from reset, hunt candidates and skipped ones too.
+    def __init__(self, word_cycles):
+        self.word_cycles = word_cycles
+        self.last_write = None
+
+    def codeword(self, start, end):
+        """Write cycles of the ring words of the codeword at bit start, whose last word ends before bit end."""
+        writes = []
+        for k in range(RING_WORDS):
+            last_bit = end - 1 if k == RING_WORDS - 1 else start + RING_WORD_BITS * (k + 1) - 1
+            if last_bit // WORD_BITS >= len(self.word_cycles):
+                return None
+            write = self.word_cycles[last_bit // WORD_BITS] + WRITE_LAG
+            if self.last_write is not None:
+                write = max(write, self.last_write + 2)
+            writes.append(write)
+            self.last_write = write
+        return writes
+
+
+def list_is_late(writes):
+    # word 0 is read with no list active when the list comes in that cycle or later
+    return writes[-1] + LIST_DELAY >= writes[0] + READ_DELAY
+
+
+class DescramblerGate:
+    # Which message words the descrambler takes. After RESTART_GAP cycles without a message word it
+    # takes the stream for restarted, waits for the first word of a codeword and drops the first
+    # 257b block from there.
+    def __init__(self):
+        self.synced = False
+        self.last_write = None
+
+    def codeword(self, writes):
+        """Return (taken, fresh): a flag per message word, and whether word 0 restarts the stream."""
+        taken = []
+        fresh = False
+        for k in range(MESSAGE_RING_WORDS):
+            write = writes[k]
+            gap = None if self.last_write is None else write - self.last_write - 1
+            if gap is not None and gap > RESTART_GAP:
+                self.synced = False
+            taken.append(self.synced or k == 0)
+            if k == 0:
+                fresh = not self.synced
+                self.synced = True
+            elif gap == RESTART_GAP:
+                self.synced = False
+            self.last_write = write
+        return taken, fresh
+
 
 def check_pattern(lines):
     # every window of 50 cycles holds at most 33 valid words
@@ -156,6 +243,12 @@ class CodewordInfo:
     ok: bool
     corrected: int
     segment: int
+    first_write: int = 0
+    last_write: int = 0
+    late: bool = False
+    counted: bool = True
+    loses_lock: bool = False
+    blocks_taken: int = BLOCKS_PER_CODEWORD
 
 
 @dataclass
@@ -171,10 +264,11 @@ class LaneResult:
 
 
 class LaneReceiver:
-    # relock_gap counts the whole codewords between the third uncorrectable codeword and the
-    # first candidate of the new hunt. It depends on the decoder's latency, so a testbench
-    # aligns after a relock instead of trusting it.
-    def __init__(self, nvme_type=fc.NVME_TYPE, relock_gap=2):
+    # After a loss of lock, every codeword whose first ring word was written by the cycle after the
+    # third uncorrectable codeword's list is still decoded and released, and the hunt starts on the
+    # codeword after them. relock_gap, when given, instead skips that many whole codewords without
+    # releasing them, as a check that a case does not depend on where the hunt starts.
+    def __init__(self, nvme_type=fc.NVME_TYPE, relock_gap=None):
         self.nvme_type = nvme_type
         self.relock_gap = relock_gap
 
@@ -194,57 +288,90 @@ class LaneReceiver:
         locked = False
         bad_run = 0
         segment = -1
-        drop_block = False
+        loss_cycle = None
+        timing = RingTiming(word_cycles)
+        gate = DescramblerGate()
         descrambler = pcs.Descrambler()
 
         while position + CODEWORD_BITS <= total_bits:
             window = (stream >> position) & CODEWORD_MASK
             symbols = rs.symbols_from_bits(window)
+            writes = timing.codeword(position, position + CODEWORD_BITS)
+
+            # codewords that began before the loss of lock are released, but their verdicts do not count
+            counted = True
+            if loss_cycle is not None:
+                if writes[0] <= loss_cycle + 1:
+                    counted = False
+                else:
+                    loss_cycle = None
 
             # hunt, one bit further after a failed candidate
-            if not locked:
+            if not locked and counted:
                 if any(rs.syndromes(symbols)):
                     result.failed_candidates.append(position)
+                    timing.codeword(position + CODEWORD_BITS, position + 2 * CODEWORD_BITS + 1)
                     position += 2 * CODEWORD_BITS + 1
                     continue
                 locked = True
                 segment += 1
                 result.locks.append((position, word_cycles[(position + CODEWORD_BITS - 1) // WORD_BITS]))
+                timing.codeword(position + CODEWORD_BITS, position + 2 * CODEWORD_BITS)
                 position += 2 * CODEWORD_BITS
-                drop_block = True
                 continue
 
-            # decode and release one codeword
+            # A codeword whose list is late is released uncorrected and flagged, and counts as
+            # uncorrectable, while the lock still takes the decoder's verdict.
             decoded = rs.decode(symbols)
-            result.codewords.append(CodewordInfo(
-                position, word_cycles[position // WORD_BITS],
-                word_cycles[(position + CODEWORD_BITS - 1) // WORD_BITS], decoded.ok, decoded.count, segment))
-            if decoded.ok and decoded.count:
+            late = list_is_late(writes)
+            flagged = late or not decoded.ok
+            if flagged:
+                stats["cw_uncorrectable"] += 1
+            elif decoded.count:
                 stats["cw_corrected"] += 1
                 stats["symbols_corrected"] += decoded.count
-            if not decoded.ok:
-                stats["cw_uncorrectable"] += 1
-            message = rs.bits_from_symbols(decoded.corrected[:rs.K])
+            released = symbols if late else decoded.corrected
+            message = rs.bits_from_symbols(released[:rs.K])
+
+            # blocks whose words the descrambler takes, less the first one after a restart
+            taken, fresh = gate.codeword(writes)
+            blocks_taken = 0
             for n in range(BLOCKS_PER_CODEWORD):
+                if not taken[(pcs.BLOCK_BITS * n + pcs.BLOCK_BITS - 1) // RING_WORD_BITS]:
+                    break
+                blocks_taken += 1
                 plain = descrambler.descramble((message >> (pcs.BLOCK_BITS * n)) & pcs.BLOCK_MASK)
-                if drop_block:
-                    drop_block = False
+                if fresh and n == 0:
                     continue
                 line_time = word_cycles[(position + ring_word_end(pcs.BLOCK_BITS * n + pcs.BLOCK_BITS - 1)) // WORD_BITS]
                 for j, block in enumerate(pcs.detranscode(plain)):
                     before = len(framer.records)
-                    framer.push(block, line_time + j, not decoded.ok)
+                    framer.push(block, line_time + j, flagged)
                     result.record_segments.extend([segment] * (len(framer.records) - before))
+
+            info = CodewordInfo(
+                position, word_cycles[position // WORD_BITS],
+                word_cycles[(position + CODEWORD_BITS - 1) // WORD_BITS], decoded.ok, decoded.count, segment,
+                writes[0], writes[-1], late, counted, False, blocks_taken)
+            result.codewords.append(info)
+            position += CODEWORD_BITS
+            if not counted:
+                continue
 
             # loss of lock after three uncorrectable codewords in a row
             bad_run = 0 if decoded.ok else bad_run + 1
-            position += CODEWORD_BITS
             if bad_run == LOSS_THRESHOLD:
+                info.loses_lock = True
                 stats["lock_losses"] += 1
                 result.losses.append((position, word_cycles[(position - 1) // WORD_BITS]))
                 locked = False
                 bad_run = 0
-                position += self.relock_gap * CODEWORD_BITS
+                if self.relock_gap is None:
+                    loss_cycle = writes[-1] + LIST_DELAY
+                else:
+                    for _ in range(self.relock_gap):
+                        timing.codeword(position, position + CODEWORD_BITS)
+                        position += CODEWORD_BITS
 
         stats["frames"] = len(framer.records)
         stats["crc_errors"] = sum(record.crc_error for record in framer.records)

@@ -12,7 +12,7 @@ class TopResult:
     counters: dict = field(default_factory=dict)
 
 
-def run_top(lane_lines, nvme_type=0x28, track_enable=True, relock_gap=2):
+def run_top(lane_lines, nvme_type=0x28, track_enable=True, relock_gap=None):
     results = [lane.LaneReceiver(nvme_type, relock_gap).run(lines) for lines in lane_lines]
     merged = merge.merge([result.records for result in results])
     table = tracker.Tracker(track_enable)
