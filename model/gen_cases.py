@@ -1031,6 +1031,366 @@ Decoded codewords carry 0 to 3 symbol errors.
     return finish_lane_case("lane_close", out, plan, codewords, description)
 
 
+# late error lists and long pauses
+PAUSE_FOLLOWERS = 20
+EVENT_CODEWORDS = PAUSE_FOLLOWERS + 3
+LATE_SPAN = lane.READ_DELAY - lane.LIST_DELAY
+
+
+def pause_word(offset, codeword, where):
+    # PMA word that a pause goes before: after ring word 0 is complete, in the middle, ahead of the
+    # word that completes the last ring word, or between codewords ahead of ring word 0
+    start = offset + codeword * lane.CODEWORD_BITS
+    if where == "start":
+        return (start + lane.RING_WORD_BITS - 1) // lane.WORD_BITS + 1
+    if where == "middle":
+        return (start + lane.CODEWORD_BITS // 2) // lane.WORD_BITS
+    if where == "end":
+        return (start + lane.CODEWORD_BITS - 1) // lane.WORD_BITS
+    return start // lane.WORD_BITS + (1 if start % lane.WORD_BITS else 0)
+
+
+def shift_cycles(cycles, word, length):
+    return cycles[:word] + [cycle + length for cycle in cycles[word:]]
+
+
+def codeword_spans(cycles, offset, first, last):
+    # write spans of codewords first to last - 1, with the gearbox queue of the two before
+    timing = lane.RingTiming(cycles)
+    spans = {}
+    for codeword in range(first - 2, last):
+        writes = timing.codeword(offset + codeword * lane.CODEWORD_BITS, offset + (codeword + 1) * lane.CODEWORD_BITS)
+        spans[codeword] = writes[-1] - writes[0]
+    return spans
+
+
+class PauseEvent:
+    # one paused codeword, its neighbours and the codewords that follow it
+    def __init__(self, where, length=None, target=None, errors_in=False, errors_around=False, loss=False):
+        self.where = where
+        self.length = length
+        self.target = target
+        self.errors_in = errors_in
+        self.errors_around = errors_around
+        self.loss = loss
+        self.followers = 4 if loss else 2
+        self.codeword = None
+        self.word = None
+        self.start = None
+        self.frame = None
+
+    @property
+    def restarts(self):
+        return self.length >= lane.RESTART_GAP
+
+    def describe(self):
+        if self.where == "between":
+            text = f"{self.length} cycles between codewords {self.codeword - 1} and {self.codeword}"
+        else:
+            place = "in the middle" if self.where == "middle" else f"at the {self.where}"
+            text = f"{self.length} cycles {place} of codeword {self.codeword}"
+        return f"{text}, before PMA word {self.word} (cycle {self.start})"
+
+
+def lay_out_pauses(kind, phase, lead, offset, events, codewords):
+    # Place the pauses in order. An event with a target span gets the pause length that gives it.
+    cycles = lane.PhyPattern(kind, phase, lead).word_cycles((offset + codewords * lane.CODEWORD_BITS) // lane.WORD_BITS + 2)
+    for event in events:
+        event.word = pause_word(offset, event.codeword, event.where)
+        if event.target is not None:
+            for length in range(1, 100):
+                trial = shift_cycles(cycles, event.word, length)
+                if codeword_spans(trial, offset, event.codeword, event.codeword + 1)[event.codeword] == event.target:
+                    event.length = length
+                    break
+            else:
+                raise AssertionError(f"no pause gives codeword {event.codeword} a span of {event.target} cycles")
+        event.start = cycles[event.word - 1] + 1
+        cycles = shift_cycles(cycles, event.word, event.length)
+    pattern = lane.PausedPattern(kind, [(event.start, event.length) for event in events], phase, lead)
+    return pattern, cycles
+
+
+def random_traffic(plan, rng, end_block, max_words=24):
+    end_block = max(end_block, plan.cursor)
+    while True:
+        frame = random_frame(rng, max_words)
+        gap = rng.choice((0, 1, 1, 2, 3))
+        if plan.earliest_end(frame, gap) >= end_block:
+            break
+        plan.idle(gap)
+        plan.add_frame(frame)
+    plan.pad_to(end_block)
+
+
+def crossing_frame(plan, rng, event):
+    # traffic, then a 60-word frame across the place of the pause, whose payload can take symbol errors
+    pause_bit = max(0, event.word * lane.WORD_BITS - plan.offset - event.codeword * lane.CODEWORD_BITS)
+    start = event.codeword * lane.BLOCKS_66_PER_CODEWORD + pause_bit // pcs.BLOCK_BITS * 4 - 16
+    random_traffic(plan, rng, start)
+    hdr = header(rng, 0x01, s_id=0x0A0B0C, d_id=0x0D0E0F, f_ctl=fc.F_CTL_END_SEQUENCE)
+    index = len(plan.expected)
+    first, last = plan.add_frame(fc.Frame(hdr, payload(rng, 60), sof=0x36, eof=0x46))
+    event.frame = (index, first, last)
+
+
+def replay_expected(plan, discarded, flagged, corrupted):
+    # the framer on the blocks sent, less the discarded ones, with the flags of their codewords
+    framer = fc.Framer()
+    starts = []
+    open_start = None
+    for index, block in enumerate(plan.blocks):
+        if index in discarded:
+            continue
+        before = len(framer.records)
+        framer.push(block, plan.stamp(index), index // lane.BLOCKS_66_PER_CODEWORD in flagged)
+        starts += [open_start] * (len(framer.records) - before)
+        if framer.in_frame and block.control and block.block_type == pcs.TYPE_START:
+            open_start = index
+    records = []
+    written = None
+    for record, start in zip(framer.records, starts):
+        if start in corrupted:
+            record = dataclasses.replace(record, crc_error=1)
+        if written is not None and record.timestamp - written < lane.RECORD_WRITE_CYCLES:
+            continue
+        written = record.timestamp
+        records.append(record)
+    return records
+
+
+def write_verdicts(path, result):
+    # one line per released codeword: the cycle of its word-0 write, its number from the first
+    # decoded codeword, its lock verdict, its counter pulse, the symbols counted and whether it is late
+    first = result.codewords[0].start_bit
+    values = []
+    for info in result.codewords:
+        number, rest = divmod(info.start_bit - first, lane.CODEWORD_BITS)
+        if rest or info.first_write >= 1 << 20:
+            raise AssertionError("a codeword off the first alignment or past the verdict file's cycle field")
+        if not info.counted:
+            verdict = 2
+        elif info.loses_lock:
+            verdict = 3
+        else:
+            verdict = 0 if info.ok else 1
+        flagged = info.late or not info.ok
+        pulse = 2 if flagged else (1 if info.corrected else 0)
+        symbols = info.corrected if pulse == 1 else 0
+        values.append((info.first_write << 28) | (number << 16) | (verdict << 12) | (pulse << 8) | (symbols << 4)
+                      | int(info.late))
+    write_lines(path, values, 12)
+
+
+def finish_pause_case(name, out, plan, codewords, description, events, first_resume=None):
+    lines = plan.build(codewords)
+    check_lines(name, lines)
+    result = lane.LaneReceiver().run(lines)
+
+    # timing and data as the transmit side sees them
+    first = plan.first_decoded
+    cycles = plan.pattern.word_cycles(len(lines))
+    spans = codeword_spans(cycles, plan.offset, first, codewords)
+    late = {codeword for codeword, span in spans.items() if codeword >= first and span >= LATE_SPAN}
+    designed = {event.codeword for event in events if event.target is None or event.target >= LATE_SPAN}
+    on_time = {event.codeword for event in events if event.target is not None and event.target < LATE_SPAN}
+    for event in events:
+        on_time |= set(range(event.codeword + event.followers, event.codeword + event.followers + PAUSE_FOLLOWERS))
+    if not designed <= late or on_time & late:
+        raise AssertionError(f"{name}: late codewords {sorted(late)}, designed {sorted(designed)}")
+    blocks = lane.BLOCKS_66_PER_CODEWORD
+    discarded = set(range(first * blocks + 4))
+    for event in events:
+        if event.length >= lane.RESTART_GAP:
+            for block in range(event.codeword * blocks, (event.codeword + 1) * blocks, 4):
+                if plan.line_time(block) >= event.start:
+                    discarded |= set(range(block, block + 4))
+            discarded |= set(range((event.codeword + 1) * blocks, (event.codeword + 1) * blocks + 4))
+    if first_resume is not None:
+        discarded |= set(range((first_resume - 2) * blocks, first_resume * blocks + 4))
+    corrupted = set()
+    for event in events:
+        if event.frame and event.errors_in and event.codeword in late:
+            corrupted.add(event.frame[1])
+    expected = replay_expected(plan, discarded, late | plan.uncorrectable, corrupted)
+    compare(name, result.records, expected)
+
+    path = case_dir(out, name)
+    write_phy(os.path.join(path, "phy.hex"), lines)
+    before = [record for record, segment in zip(result.records, result.record_segments) if segment == 0]
+    after = [record for record, segment in zip(result.records, result.record_segments) if segment > 0]
+    write_records(os.path.join(path, "records.hex"), before)
+    if after:
+        write_records(os.path.join(path, "records_after.hex"), after)
+    write_stats(os.path.join(path, "stats.hex"), result.stats)
+    write_verdicts(os.path.join(path, "verdicts.hex"), result)
+
+    infos = {codeword_number(plan, info): info for info in result.codewords}
+    lock_bit, lock_cycle = result.locks[0]
+    text = [f"{name}", "", description.strip(), "",
+            f"phy.hex lines (cycles)      {len(lines)}",
+            f"PHY pattern                 {plan.pattern.describe()}",
+            f"valid words                 {sum(line[0] for line in lines)}",
+            f"codewords sent              {codewords} (plus {plan.offset} leading bits)",
+            f"failed hunt candidates      {len(result.failed_candidates)}",
+            f"lock candidate              codeword {plan.lock_candidate}, stream bit {lock_bit}, "
+            f"last word on cycle {lock_cycle}",
+            f"first decoded codeword      {plan.first_decoded} (its first 257b block is dropped)",
+            f"codewords released          {len(result.codewords)}",
+            f"uncorrectable codewords     {sorted(codeword for codeword, info in infos.items() if not info.ok)}",
+            f"late codewords              {sorted(codeword for codeword, info in infos.items() if info.late)}",
+            f"frames (records)            {len(result.records)}"]
+    if after:
+        text += [f"records before the loss     {len(before)} (records.hex)",
+                 f"records after the relock    {len(after)} (records_after.hex)",
+                 f"loss of lock                after the codeword ending on cycle {result.losses[0][1]}",
+                 f"released after the loss     codewords "
+                 f"{[codeword for codeword, info in infos.items() if not info.counted]}"]
+    text += [f"last record stamp           {result.records[-1].timestamp} "
+             f"({len(lines) - result.records[-1].timestamp} cycles before the end of phy.hex)", "",
+             "Pauses (span: ring write of the last word less that of word 0; list: the list's arrival less the",
+             "read of word 0, late from 0):"]
+    for event in events:
+        info = infos[event.codeword]
+        span = info.last_write - info.first_write
+        text.append(f"  {event.describe()}: span {span}, list {span - LATE_SPAN:+d}, "
+                    f"{'late' if info.late else 'in time'}, {info.blocks_taken} of 20 257b blocks taken, "
+                    f"errors {'in it' if event.errors_in else 'not in it'} and "
+                    f"{'in' if event.errors_around else 'not in'} its neighbours")
+    text += ["", "stats.hex:", describe_stats(result.stats)]
+    write_info(os.path.join(path, "info.txt"), "\n".join(text))
+    return dict(name=name, cycles=len(lines), records=len(result.records), codewords=codewords,
+                stats=result.stats, path=path)
+
+
+def pause_errors(plan, event, safe):
+    # errors of the paused codeword, its neighbours and the codewords after it
+    codeword = event.codeword
+    if event.errors_in:
+        payload_symbols = plan.rng.sample(safe, min(2, len(safe)))
+        plan.add_errors(codeword, len(payload_symbols) + 2, payload_symbols + plan.rng.sample(range(rs.K, rs.N), 2))
+    if event.errors_around:
+        for neighbour in (codeword - 1, codeword + 1):
+            count = plan.rng.randrange(1, 8)
+            plan.add_errors(neighbour, count, plan.rng.sample(range(rs.K, rs.N), count))
+    for follower in range(codeword + event.followers, codeword + event.followers + PAUSE_FOLLOWERS):
+        plan.add_errors(follower, plan.rng.randrange(1, 8))
+
+
+def case_lane_pause(out):
+    rng = random.Random(1414)
+    offset, kind, phase, lead = 6, "smooth", 29, 2
+    first = 2 * offset + 2
+    events = [PauseEvent("middle", target=LATE_SPAN - 1, errors_in=True, errors_around=True),
+              PauseEvent("middle", target=LATE_SPAN, errors_in=True, errors_around=True),
+              PauseEvent("middle", target=LATE_SPAN + 1, errors_in=True),
+              PauseEvent("start", 18),
+              PauseEvent("middle", 18, errors_in=True, errors_around=True),
+              PauseEvent("end", 18, errors_in=True),
+              PauseEvent("start", 100, errors_around=True),
+              PauseEvent("middle", 100, errors_in=True),
+              PauseEvent("end", 100, errors_in=True, errors_around=True)]
+    for index, event in enumerate(events):
+        event.codeword = first + 4 + EVENT_CODEWORDS * index
+    last = events[-1].codeword + 2 + PAUSE_FOLLOWERS
+    codewords = last + TAIL_CODEWORDS
+    pattern, _ = lay_out_pauses(kind, phase, lead, offset, events, codewords)
+    plan = LanePlan(offset, pattern, seed=14014)
+
+    # random frames, and one 60-word frame across every pause
+    plan.pad_to_codeword(first + 1)
+    safe = {}
+    for event in events:
+        crossing_frame(plan, rng, event)
+        safe[event] = plan.payload_safe_symbols(event.codeword, event.frame[1:])
+    random_traffic(plan, rng, last * lane.BLOCKS_66_PER_CODEWORD)
+
+    for codeword in range(first, events[0].codeword - 1):
+        plan.add_errors(codeword, plan.rng.randrange(4))
+    for event in events:
+        pause_errors(plan, event, safe[event])
+
+    edges = ", ".join(str(event.length) for event in events[:3])
+    description = f"""
+Smooth PHY pattern, offset of {offset} bits, with nine pauses of phy_valid inside codewords, each
+{EVENT_CODEWORDS} codewords after the one before. The first three put the list of their codeword one cycle
+before, in and one cycle after the cycle in which word 0 is read: pauses of {edges} cycles in the
+middle of the codeword, found from the model's ring timing. Only the first of these codewords is
+corrected. Then pauses of 18 and 100 cycles at the start (after ring word 0 is written), in the
+middle and at the end (ahead of the PMA word that completes the last ring word) of a codeword,
+each of which makes the list late. A late codeword is released uncorrected with every block flagged
+uncorrectable, and it counts once in cw_uncorrectable. Paused codewords with errors carry 2
+symbol errors in the payload of a 60-word frame across the pause and 2 in parity, so a late one gives
+that frame crc_error. Neighbours with errors carry 1 to 7 errors in parity. The {PAUSE_FOLLOWERS} codewords
+after each neighbour carry 1 to 7 errors anywhere and must be corrected exactly. verdicts.hex gives
+the counter pulse expected for every released codeword.
+"""
+    return finish_pause_case("lane_pause", out, plan, codewords, description, events)
+
+
+def case_lane_pause_long(out):
+    rng = random.Random(1515)
+    offset, kind, phase, lead = 4, "burst", 30, 2
+    first = 2 * offset + 2
+    events = [PauseEvent("start", 300, errors_in=True),
+              PauseEvent("middle", 300, errors_around=True),
+              PauseEvent("end", 300, errors_in=True, errors_around=True),
+              PauseEvent("start", 2000, errors_around=True),
+              PauseEvent("middle", 2000, errors_in=True),
+              PauseEvent("end", 2000),
+              PauseEvent("between", 20, errors_in=True),
+              PauseEvent("middle", 100, errors_in=True, loss=True)]
+    for index, event in enumerate(events):
+        event.codeword = first + 4 + EVENT_CODEWORDS * index
+    loss = events[-1]
+    loss.codeword += 3
+    resume = loss.codeword + 3
+    last = loss.codeword + loss.followers + PAUSE_FOLLOWERS
+    codewords = last + TAIL_CODEWORDS
+    pattern, _ = lay_out_pauses(kind, phase, lead, offset, events, codewords)
+    plan = LanePlan(offset, pattern, seed=15015, garbage=True)
+
+    # random frames, one 60-word frame across every pause, and idles while the lane hunts again
+    plan.pad_to_codeword(first + 1)
+    safe = {}
+    for event in events:
+        crossing_frame(plan, rng, event)
+        safe[event] = plan.payload_safe_symbols(event.codeword, event.frame[1:])
+    random_traffic(plan, rng, (loss.codeword + 1) * lane.BLOCKS_66_PER_CODEWORD)
+    plan.pad_to_codeword(resume + 1)
+    random_traffic(plan, rng, last * lane.BLOCKS_66_PER_CODEWORD)
+
+    for codeword in range(first, events[0].codeword - 1):
+        plan.add_errors(codeword, plan.rng.randrange(4))
+    for event in events:
+        pause_errors(plan, event, safe[event])
+    for codeword in range(loss.codeword - 3, loss.codeword):
+        plan.add_errors(codeword, 8, plan.rng.sample(range(rs.K, rs.N), 8))
+        plan.uncorrectable.add(codeword)
+
+    description = f"""
+Burst PHY pattern (phase {phase}) with random data on invalid cycles, offset of {offset} bits. Pauses of
+300 and 2,000 cycles at the start, in the middle and at the end of a codeword, each {EVENT_CODEWORDS}
+codewords after the one before. Each makes its codeword's list late, and each leaves the descrambler
+without a message word for more than 255 cycles, so it takes the stream for restarted: the
+257b blocks of the codeword whose last ring word comes after the pause and the first 257b block of
+the next codeword are discarded. A 60-word frame crosses every pause. A frame cut by the restart
+goes on with the blocks after the discarded ones. Then a pause of 20 cycles between two codewords:
+the gearbox empties, and the burst that resumes writes the next codeword's first ring word at once
+but its last one behind a queue, so that codeword's list is late although no pause lies inside it.
+Last, codewords {loss.codeword - 3} to {loss.codeword - 1} are uncorrectable (8 parity errors) and lose the lock at
+the third list, while codeword {loss.codeword}, which began before the loss, pauses for 100 cycles in the
+middle: it is still released whole, uncorrected and flagged, and its own list is dropped.
+Error-free codewords follow while the lane hunts again, and frames resume in codeword {resume + 1}. Paused
+codewords with errors carry 2 symbol errors in the 60-word frame's payload and 2 in parity,
+neighbours with errors 1 to 7 in parity, and the {PAUSE_FOLLOWERS} codewords after each neighbour 1 to 7
+anywhere, which must be corrected exactly. Late codewords beyond the paused ones, where the burst
+resumes without its queue, are listed below. verdicts.hex gives the counter pulse expected for
+every released codeword, records_after.hex the records after the relock.
+"""
+    return finish_pause_case("lane_pause_long", out, plan, codewords, description, events, first_resume=resume)
+
+
 # top cases
 def top_plans(specs, seed):
     return [LanePlan(offset, pattern, seed + index, garbage) for index, (offset, pattern, garbage) in enumerate(specs)]
@@ -1158,9 +1518,21 @@ HOSTS = {0: (0x0A0100, 0x0A0101, 0x0A0102, 0x0A0103), 1: (0x0B0200, 0x0B0201, 0x
          2: (0x0C0300, 0x0C0301, 0x0C0302, 0x0C0303), 3: (0x0D0400, 0x0D0401, 0x0D0402)}
 
 
-def case_top_workload(out):
+# Lane 0 of top_workload_pause holds valid low for 100 cycles in the middle of one codeword
+WORKLOAD_PAUSE_CODEWORD = 34
+WORKLOAD_PAUSE_CYCLES = 100
+
+
+def case_top_workload(out, name="top_workload", paused=False):
     rng = random.Random(505)
-    plans = top_plans([(2, lane.PhyPattern("smooth", lead=3), False),
+    lane0 = lane.PhyPattern("smooth", lead=3)
+    if paused:
+        word = pause_word(2, WORKLOAD_PAUSE_CODEWORD, "middle")
+        lane0 = lane.PausedPattern("smooth", [(lane0.word_cycles(word)[-2] + 1, WORKLOAD_PAUSE_CYCLES)], lead=3)
+        spans = codeword_spans(lane0.word_cycles(word + 400), 2, WORKLOAD_PAUSE_CODEWORD, WORKLOAD_PAUSE_CODEWORD + 2)
+        if spans[WORKLOAD_PAUSE_CODEWORD] < LATE_SPAN or spans[WORKLOAD_PAUSE_CODEWORD + 1] >= LATE_SPAN:
+            raise AssertionError(f"{name}: the pause does not make exactly its own codeword late")
+    plans = top_plans([(2, lane0, False),
                        (0, lane.PhyPattern("smooth", phase=17, lead=3), False),
                        (3, lane.PhyPattern("burst", phase=5, lead=3), True),
                        (1, lane.PhyPattern("smooth", phase=31, lead=3), False)], 5100)
@@ -1248,7 +1620,21 @@ and close with a response on the other lane of the link (responder, last and end
 (F_CTL zero) and about one in a hundred has a CRC error. Decoded codewords carry 0 to 3 symbol
 errors. Frames begin once every lane is locked and past its first decoded codeword.
 """
-    return finish_top_case("top_workload", out, plans, codewords, description)
+    if paused:
+        plans[0].add_errors(WORKLOAD_PAUSE_CODEWORD, 2, plans[0].rng.sample(range(rs.K, rs.N), 2))
+        plans[0].uncorrectable.add(WORKLOAD_PAUSE_CODEWORD)
+        description += f"""
+Lane 0 holds phy_valid low for {WORKLOAD_PAUSE_CYCLES} cycles in the middle of its codeword {WORKLOAD_PAUSE_CODEWORD}, which
+makes that codeword's list late, well short of the descrambler's restart. The codeword carries 2
+errors in parity only, so its data are whole, but it is released uncorrected: its frames keep
+their records, flagged fec_uncorrectable, and so are not tracked. Traffic is scheduled on the
+paused line, so the frames differ from those of top_workload.
+"""
+    return finish_top_case(name, out, plans, codewords, description)
+
+
+def case_top_workload_pause(out):
+    return case_top_workload(out, "top_workload_pause", paused=True)
 
 
 def case_top_order(out):
@@ -1702,7 +2088,10 @@ CASES = {
     "lane_blocks": case_lane_blocks,
     "lane_short": case_lane_short,
     "lane_close": case_lane_close,
+    "lane_pause": case_lane_pause,
+    "lane_pause_long": case_lane_pause_long,
     "top_workload": case_top_workload,
+    "top_workload_pause": case_top_workload_pause,
     "top_order": case_top_order,
     "top_tracker": case_top_tracker,
     "top_overflow": case_top_overflow,

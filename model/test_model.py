@@ -621,7 +621,8 @@ def test_cases_match_generator():
     if not os.path.isdir(CASES):
         raise AssertionError(f"{CASES} is missing; run gen_cases.py --out tests/cases")
     with tempfile.TemporaryDirectory() as folder:
-        for name in ("lane_burst", "lane_blocks", "lane_short", "lane_close", "top_tracker"):
+        for name in ("lane_burst", "lane_blocks", "lane_short", "lane_close", "lane_pause", "lane_pause_long",
+                     "top_tracker"):
             gen_cases.CASES[name](folder)
             committed = os.path.join(CASES, name)
             generated = os.path.join(folder, name)
