@@ -57,7 +57,7 @@
       "tests/cases"
     ],
     "plusargs": [
-      "+test=workload",
+      "+test=workload +case=top_workload_pause",
       "+test=order",
       "+test=tracker",
       "+test=backpressure",

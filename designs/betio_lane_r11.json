@@ -55,7 +55,9 @@
       "+test=blocks",
       "+test=overflow",
       "+test=short",
-      "+test=close"
+      "+test=close",
+      "+test=pause +case=lane_pause",
+      "+test=pause +case=lane_pause_long"
     ]
   },
   "spec": null,
