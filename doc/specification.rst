@@ -171,11 +171,18 @@ A codeword that has begun is always written and decoded whole, even across a
 loss of lock, so its list always arrives. The owed mark is therefore cleared
 only by the dropped list and by reset.
 
-A pause of 254 cycles or more inside a codeword also restarts the descrambler,
-as between codewords. The rest of the codeword in flight and the first 257b
-block after the pause are then discarded, as after a loss of lock, and a frame
-cut by the restart is closed as the framer closes a frame interrupted by an
-error block (``eof_kind`` 2 and ``crc_error`` set).
+A pause that leaves the descrambler more than 255 cycles without a message word
+also restarts it, as between codewords. On the smooth pattern every pause of
+255 cycles or more does so. A shorter one can too, down to 253 cycles among the
+message words and to 249 cycles among the parity words, which the descrambler
+does not take. The 257b blocks of the codeword that end after the pause and the
+first 257b block of the next codeword are then discarded, as after a loss of
+lock. No error block marks the cut, so a frame cut by the restart goes on with
+the next block that the framer receives. It ends at the next terminate block,
+with the ``eof_kind`` of that block's EOF code and a CRC that no longer
+matches, or it is aborted by the next start block, idle or ordered set
+(``eof_kind`` 2 and ``crc_error`` set). Frames that lie wholly in the discarded
+blocks leave no record.
 
 Transcoding and descrambling
 ----------------------------
