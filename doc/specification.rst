@@ -1149,6 +1149,22 @@ number of the sign-off report.
 Sign-off counts only what a bench catches, so the lane's draw keeps survivor
 91 and the top's draw keeps 22, 24, 100 and 107.
 
+Release 1.1 adds three cases for late error lists. In ``lane_pause`` pauses of
+6, 7 and 8 cycles, which the model's ring timing gives, put the lists of three
+codewords one cycle before, in and one cycle after the read of word 0, and
+pauses of 18 and 100 cycles lie at the start, in the middle and at the end of
+six more codewords. ``lane_pause_long`` pauses for 300 and 2,000 cycles at the
+same places, which restarts the descrambler, pauses for 20 cycles between two
+codewords on the burst pattern, which makes the second one late, and loses the
+lock while the codeword in flight pauses for 100 cycles. Each paused codeword
+is followed by 20 codewords with 1 to 7 errors that must be corrected exactly,
+and the lane bench matches every counter pulse to the case's ``verdicts.hex``.
+``top_workload_pause`` is the top's sustained workload with lane 0 paused for
+100 cycles inside a codeword, and its run must still lose no record.
+``make r11-cases`` runs the three cases on the patched RTL, where all must
+pass, and ``make r11-cases-released`` runs them on the released RTL, where all
+must fail.
+
 RTL freeze
 ----------
 
