@@ -62,3 +62,6 @@ r11-checks-sim:
 r11-checks-timing:
 	$(MAKE) --no-print-directory flat-timing ir-total LANE_SIGNOFF_DIR=$(R11_LANE_SIGNOFF_DIR) \
 		CAP_SIGNOFF_DIR=$(R11_CAP_SIGNOFF_DIR) CHECKS_TIMING_DIR=$(R11_DIR)/checks_timing
+
+# The late-list cases on the released and the patched RTL
+include mk/r11_tests.mk
