@@ -1066,22 +1066,21 @@ def codeword_spans(cycles, offset, first, last):
 
 class PauseEvent:
     # one paused codeword, its neighbours and the codewords that follow it
-    def __init__(self, where, length=None, target=None, errors_in=False, errors_around=False, loss=False):
+    def __init__(self, where, length=None, target=None, errors_in=False, errors_around=False, loss=False, bad=(),
+                 follower_count=PAUSE_FOLLOWERS):
         self.where = where
         self.length = length
         self.target = target
         self.errors_in = errors_in
         self.errors_around = errors_around
         self.loss = loss
+        self.bad = bad
         self.followers = 4 if loss else 2
+        self.follower_count = follower_count
         self.codeword = None
         self.word = None
         self.start = None
         self.frame = None
-
-    @property
-    def restarts(self):
-        return self.length >= lane.RESTART_GAP
 
     def describe(self):
         if self.where == "between":
@@ -1195,7 +1194,7 @@ def finish_pause_case(name, out, plan, codewords, description, events, first_res
     designed = {event.codeword for event in events if event.target is None or event.target >= LATE_SPAN}
     on_time = {event.codeword for event in events if event.target is not None and event.target < LATE_SPAN}
     for event in events:
-        on_time |= set(range(event.codeword + event.followers, event.codeword + event.followers + PAUSE_FOLLOWERS))
+        on_time |= set(range(event.codeword + event.followers, event.codeword + event.followers + event.follower_count))
     if not designed <= late or on_time & late:
         raise AssertionError(f"{name}: late codewords {sorted(late)}, designed {sorted(designed)}")
     blocks = lane.BLOCKS_66_PER_CODEWORD
@@ -1256,7 +1255,9 @@ def finish_pause_case(name, out, plan, codewords, description, events, first_res
         text.append(f"  {event.describe()}: span {span}, list {span - LATE_SPAN:+d}, "
                     f"{'late' if info.late else 'in time'}, {info.blocks_taken} of 20 257b blocks taken, "
                     f"errors {'in it' if event.errors_in else 'not in it'} and "
-                    f"{'in' if event.errors_around else 'not in'} its neighbours")
+                    f"{'in' if event.errors_around else 'not in'} its neighbours"
+                    + (f", codewords {sorted(event.codeword + offset for offset in event.bad)} uncorrectable"
+                       if event.bad else ""))
     text += ["", "stats.hex:", describe_stats(result.stats)]
     write_info(os.path.join(path, "info.txt"), "\n".join(text))
     return dict(name=name, cycles=len(lines), records=len(result.records), codewords=codewords,
@@ -1273,7 +1274,10 @@ def pause_errors(plan, event, safe):
         for neighbour in (codeword - 1, codeword + 1):
             count = plan.rng.randrange(1, 8)
             plan.add_errors(neighbour, count, plan.rng.sample(range(rs.K, rs.N), count))
-    for follower in range(codeword + event.followers, codeword + event.followers + PAUSE_FOLLOWERS):
+    for offset in event.bad:
+        plan.add_errors(codeword + offset, 8, plan.rng.sample(range(rs.K, rs.N), 8))
+        plan.uncorrectable.add(codeword + offset)
+    for follower in range(codeword + event.followers, codeword + event.followers + event.follower_count):
         plan.add_errors(follower, plan.rng.randrange(1, 8))
 
 
@@ -1289,9 +1293,11 @@ def case_lane_pause(out):
               PauseEvent("end", 18, errors_in=True),
               PauseEvent("start", 100, errors_around=True),
               PauseEvent("middle", 100, errors_in=True),
-              PauseEvent("end", 100, errors_in=True, errors_around=True)]
+              PauseEvent("end", 100, errors_in=True, errors_around=True),
+              PauseEvent("middle", 18, errors_in=True, bad=(-2, -1, 1))]
     for index, event in enumerate(events):
         event.codeword = first + 4 + EVENT_CODEWORDS * index
+    events[-1].codeword += 1
     last = events[-1].codeword + 2 + PAUSE_FOLLOWERS
     codewords = last + TAIL_CODEWORDS
     pattern, _ = lay_out_pauses(kind, phase, lead, offset, events, codewords)
@@ -1312,7 +1318,7 @@ def case_lane_pause(out):
 
     edges = ", ".join(str(event.length) for event in events[:3])
     description = f"""
-Smooth PHY pattern, offset of {offset} bits, with nine pauses of phy_valid inside codewords, each
+Smooth PHY pattern, offset of {offset} bits, with ten pauses of phy_valid inside codewords, about
 {EVENT_CODEWORDS} codewords after the one before. The first three put the list of their codeword one cycle
 before, in and one cycle after the cycle in which word 0 is read: pauses of {edges} cycles in the
 middle of the codeword, found from the model's ring timing. Only the first of these codewords is
@@ -1321,9 +1327,12 @@ middle and at the end (ahead of the PMA word that completes the last ring word) 
 each of which makes the list late. A late codeword is released uncorrected with every block flagged
 uncorrectable, and it counts once in cw_uncorrectable. Paused codewords with errors carry 2
 symbol errors in the payload of a 60-word frame across the pause and 2 in parity, so a late one gives
-that frame crc_error. Neighbours with errors carry 1 to 7 errors in parity. The {PAUSE_FOLLOWERS} codewords
-after each neighbour carry 1 to 7 errors anywhere and must be corrected exactly. verdicts.hex gives
-the counter pulse expected for every released codeword.
+that frame crc_error. Neighbours with errors carry 1 to 7 errors in parity. The last pause, of 18
+cycles, lies in a decodable codeword with two uncorrectable codewords before it and one after it
+(8 parity errors each). The late codeword counts as uncorrectable, but the lock takes its
+decoder's verdict, so the lock is kept. The {PAUSE_FOLLOWERS} codewords after each neighbour carry 1 to 7
+errors anywhere and must be corrected exactly. verdicts.hex gives the counter pulse expected for
+every released codeword.
 """
     return finish_pause_case("lane_pause", out, plan, codewords, description, events)
 
@@ -1339,11 +1348,13 @@ def case_lane_pause_long(out):
               PauseEvent("middle", 2000, errors_in=True),
               PauseEvent("end", 2000),
               PauseEvent("between", 20, errors_in=True),
+              PauseEvent("middle", 18, follower_count=0),
               PauseEvent("middle", 100, errors_in=True, loss=True)]
-    for index, event in enumerate(events):
+    for index, event in enumerate(events[:-1]):
         event.codeword = first + 4 + EVENT_CODEWORDS * index
     loss = events[-1]
-    loss.codeword += 3
+    loss.codeword = events[-2].codeword + 3
+    events[-2].codeword = loss.codeword - 1
     resume = loss.codeword + 3
     last = loss.codeword + loss.followers + PAUSE_FOLLOWERS
     codewords = last + TAIL_CODEWORDS
@@ -1378,9 +1389,10 @@ the next codeword are discarded. A 60-word frame crosses every pause. A frame cu
 goes on with the blocks after the discarded ones. Then a pause of 20 cycles between two codewords:
 the gearbox empties, and the burst that resumes writes the next codeword's first ring word at once
 but its last one behind a queue, so that codeword's list is late although no pause lies inside it.
-Last, codewords {loss.codeword - 3} to {loss.codeword - 1} are uncorrectable (8 parity errors) and lose the lock at
-the third list, while codeword {loss.codeword}, which began before the loss, pauses for 100 cycles in the
-middle: it is still released whole, uncorrected and flagged, and its own list is dropped.
+Last, codewords {loss.codeword - 3} to {loss.codeword - 1} are uncorrectable (8 parity errors). The third of them
+pauses for 18 cycles, so its list is late and dropped, and it still loses the lock. Codeword {loss.codeword},
+which began before the loss, pauses for 100 cycles in the middle: it is still released whole,
+uncorrected and flagged, and its own list is dropped.
 Error-free codewords follow while the lane hunts again, and frames resume in codeword {resume + 1}. Paused
 codewords with errors carry 2 symbol errors in the 60-word frame's payload and 2 in parity,
 neighbours with errors 1 to 7 in parity, and the {PAUSE_FOLLOWERS} codewords after each neighbour 1 to 7
