@@ -1153,14 +1153,17 @@ Release 1.1 adds three cases for late error lists. In ``lane_pause`` pauses of
 6, 7 and 8 cycles, which the model's ring timing gives, put the lists of three
 codewords one cycle before, in and one cycle after the read of word 0, and
 pauses of 18 and 100 cycles lie at the start, in the middle and at the end of
-six more codewords. ``lane_pause_long`` pauses for 300 and 2,000 cycles at the
-same places, which restarts the descrambler, pauses for 20 cycles between two
-codewords on the burst pattern, which makes the second one late, and loses the
-lock while the codeword in flight pauses for 100 cycles. Each paused codeword
-is followed by 20 codewords with 1 to 7 errors that must be corrected exactly,
-and the lane bench matches every counter pulse to the case's ``verdicts.hex``.
-``top_workload_pause`` is the top's sustained workload with lane 0 paused for
-100 cycles inside a codeword, and its run must still lose no record.
+six more codewords. A last pause makes a decodable codeword late between
+uncorrectable ones, which must not lose the lock. ``lane_pause_long`` pauses
+for 300 and 2,000 cycles at the same places, which restarts the descrambler,
+and for 20 cycles between two codewords on the burst pattern, which makes the
+second one late. It then loses the lock on a third uncorrectable codeword whose
+list is late, while the codeword in flight pauses for 100 cycles. Each paused
+codeword is followed by 20 codewords with 1 to 7 errors that must be corrected
+exactly, and the lane bench matches every counter pulse to the case's
+``verdicts.hex``. ``top_workload_pause`` is the top's sustained workload with
+lane 0 paused for 100 cycles inside a codeword, and its run must still lose no
+record.
 ``make r11-cases`` runs the three cases on the patched RTL, where all must
 pass, and ``make r11-cases-released`` runs them on the released RTL, where all
 must fail.
