@@ -248,6 +248,16 @@ the macros.
      - 0
      - 0
      - 5,729 (top), 3,777 (lane)
+   * - `r11_cases_01 <r11_cases_01.rst>`_
+     - both, release 1.1
+     - cfb97c2 (RTL patch of 71b9091)
+     - late-list cases on the released and the patched RTL, sign-off's function checks
+     - not a layout run
+     - not a layout run
+     - not a layout run
+     - not a layout run
+     - not a layout run
+     - not a layout run
 
 A new record is named after its level, its last stage and a running number, and
 gives the commit that the run was made on. When the tree held changes that were
