@@ -63,10 +63,11 @@ row. A loss of signal or a PHY retrain can hold it low for longer, anywhere in
 the stream. A pause between codewords leaves the stream intact as long as the
 descrambler sees a message word at least every 254 cycles. After a longer gap
 it takes the stream for restarted, as after a loss of lock, and drops the 257b
-block in flight. A pause inside a codeword can also make the codeword's error
-list late, and such a codeword is released uncorrected and flagged (see
-"Late error lists"). Release 1.0 and the kit update do not handle a late list
-and support only the PHY's own pattern inside a codeword. The top bench pauses
+block in flight. A pause can also make a codeword's error list late, inside the
+codeword or just before it when a burst follows, and such a codeword is
+released uncorrected and flagged (see "Late error lists"). Release 1.0 and the
+kit update do not handle a late list and support only the PHY's own pattern,
+with no pause added. The top bench pauses
 lane 3 for 242 cycles between codewords, and one lane for 100 cycles inside a
 codeword.
 
@@ -145,7 +146,11 @@ Word 0 of a codeword is read L - 2 cycles after it was written (433 cycles with
 from the write of its first word to the write of its last. At line rate it
 spans 198 to 199 cycles, and the densest legal pattern is line rate itself, so
 the PHY cannot catch up after a stall. From a stall of about 6 cycles inside a
-codeword, its list may be late.
+codeword, its list may be late. A pause between codewords can make the next
+codeword late as well: the gearbox empties during the pause, so the first word
+is written at once, while the last waits behind the words of a burst that
+follows. On the burst pattern a 20-cycle pause between codewords gave a span of
+up to 209 cycles.
 
 The rule is set by when the list arrives, not by the pause's length. When word
 0 of a codeword is read and no list is active, the codeword is late:
