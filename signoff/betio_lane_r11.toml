@@ -100,10 +100,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the plain ones after the floorplan, and the chains are stitched by location after placement"
 
-# Bounds on what the ECO changes, from its own count (build/r11/betio_lane/reports/eco_summary.txt)
+# Bounds on what the ECO changes, from its own count (build/r11/betio_lane/reports/eco_summary.txt): the 15
+# gates and the scan flop of the late-list logic, with nothing removed, resized or moved
 [[goal]]
 figure = "cells_added"
-max = 0
+max = 16
 
 [[goal]]
 figure = "cells_removed"
