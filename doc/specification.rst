@@ -1139,17 +1139,31 @@ number of the sign-off report.
    * - ``betio_cap`` 100
      - ``pcs_transcode.sv`` line 140: the 66b block registers load on every
        cycle, also when no block is valid
-     - Open. The framer takes a block only with its valid, so no port should
-       show it, but the proof ``transcode_emit`` (every lane output behind the
-       transcoder, with its inputs cut) found no answer in 10 minutes
-       (``make mutant-proofs-open``).
+     - Proof ``transcode_emit_pair``, with the transcoder's inputs free: the
+       lane's ``rec_valid``, ``rec_stamp`` and four status outputs are equal,
+       and so are the writes into the record FIFO's macro, which takes data
+       only with its write enable, so the records that leave it are equal
+       too. Both copies run side by side in ``tb/mutant_pair_transcode.sv``,
+       whose assertions say that a 66b block agrees whenever ``blk_valid`` is
+       high, the framer's fields after every frame event, each CRC stage
+       where its feed or close flag takes it, and every other register
+       always. Property-directed reachability proves all of them in 24 s.
+       The miter of the outputs alone (``transcode_emit``,
+       ``make mutant-proofs-open``) found no answer in 10 minutes, also with
+       its cut of the transcoder's inputs in effect.
    * - ``betio_cap`` 107
      - ``rs_chien.sv`` line 234: ``root_take`` resets to 1, so a false root is
        filed into an idle error list during reset and in the cycle after it
-     - Open. A list is loaded afresh before it is searched, and every entry
-       that a release reads is written after the load, so no port should show
-       it, but the proof ``chien_root_reset`` (the outputs of ``rs_chien``)
-       found no answer in 10 minutes (``make mutant-proofs-open``).
+     - Proof ``chien_root_reset_pair``: the outputs of ``rs_chien`` are equal
+       for every input. Both copies run side by side in
+       ``tb/mutant_pair_chien.sv``, whose assertions say that a false root is
+       taken only while both lists are idle, that an active list agrees in its
+       slot pointer, its overflow flag and every entry filled since its load,
+       that each stage of the error-value pipeline agrees while it holds a
+       read, and that every other register agrees always. They hold by
+       k-induction of depth 2, in 34 s. The miter of the outputs alone
+       (``chien_root_reset``, ``make mutant-proofs-open``) found no answer in
+       10 minutes.
 
 Sign-off counts only what a bench catches, so the lane's draw keeps survivor
 91 and the top's draw keeps 22, 24, 100 and 107.
