@@ -29,9 +29,12 @@ gatesyn ref --top "$EQUIV_TOP" "${libs[@]}" "${removed[@]}" -o "$work/in/ref.v" 
     || { tail -20 "$work/ref.log"; exit 1; }
 cp "$EQUIV_NETLIST" "$work/in/net.v"
 
-# An x that the RTL leaves (an index past an array's end) may take any value in the netlist
+# An x that the RTL leaves (an index past an array's end) may take any value in the netlist. Registers without a
+# reset that power up coupled (EQUIV_UNSET) need the x kept as it is.
 golden_x=free
-if grep -qE '^(x|undriven|full_case|parallel_case) ' "$work/in/findings.txt"; then
+if [ -n "${EQUIV_UNSET:-}" ]; then
+    echo "Registers without a reset power up $EQUIV_UNSET, and an x of the RTL stays an x"
+elif grep -qE '^(x|undriven|full_case|parallel_case) ' "$work/in/findings.txt"; then
     golden_x=dont_care
     echo "The RTL leaves x, so the netlist may take any value there:"
     grep -E '^(x|undriven|full_case|parallel_case) |^warning .* gives x' "$work/in/findings.txt" | sed 's/^/  /'
@@ -55,7 +58,14 @@ quoted() {
     echo "verilog_design1_top: '$EQUIV_TOP'"
     echo "verilog_design2_top: '$EQUIV_TOP'"
     echo "liberty_files: $(quoted $EQUIV_LIBERTY)"
-    echo "mode: replace"
+    echo "mode: ${EQUIV_MODE:-replace}"
+    if [ -n "${EQUIV_RESET:-}" ]; then
+        echo "reset: {${EQUIV_RESET%%=*}: ${EQUIV_RESET#*=}}"
+        echo "reset_cycles: ${EQUIV_RESET_CYCLES:-3}"
+    fi
+    if [ -n "${EQUIV_UNSET:-}" ]; then
+        echo "unset_registers: $EQUIV_UNSET"
+    fi
     echo "golden_x: $golden_x"
     echo "coarse_cells: true"
     echo "clock: $(quoted ${EQUIV_CLOCKS:-clk})"
@@ -80,5 +90,25 @@ echo "Equivalence of $EQUIV_NETLIST with the RTL of $EQUIV_TOP"
 status=0
 (cd "$work" && eqcheck --config job.yaml) > "$work/eqcheck.out" 2>&1 || status=$?
 grep -h "Verdict:" "$work/eqcheck.out" | sed 's/^.*\] //' || true
-echo "Equivalence $([ $status = 0 ] && echo passed || echo "failed (exit $status)") in $(( $(date +%s) - start )) s, logs in $EQUIV_DIR"
-exit $status
+if [ "${EQUIV_EXPECT:-equal}" != different ]; then
+    echo "Equivalence $([ $status = 0 ] && echo passed || echo "failed (exit $status)") in $(( $(date +%s) - start )) s, logs in $EQUIV_DIR"
+    exit $status
+fi
+
+# A run that must show a difference passes only on exit 1 with a differing port in the report. No answer or a
+# proof fails it.
+differences=$(python3 -c '
+import json, sys
+report = json.load(open(sys.argv[1]))
+for difference in report["comparison"]["differences"]:
+    print(difference["golden"], difference.get("frames", "?"))
+' "$work/report.json" 2>/dev/null || true)
+if [ $status = 1 ] && [ -n "$differences" ]; then
+    echo "$differences" | while read -r port frames; do
+        echo "  differs at $port after $frames ticks"
+    done
+    echo "Difference shown, as expected, in $(( $(date +%s) - start )) s, logs in $EQUIV_DIR"
+    exit 0
+fi
+echo "A difference was expected, but the checker gave exit $status and reported none, logs in $EQUIV_DIR"
+exit 1
