@@ -1147,7 +1147,7 @@ number of the sign-off report.
        whose assertions say that a 66b block agrees whenever ``blk_valid`` is
        high, the framer's fields after every frame event, each CRC stage
        where its feed or close flag takes it, and every other register
-       always. Property-directed reachability proves all of them in 24 s.
+       always. Property-directed reachability proves all of them in 23 s.
        The miter of the outputs alone (``transcode_emit``,
        ``make mutant-proofs-open``) found no answer in 10 minutes, also with
        its cut of the transcoder's inputs in effect.
@@ -1161,7 +1161,7 @@ number of the sign-off report.
        slot pointer, its overflow flag and every entry filled since its load,
        that each stage of the error-value pipeline agrees while it holds a
        read, and that every other register agrees always. They hold by
-       k-induction of depth 2, in 34 s. The miter of the outputs alone
+       k-induction of depth 2, in 35 s. The miter of the outputs alone
        (``chien_root_reset``, ``make mutant-proofs-open``) found no answer in
        10 minutes.
 
