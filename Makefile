@@ -199,8 +199,9 @@ include flow/betio_cap/betio_cap.mk
 # Checks of the final layouts, which name both levels' results
 include mk/checks_timing.mk
 
-# The kit update's ECO of both levels, and the hand-off views of both kits
+# The kit update's ECO of both levels, each tile GDS with its cells defined once, and the hand-off views of both kits
 include mk/eco.mk
+include mk/gds_merge.mk
 include mk/handoff.mk
 include mk/r11.mk
 
@@ -293,4 +294,5 @@ ci-check-sim: ci-flow-lane ci-flow-top
 	@$(call ci_step,simulation checks on broken inputs,$(MAKE) --no-print-directory LANE_SCAN_STAGE=3_place test-checks-sim)
 
 ci-timing-checks:
-	@$(call ci_step,timing and IR checks on broken inputs,$(MAKE) --no-print-directory test-timing-checks test-signoff-steps test-kit-update)
+	@$(call ci_step,timing IR and GDS checks on broken inputs,$(MAKE) --no-print-directory test-timing-checks test-signoff-steps \
+		test-kit-update test-gds-merge)

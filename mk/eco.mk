@@ -107,6 +107,7 @@ ECO_CAP_FAST_LIBERTY = $(subst _SS_,_FF_,$(ASAP7_SLOW_CELLS)) $(foreach macro,$(
 	$(ECO_LANE_VIEWS_DIR)/betio_lane_fast.lib
 
 eco-top: $(ECO_CAP_FINAL)
+	@$(MAKE) --no-print-directory $(ECO_CAP_GDS_MERGE_REPORT)
 	@cat $(ECO_CAP_DIR)/reports/eco_summary.txt
 
 $(ECO_CAP_DIR)/start.odb: $(TOP_RESULTS)/6_final.odb

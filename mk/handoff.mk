@@ -25,6 +25,12 @@ HANDOFF_updated_betio_cap_ODB ?= build/eco/betio_cap/6_final.odb
 HANDOFF_updated_betio_cap_DEF ?= build/eco/betio_cap/6_final.def
 HANDOFF_updated_betio_cap_GDS ?= build/eco/betio_cap/6_final.gds
 
+# The tile's GDS is merged again with the lane's GDS of its kit, so that each cell stands once in it however the
+# layout's GDS was made, and the lane's is copied: $(call handoff_gds,GDS,LANE_GDS,OUTPUT,REPORT)
+HANDOFF_released_betio_cap_GDS_LANE := $(HANDOFF_released_betio_lane_GDS)
+HANDOFF_updated_betio_cap_GDS_LANE ?= $(HANDOFF_updated_betio_lane_GDS)
+handoff_gds = $(if $(2),$(call gds_merge,$(1),$(2),$(3),$(4)),cp $(1) $(3))
+
 # Constraint files of each mode, as the sign-off configurations list them (LEVEL:MODE=FILE,FILE)
 HANDOFF_MODE_FILES := $(shell python3 -c 'import sys, tomllib; \
 	print(" ".join("%s:%s=%s" % (path.split("/")[-1][:-5], mode["name"], ",".join(mode["sdc"])) \
@@ -58,9 +64,9 @@ define handoff_rules
 .PHONY: handoff-$(1)-$(2)
 handoff-$(1)-$(2): $(call handoff_files,$(1),$(2))
 
-$(3)/$(2).gds: $(HANDOFF_$(1)_$(2)_GDS)
-	@mkdir -p $(3)
-	cp $$< $$@
+$(3)/$(2).gds: $(HANDOFF_$(1)_$(2)_GDS) $(HANDOFF_$(1)_$(2)_GDS_LANE) $(if $(HANDOFF_$(1)_$(2)_GDS_LANE),$(GDS_MERGE_STAMP))
+	@mkdir -p $(4)
+	$$(call handoff_gds,$$<,$(HANDOFF_$(1)_$(2)_GDS_LANE),$$@,$(4)/$(2)_gds_merge.txt)
 
 $(3)/$(2).v: $(HANDOFF_$(1)_$(2)_ODB)
 	@mkdir -p $(4)

@@ -11,7 +11,7 @@ ECO_THREADS ?= 4
 SIGNOFF_RECORD ?= --record
 
 RELEASED_STEPS := lane-layout lane-views top-layout lane-signoff top-signoff reset-lane reset-top axi-reset \
-	layout-sims targets-lane targets-top flat-timing cap-margin-lane cap-margin-top ir-total handoff-released
+	layout-sims targets-lane targets-top flat-timing cap-margin-lane cap-margin-top ir-total gds-merge-tests handoff-released
 ECO_STEPS := kit-update eco-lane eco-lane-equiv eco-lane-signoff eco-top eco-top-signoff eco-checks eco-layout-sims \
 	eco-timing handoff-updated
 R11_STEPS := r11-sources r11-cases r11-eco-lane r11-equiv-lane r11-top-gds r11-lane-signoff r11-top-signoff r11-checks \
@@ -87,6 +87,10 @@ step-cap-margin-top: step-lane-signoff step-top-signoff
 
 step-ir-total: step-lane-signoff step-top-signoff
 	@$(call step,ir-total,$(sub_make) ir-total)
+
+# The GDS merge and its flat comparison on broken layouts, the released top's among them
+step-gds-merge-tests: step-top-layout
+	@$(call step,gds-merge-tests,$(sub_make) test-gds-merge-final)
 
 # Hand-off views of the released kit
 step-handoff-released: step-top-layout

@@ -61,9 +61,11 @@ grt-top: $(TOP_RESULTS)/1_2_yosys.v
 route-top: $(TOP_RESULTS)/1_2_yosys.v
 	$(TOP_LAYOUT) route
 
-# Clock tree, routing, hold repair on the routed layout, fill cells, GDS and extraction
+# Clock tree, routing, hold repair on the routed layout, fill cells, GDS and extraction, then the GDS merged
+# again with each cell once (mk/gds_merge.mk)
 final-top: $(TOP_RESULTS)/1_2_yosys.v
 	$(TOP_LAYOUT) finish
+	@$(MAKE) --no-print-directory $(TOP_GDS_MERGE_REPORT)
 
 # Global routing of the placed top, for its overflow
 congestion-top: $(TOP_RESULTS)/3_place.odb
