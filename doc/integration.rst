@@ -138,8 +138,8 @@ each half takes about 70 s. The views are built and never committed.
      - Made by
    * - GDS
      - ``LEVEL.gds``
-     - a copy of the routed layout's GDS. The tile's holds the lanes' layout,
-       merged in by its flow.
+     - the routed layout's GDS. The tile's holds the lanes' layout, merged in
+       by its flow, and defines each cell once (see below).
    * - LEF
      - ``LEVEL.lef``
      - ``write_abstract_lef -bloat_occupied_layers`` on the routed database.
@@ -162,6 +162,27 @@ each half takes about 70 s. The views are built and never committed.
    * - Pin order
      - ``LEVEL.pins``
      - ``scripts/pin_order`` from the routed DEF
+
+GDS
+~~~
+
+The tile's flow reads the kit's cells and then the lane's GDS into one layout,
+which adds the lane's copy of each cell that both hold to the tile's own. Each
+standard cell of the lane and five vias that both levels name would then hold
+their shapes twice. ``scripts/gds_merge`` writes the tile's GDS again with one
+copy of each, after it has checked that the copies are equal to each other and
+that every standard cell equals the kit's. ``scripts/gds_compare`` then checks
+the flattened layout against the flow's, with an XOR of every layer and the
+position of every label, and the merge fails unless both are unchanged. The
+hand-off step runs the merge once more on the tile's GDS with the lane's GDS of
+the same kit and writes its counts to ``work/betio_cap_gds_merge.txt``.
+
+Every standard cell in the tile's GDS is the kit's own cell under its own
+name. When you merge the tile into the chip, keep one definition of each cell
+name. A reader that adds the shapes of a second definition to the first, as
+KLayout does by default (``AddToCell``), stacks them again. ``scripts/gds_merge
+FILE.gds --lane betio_lane.gds --kit KIT.gds --check`` counts the cells of a
+merged GDS and fails unless each stands once.
 
 Timing models
 ~~~~~~~~~~~~~

@@ -258,6 +258,16 @@ the macros.
      - not a layout run
      - not a layout run
      - not a layout run
+   * - `gds_merge_01 <gds_merge_01.rst>`_
+     - ``betio_cap``, released and ECO
+     - b479497 to 9f4198d with the merge uncommitted (layouts of release_01)
+     - tile GDS written again with each cell once; sign-off ``--only`` drc, lvs, levels on the released top: passed
+     - not timed
+     - not timed
+     - not timed
+     - unchanged
+     - 0
+     - unchanged
 
 A new record is named after its level, its last stage and a running number, and
 gives the commit that the run was made on. When the tree held changes that were

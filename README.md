@@ -104,6 +104,10 @@ Closed:
   +8% capacitance run, the IR sum, the targets, macro places and banned cells.
 * Hand-off views of both levels and both kits (`make handoff`, listed in
   `doc/integration.rst`).
+* Each tile GDS, released, updated and handed off, defines every cell once. The flow's GDS
+  merge stacks the lane's copy of 171 standard cells and 5 vias on the tile's own, and
+  `scripts/gds_merge` folds them after checking that the copies are equal and that the
+  flattened layout is unchanged (`runs/gds_merge_01.rst`).
 * `make ci` passes in a fresh clone with an empty HOME: 15 steps in 11 min 12 s on commit 3cea732,
   four side by side on an otherwise idle machine (27 min 48 s before, one step at a time). The
   longest step is the top's function checks (11 min, most of it mutants).
@@ -139,8 +143,6 @@ Open:
   A2O1A1O1I and others) are checked against the Liberty functions by hand only. The top ECO
   configuration's goals are the counts of this release and must be taken again from
   `build/eco/betio_cap/reports/eco_summary.txt` after any new release of the top.
-* In the tile's GDS, the standard cells' shapes stand twice once the lane's GDS is merged in.
-  The copies are identical and DRC passes.
 
 ## Building and testing
 
@@ -156,6 +158,7 @@ equivalence tools and the step each runs are listed in [tools/README.rst](tools/
 | `make final-lane`, `make views-lane`, `make final-top` | synthesis, layout and GDS of the lane, its views (one corner a session), and the top on them |
 | `make kit-update`, `make eco-lane views-lane-eco eco-top` | the kit update under `build/kit_update/`, and the ECO of each level on a copy of its released database |
 | `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC of each mode and the pin order of both levels and both kits |
+| `make gds-merge-top`, `make gds-merge-eco-top` | the tile's GDS written again with each cell once, with its counts; `final-top` and `eco-top` run them |
 | `signoff run signoff/NAME.toml` | the whole sign-off of one configuration: `betio_lane`, `betio_cap`, `betio_lane_eco`, `betio_cap_eco`, in that order |
 | `make checks-sim`, `make eco-checks-sim` | scan shift and four-state reset simulations, AXI handshakes against the core reset |
 | `make flat-timing cap-margin-lane cap-margin-top ir-total`, `make eco-checks-timing` | flat timing across the hierarchy, setup with 8% more wire capacitance, lane and top IR drop together |
