@@ -1,9 +1,9 @@
-# Hand-off views of both levels, for the released kit and the kit update
+# Hand-off views of both levels, for the released kit, the kit update and release 1.1
 
 $(if $(TOP_RESULTS),,$(error mk/handoff.mk needs the top's layout variables: include it after flow/betio_cap/betio_cap.mk))
 
 HANDOFF_DIR := build/handoff
-HANDOFF_KITS := released updated
+HANDOFF_KITS := released updated r11
 HANDOFF_LEVELS := betio_lane betio_cap
 HANDOFF_CORNERS := SS TT FF
 
@@ -25,10 +25,20 @@ HANDOFF_updated_betio_cap_ODB ?= build/eco/betio_cap/6_final.odb
 HANDOFF_updated_betio_cap_DEF ?= build/eco/betio_cap/6_final.def
 HANDOFF_updated_betio_cap_GDS ?= build/eco/betio_cap/6_final.gds
 
+# Release 1.1 keeps the kit update's rules and top, with the lane of its ECO and the tile GDS on that lane
+HANDOFF_r11_RULES ?= build/kit_update/rcx_patterns.rules
+HANDOFF_r11_betio_lane_ODB ?= build/r11/betio_lane/6_final.odb
+HANDOFF_r11_betio_lane_DEF ?= build/r11/betio_lane/6_final.def
+HANDOFF_r11_betio_lane_GDS ?= build/r11/betio_lane/6_final.gds
+HANDOFF_r11_betio_cap_ODB ?= build/eco/betio_cap/6_final.odb
+HANDOFF_r11_betio_cap_DEF ?= build/eco/betio_cap/6_final.def
+HANDOFF_r11_betio_cap_GDS ?= build/r11/betio_cap/6_final.gds
+
 # The tile's GDS is merged again with the lane's GDS of its kit, so that each cell stands once in it however the
 # layout's GDS was made, and the lane's is copied: $(call handoff_gds,GDS,LANE_GDS,OUTPUT,REPORT)
 HANDOFF_released_betio_cap_GDS_LANE := $(HANDOFF_released_betio_lane_GDS)
 HANDOFF_updated_betio_cap_GDS_LANE ?= $(HANDOFF_updated_betio_lane_GDS)
+HANDOFF_r11_betio_cap_GDS_LANE ?= $(HANDOFF_r11_betio_lane_GDS)
 handoff_gds = $(if $(2),$(call gds_merge,$(1),$(2),$(3),$(4)),cp $(1) $(3))
 
 # Constraint files of each mode, as the sign-off configurations list them (LEVEL:MODE=FILE,FILE)
@@ -136,9 +146,9 @@ handoff_summary = for level in $(HANDOFF_LEVELS); do for corner in $(HANDOFF_COR
 	grep -h -E "^(view |mean clock|port paths)" $(HANDOFF_DIR)/$(1)/$$level/work/$${level}_$$corner.log \
 	| sed "s/^/$$level $$corner: /"; done; done
 
-.PHONY: handoff handoff-released handoff-updated test-pin-order
+.PHONY: handoff handoff-released handoff-updated handoff-r11 test-pin-order
 
-handoff: handoff-released handoff-updated
+handoff: handoff-released handoff-updated handoff-r11
 
 handoff-released: $(foreach level,$(HANDOFF_LEVELS),$(call handoff_files,released,$(level)))
 	@$(call handoff_summary,released)
@@ -147,6 +157,10 @@ handoff-released: $(foreach level,$(HANDOFF_LEVELS),$(call handoff_files,release
 handoff-updated: $(foreach level,$(HANDOFF_LEVELS),$(call handoff_files,updated,$(level)))
 	@$(call handoff_summary,updated)
 	@echo "Hand-off views of the kit update in $(HANDOFF_DIR)/updated"
+
+handoff-r11: $(foreach level,$(HANDOFF_LEVELS),$(call handoff_files,r11,$(level)))
+	@$(call handoff_summary,r11)
+	@echo "Hand-off views of release 1.1 in $(HANDOFF_DIR)/r11"
 
 # The pin order writer on good and broken DEF files, with the placed lane's DEF as the real one
 test-pin-order: $(LANE_RESULTS)/3_place.def

@@ -15,7 +15,7 @@ RELEASED_STEPS := lane-layout lane-views top-layout lane-signoff top-signoff res
 ECO_STEPS := kit-update eco-lane eco-lane-equiv eco-lane-signoff eco-top eco-top-signoff eco-checks eco-layout-sims \
 	eco-timing handoff-updated
 R11_STEPS := r11-sources r11-cases r11-eco-lane r11-equiv-lane r11-top-gds r11-lane-signoff r11-top-signoff r11-checks \
-	r11-layout-sims r11-timing
+	r11-layout-sims r11-timing handoff-r11
 SIGNOFF_STEPS := $(RELEASED_STEPS) $(ECO_STEPS) $(R11_STEPS)
 
 .PHONY: signoff signoff-steps test-signoff-steps $(addprefix step-,$(SIGNOFF_STEPS))
@@ -169,6 +169,9 @@ step-r11-layout-sims: step-r11-eco-lane step-eco-top
 
 step-r11-timing: step-r11-lane-signoff step-r11-top-signoff
 	@$(call step,r11-timing,$(sub_make) r11-checks-timing)
+
+step-handoff-r11: step-r11-top-gds
+	@$(call step,handoff-r11,$(sub_make) handoff-r11)
 
 # The step runner and verdict on passing, failing, missing and unreadable steps
 test-signoff-steps:
