@@ -268,6 +268,16 @@ the macros.
      - unchanged
      - 0
      - unchanged
+   * - `r11_eco_lane_01 <r11_eco_lane_01.rst>`_
+     - ``betio_lane``, release 1.1
+     - 9f4198d (kit update's lane of release_01, RTL patch of 71b9091)
+     - functional ECO, GDS, views, equivalence, tile GDS; sign-off ``--only`` slack, electrical, drc: passed
+     - +96.9
+     - 0.0
+     - +9.8
+     - 0
+     - 0
+     - 3,779
 
 A new record is named after its level, its last stage and a running number, and
 gives the commit that the run was made on. When the tree held changes that were
