@@ -8,7 +8,9 @@ equivalence reference, then ``signoff run signoff/betio_lane_r11.toml --only
 slack,electrical,drc -j 4``. The ECO session (``eco/r11_lane.tcl``) took 13
 seconds, the flow's final report and GDS merge about 17, the three timing views
 and the abstract 22, the three equivalence runs 46, the tile's GDS 4 minutes 8
-seconds and the partial sign-off 9 minutes 25 seconds.
+seconds and the partial sign-off 9 minutes 25 seconds. The same four targets
+on an empty folder took 5 minutes 29 seconds, the patched synthesis included,
+and gave byte-identical GDS files of the lane and the tile.
 
 Change
 ------
@@ -89,10 +91,13 @@ The owed mark went into the chain link that passes nearest to it, between
 ``u_correct.waiting_value[2][6]`` and the next flop of chain 1, with that flop's
 scan enable net. Chain 1 grew from 1,202 to 1,203 flops, and the chain list
 (``build/r11/betio_lane/scan_chains.txt``) carries the new flop and the eight
-new names. The scan shift simulation (``make scan-flush-lane`` on the ECO's
-folder) passed on all four chains, 1,202, 1,203, 1,202 and 1,203 flops long. With
-the kit update's chain list it stops, because ``active_ok$_DFFE_PP_`` is no
-longer in the netlist.
+new names. ``make checks-sim-layouts`` with the new lane and the kit update's
+top passed: the scan shift of the lane's four chains (1,202, 1,203, 1,202 and
+1,203 flops) and of the tile's 20 chains, each lane's chain 1 among them at
+1,203, and the four-state reset simulation of both netlists. With the kit
+update's chain list the lane's shift stops, because ``active_ok$_DFFE_PP_`` is
+no longer in the netlist. The ECO session run on its own result stops at once,
+for the same reason.
 
 Routing and timing
 ------------------
