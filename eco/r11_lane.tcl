@@ -384,6 +384,9 @@ set touched {}
 
 proc new_net {name} {
     global touched
+    if {[[ord::get_db_block] findInst $name] ne "NULL"} {
+        error "The new net $name would share its name with a cell, which the written netlist cannot hold"
+    }
     set net [odb::dbNet_create [ord::get_db_block] $name]
     dict set touched $name $net
     return $net
@@ -406,6 +409,9 @@ proc new_cell {name master pins} {
     set db_master [[ord::get_db] findMaster $master]
     if {$db_master eq "NULL"} {
         error "The kit has no cell $master"
+    }
+    if {[[ord::get_db_block] findNet $name] ne "NULL"} {
+        error "The new cell $name would share its name with a net, which the written netlist cannot hold"
     }
     set inst [odb::dbInst_create [ord::get_db_block] $db_master $name]
     foreach {pin net} $pins {
@@ -454,8 +460,8 @@ foreach flag $flags {
 # Late first read, in both polarities
 set late_read [new_net r11_late_read]
 set late_read_n [new_net r11_late_read_n]
-new_cell r11_late_read AND3x1_ASAP7_75t_R [list A $read_enable B $word_zero C $valid_n Y $late_read]
-new_cell r11_late_read_n NAND3x1_ASAP7_75t_R [list A $read_enable B $word_zero C $valid_n Y $late_read_n]
+new_cell r11_late_read_gate AND3x1_ASAP7_75t_R [list A $read_enable B $word_zero C $valid_n Y $late_read]
+new_cell r11_late_read_n_gate NAND3x1_ASAP7_75t_R [list A $read_enable B $word_zero C $valid_n Y $late_read_n]
 
 # A late read also sets active_valid, and the reset still wins
 set valid_d_new [new_net r11_active_valid_next]
@@ -466,21 +472,21 @@ move_pin [$active_valid findITerm D] $valid_d_new
 set owed_qn [new_net r11_list_owed_n]
 set owed_d [new_net r11_list_owed_next]
 set owed_set [new_net r11_owed_or_late]
-new_cell r11_owed_or_late NAND2x1_ASAP7_75t_R [list A $late_read_n B $owed_qn Y $owed_set]
-new_cell r11_list_owed_next AND3x1_ASAP7_75t_R [list A $reset_n B $owed_set C $err_valid_n Y $owed_d]
+new_cell r11_owed_or_late_gate NAND2x1_ASAP7_75t_R [list A $late_read_n B $owed_qn Y $owed_set]
+new_cell r11_list_owed_next_gate AND3x1_ASAP7_75t_R [list A $reset_n B $owed_set C $err_valid_n Y $owed_d]
 set scan_master [master_name $active_valid]
 set owed [new_cell {u_correct.list_owed$_DFF_P_} $scan_master \
     [list D $owed_d CLK [pin_net $active_valid CLK] QN $owed_qn]]
 
 # A list is taken only when it is not owed and not in the cycle of a late read
 set list_taken [new_net r11_list_taken]
-new_cell r11_list_taken NOR2x1_ASAP7_75t_R [list A $err_valid_n B $owed_set Y $list_taken]
+new_cell r11_list_taken_gate NOR2x1_ASAP7_75t_R [list A $err_valid_n B $owed_set Y $list_taken]
 set list_taken_n ""
 foreach entry $list_loads {
     lassign $entry iterm inverted
     if {$inverted && $list_taken_n eq ""} {
         set list_taken_n [new_net r11_list_taken_n]
-        new_cell r11_list_taken_n OR2x2_ASAP7_75t_R [list A $err_valid_n B $owed_set Y $list_taken_n]
+        new_cell r11_list_taken_n_gate OR2x2_ASAP7_75t_R [list A $err_valid_n B $owed_set Y $list_taken_n]
     }
     move_pin $iterm [expr {$inverted ? $list_taken_n : $list_taken}]
 }

@@ -65,3 +65,6 @@ r11-checks-timing:
 
 # The late-list cases on the released and the patched RTL
 include mk/r11_tests.mk
+
+# The ECO of the updated lane, its views and equivalence, and the tile's GDS on it
+include mk/r11_eco.mk
