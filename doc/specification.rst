@@ -675,6 +675,36 @@ drops frames with a CRC error or an uncorrectable codeword and the record has
 one, when the filter drops untracked records and ``track`` is 0, or when type
 matching is on and TYPE differs from the configured value.
 
+Release 1.1
+-----------
+
+Release 1.1 adds the late-list rule of "Late error lists" to the lane as a
+functional ECO on the kit update's lane database, which is the database of
+record. The released RTL, benches and scripts stay as they are. The RTL and
+bench changes are patches in ``eco/r11``, which ``make r11-sources`` applies to
+a copy under ``build/r11/src``, and ``designs/betio_lane_r11.json`` and
+``designs/betio_cap_r11.json`` name that copy.
+
+The change is 15 gates and one flop in ``rs_correct`` (``eco/r11_lane.tcl``,
+``make r11-eco-lane``). The script finds every net that it joins by query in
+the routed database: the flags' outputs, the read enable, the word-0 decode, the
+reset at ``active_valid`` and the error-list valid where it reaches only
+``rs_correct``. It adds one gate on each of the eight list flags, which every
+functional load then reads, the late-read decode, the set term of
+``active_valid`` and the owed flag with its next-state and list gating. Each new
+cell is placed at the middle of the cells that it joins and legalized with
+every other cell locked. Only the changed nets are rerouted, and timing is
+repaired against parasitics extracted with the kit update's rules, with the
+banned cells barred. The owed flag is a scan flop, stitched into the link of
+chain 1 that passes nearest to it, so chain 1 of each lane grows from 1,202 to
+1,203 flops. The eight flags keep their cells but take the names that synthesis
+gives them in the patched RTL, so that the equivalence check pairs them.
+
+The ECO's netlist is proved equal to the patched RTL, and the same check from
+reset shows it different from the released RTL (``make r11-equiv-lane``). The
+top's netlist and layout do not change. Its tile GDS is merged again with the
+new lane's GDS, and its sign-off reads the new lane's views and run.
+
 Resets
 ------
 
