@@ -376,6 +376,7 @@ proc cell_states {} {
 }
 
 set before [cell_states]
+set start_states $before
 remove_fillers
 global_route -start_incremental
 
@@ -774,7 +775,8 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 step_time "fill and time"
 
 # ----------------------------------------------------------------------------------------------------------------
-# Counts against the kit update's lane
+# Counts against the kit update's lane, by cell name as sign-off counts them, so that a renamed flag is one cell
+# removed and one added
 
 set after [cell_states]
 set counts {added 0 removed 0 resized 0 moved 0}
@@ -783,12 +785,12 @@ dict for {name state} $after {
     lassign $state master origin orient
     set inst [$block findInst $name]
     set place [format "(%.3f, %.3f) %s" [expr {[lindex $origin 0] / 1000.0}] [expr {[lindex $origin 1] / 1000.0}] $orient]
-    if {![dict exists $before $name]} {
+    if {![dict exists $start_states $name]} {
         dict incr counts added
         puts $listing "added $name $master $place"
         continue
     }
-    lassign [dict get $before $name] old_master old_origin old_orient
+    lassign [dict get $start_states $name] old_master old_origin old_orient
     if {$old_master ne $master} {
         dict incr counts resized
         puts $listing "resized $name $old_master -> $master"
@@ -798,7 +800,7 @@ dict for {name state} $after {
         puts $listing "moved $name $place"
     }
 }
-dict for {name state} $before {
+dict for {name state} $start_states {
     if {![dict exists $after $name]} {
         dict incr counts removed
         puts $listing "removed $name [lindex $state 0]"
@@ -807,7 +809,7 @@ dict for {name state} $before {
 close $listing
 lappend summary [format "Cells added %d, removed %d, resized %d, moved %d" [dict get $counts added] \
     [dict get $counts removed] [dict get $counts resized] [dict get $counts moved]]
-lappend summary "Cells renamed [dict size $renamed]: [join [dict values $renamed] {, }]"
+lappend summary "Cells renamed [dict size $renamed], each counted above as removed and added: [join [dict values $renamed] {, }]"
 set summary [concat $summary $step_times]
 
 set channel [open $reports/eco_summary.txt w]

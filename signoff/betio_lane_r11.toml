@@ -100,15 +100,16 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the plain ones after the floorplan, and the chains are stitched by location after placement"
 
-# Bounds on what the ECO changes, from its own count (build/r11/betio_lane/reports/eco_summary.txt): the 15
-# gates and the scan flop of the late-list logic, with nothing removed, resized or moved
+# Bounds on what the ECO changes, from its own count by cell name (build/r11/betio_lane/reports/eco_summary.txt):
+# the 15 gates and the scan flop of the late-list logic, and the eight list flags, which keep their cells and
+# places but take the names of the patched RTL's synthesis, each as one cell removed and one added
 [[goal]]
 figure = "cells_added"
-max = 16
+max = 24
 
 [[goal]]
 figure = "cells_removed"
-max = 0
+max = 8
 
 [[goal]]
 figure = "cells_resized"
