@@ -118,17 +118,22 @@ synchronizer.
 Views handed off
 ----------------
 
-``make handoff`` writes the views of both levels, for the released kit and for
-the kit update, into ``build/handoff/KIT/LEVEL/``, where KIT is ``released``
-or ``updated`` and LEVEL is ``betio_lane`` or ``betio_cap``. Every step is a
-session on one thread, so run it as ``make -j 2 handoff``. ``make
-handoff-released`` and ``make handoff-updated`` build one kit, and ``make
-handoff-KIT-LEVEL`` (for example ``handoff-updated-betio_lane``) one level of
-it. The released views come from each level's routed layout (``6_final.odb``,
-``6_final.def`` and ``6_final.gds`` of its flow). The kit update's views come
-from the ECO's layouts in ``build/eco/LEVEL/`` and the extraction rules that
-``make kit-update`` writes. Once both levels are routed and their ECO is done,
-each half takes about 70 s. The views are built and never committed.
+``make handoff`` writes the views of both levels, for the released kit, for
+the kit update and for release 1.1, into ``build/handoff/KIT/LEVEL/``, where KIT
+is ``released``, ``updated`` or ``r11`` and LEVEL is ``betio_lane`` or
+``betio_cap``. Every step is a session on one thread, so run it as ``make -j 2
+handoff``. ``make handoff-released``, ``make handoff-updated`` and ``make
+handoff-r11`` build one set, and ``make handoff-KIT-LEVEL`` (for example
+``handoff-updated-betio_lane``) one level of it. The released views come from
+each level's routed layout (``6_final.odb``, ``6_final.def`` and ``6_final.gds``
+of its flow). The kit update's views come from the ECO's layouts in
+``build/eco/LEVEL/`` and the extraction rules that ``make kit-update`` writes.
+Release 1.1 takes the kit update's rules and top, the lane of its own ECO in
+``build/r11/betio_lane/`` and the tile GDS merged on that lane in
+``build/r11/betio_cap/``. Its lane has the same ports, pins and outline as the
+kit update's, so a chip that holds the kit update's tile takes release 1.1's
+views in their place. Once both levels are routed and their ECO is done, each
+set takes about 70 s. The views are built and never committed.
 
 .. list-table::
    :header-rows: 1
@@ -345,7 +350,10 @@ selects shift and ``test_mode`` forces every clock gate on and must stay high
 throughout test. Chains 4k + 4 to 4k + 7 run through lane k, and chains 0 to
 3 through the top, chain 3 on ``axi_clk`` and the others on ``clk``. No chain
 mixes clocks. Chains are stitched by placement, so their lengths and order
-come from the layout.
+come from the layout. Each lane's chains hold 1,202, 1,202, 1,202 and 1,203
+flops in release 1.0 and the kit update, and 1,202, 1,203, 1,202 and 1,203 in
+release 1.1, whose owed flag joins chain 1. The chain lists are
+``scan_chains.txt`` beside each level's final layout.
 
 In shift timing, hold ``test_mode`` high by case analysis and time ``scan_en``
 like the other inputs, with at most 1.0 ns outside the tile and 0 as the
