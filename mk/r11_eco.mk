@@ -94,8 +94,7 @@ r11-equiv-lane: $(R11_LANE_FINAL) $(R11_LANE_NETLIST)
 	@EQUIV_EXPECT=different $(R11_FROM_RESET) $(call run_equivalence,betio_lane,$(R11_EQUIV_DIR)/released_reset,$(R11_EQUIV_NETLIST),$(LANE_SOURCES),$(LANE_LIBERTY),$(LANE_DIR)/synth/stages,scan_en=0,scan_out)
 
 # The tile of release 1.1: the kit update's top, whose netlist and layout stay as they are, with the new lane's
-# GDS merged in by the flow and then written again with each cell once (mk/gds_merge.mk). The sign-off
-# configuration reads the top's DEF, netlist and parasitics from the kit update's folder.
+# GDS merged in by the flow and then written again with each cell once (mk/gds_merge.mk).
 R11_CAP_DIR := $(R11_DIR)/betio_cap
 R11_CAP_FLOW_RESULTS = $(CURDIR)/$(R11_CAP_DIR)/flow/results/asap7/betio_cap/r11
 R11_CAP_GDS_REPORT := $(R11_CAP_DIR)/reports/gds_merge.txt
@@ -103,13 +102,16 @@ R11_CAP_GDS_REPORT := $(R11_CAP_DIR)/reports/gds_merge.txt
 r11-top-gds: $(R11_CAP_GDS_REPORT)
 	@cat $<
 
-# The flow streams the DEF from its own results folder, against which its layer file finds the LEF views. Only
-# the merge step runs, so the log folder that the earlier steps would make is made here.
+# The tile's DEF is written again from the kit update's database, and sign-off's [frozen] check compares it
+# with the kit update's DEF. The flow streams the DEF from its own results folder, against which its layer file
+# finds the LEF views. Only the merge step runs, so the log folder that the earlier steps would make is made here.
 $(R11_CAP_FLOW_RESULTS)/6_1_merged.gds: $(R11_LANE_FINAL) $(R11_LANE_VIEWS) \
-		$(call content_stamp,r11_top_gds,$(ECO_CAP_DIR)/6_final.def flow/betio_cap/config.mk,)
+		$(call content_stamp,r11_top_gds,$(ECO_CAP_DIR)/6_final.def $(ECO_CAP_DIR)/6_final.odb eco/r11_tile_def.tcl flow/betio_cap/config.mk,)
 	@echo "GDS of the release 1.1 tile"
 	@mkdir -p $(@D) $(R11_CAP_DIR)/reports $(R11_CAP_DIR)/flow/logs/asap7/betio_cap/r11
-	cp $(ECO_CAP_DIR)/6_final.def $(@D)/6_final.def
+	@TILE_DB=$(ECO_CAP_DIR)/6_final.odb TILE_DEF=$(R11_CAP_DIR)/6_final.def \
+	$(call run_layout,eco/r11_tile_def.tcl,$(R11_CAP_DIR)/tile_def.log)
+	cp $(R11_CAP_DIR)/6_final.def $(@D)/6_final.def
 	@$(MAKE) --no-print-directory -j 1 -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/betio_cap/config.mk \
 		WORK_HOME=$(CURDIR)/$(R11_CAP_DIR)/flow FLOW_VARIANT=r11 NUM_CORES=$(THREADS) \
 		LANE_VIEWS=$(CURDIR)/$(R11_LANE_VIEWS_DIR) LANE_GDS=$(CURDIR)/$(R11_LANE_DIR)/6_final.gds $(PNR_MAKE_ARGS) \

@@ -7,7 +7,8 @@ design = "designs/betio_cap_r11.json"
 related_clocks = [["axi_clk", "clk"]]
 
 # The kit update's top, whose netlist and layout release 1.1 keeps, on the views, GDS and sign-off run of the
-# release 1.1 lane. Only the tile's GDS is merged again, with the new lane's.
+# release 1.1 lane. The tile's DEF is written again from the kit update's database, and its GDS is merged again
+# with the new lane's.
 [vars]
 eco_dir = "build/eco/betio_cap"
 r11_dir = "build/r11/betio_cap"
@@ -16,7 +17,7 @@ lane_views = "build/r11/betio_lane/views"
 
 [files]
 synth = "build/flow/betio_cap/synth/betio_cap.v"
-def = "$eco_dir/6_final.def"
+def = "$r11_dir/6_final.def"
 gds = "$r11_dir/6_final.gds"
 
 # Every corner is extracted with the kit update's rules, which raise the capacitance of M1 to M7 by 8%
@@ -35,7 +36,9 @@ name = "FF"
 role = "fast"
 rcx = "build/kit_update/rcx_patterns.rules"
 
-# Release 1.1 keeps the kit update's top as it is: ports, pin shapes and order, outline and every cell.
+# Release 1.1 keeps the kit update's top as it is: ports, pin shapes and order, outline and every cell. Sign-off
+# takes no start that is byte for byte the final file, so the DEF compared is the one written again from the
+# database.
 [frozen]
 start = "$eco_dir/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "netlist", "placement"]
