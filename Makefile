@@ -246,11 +246,12 @@ ci-function-lane:
 ci-function-top:
 	@$(call ci_step,top function,signoff run signoff/betio_cap.toml -j $(THREADS) --only $(CI_FUNCTION_CHECKS) --out $(CI_DIR)/function_cap)
 
-# Release 1.1's patched copy of the RTL and benches, with the late-list cases
-ci-function-lane-r11: $(R11_SOURCES_DONE)
+# Release 1.1's patched copy of the RTL and benches, with the late-list cases. Its configurations name the kit
+# update's extraction rules, which sign-off wants to find even for the function checks.
+ci-function-lane-r11: $(R11_SOURCES_DONE) $(KIT_UPDATE_FILES)
 	@$(call ci_step,lane function release 1.1,signoff run signoff/betio_lane_r11.toml -j $(THREADS) --only $(CI_FUNCTION_CHECKS) --out $(CI_DIR)/function_lane_r11)
 
-ci-function-top-r11: $(R11_SOURCES_DONE)
+ci-function-top-r11: $(R11_SOURCES_DONE) $(KIT_UPDATE_FILES)
 	@$(call ci_step,top function release 1.1,signoff run signoff/betio_cap_r11.toml -j $(THREADS) --only $(CI_FUNCTION_CHECKS) --out $(CI_DIR)/function_cap_r11)
 
 ci-model:
