@@ -8,7 +8,8 @@ covers it. R1 to R12 came from the review of the plan before design work. R13
 came up in the sustained-workload bench run, R14 and R15 in the model of the
 exchange messages, and R16 to R21 in a second reading of the plan, each then
 shown with a directed test on the design as it stood. E1 to E4 came from the
-review of the kit-update ECO before its scripts were written.
+review of the kit-update ECO before its scripts were written, and P1 to P5 from
+the review of release 1.1's late-list change before its RTL was patched.
 
 .. list-table::
    :header-rows: 1
@@ -281,3 +282,52 @@ review of the kit-update ECO before its scripts were written.
      - Both places give three registers per lane, as built. The
        specification's size table counts the merge's 3,424 registers.
      - ``size`` of both levels' configurations, released and ECO
+   * - P1
+     - A 100-cycle pause in codeword n. Its word 0 is read with no list, the
+       owed mark drops n's list, and ``active_valid`` stays 0, so n+1's list,
+       arriving about 5 cycles before n's last read, loads at once and is
+       cleared by that read. n+1 is then read without a list, its mark drops
+       n+2's list, and so on until reset, with the lock never lost.
+     - serious
+     - A word-0 read with no list active loads an empty list that cannot be
+       decoded, so the codeword holds the active slot and the next list waits
+       and loads at the last read (specification, "Late error lists").
+     - lane cases ``lane_pause`` and ``lane_pause_long``: pauses of 18, 100,
+       300 and 2,000 cycles at the start, middle and end of a codeword, each
+       followed by 20 or more codewords corrected exactly
+   * - P2
+     - A pause of 254 cycles or more also reaches the descrambler's restart
+       gap, so the rest of the codeword and the next codeword's first 257b
+       block are discarded, not released and marked.
+     - serious
+     - The specification states that outcome, with the thresholds among
+       message and parity words and how a cut frame ends, and the model
+       predicts it. The top's sustained run pauses 100 cycles.
+     - ``lane_pause_long`` (six restarts), top case ``top_workload_pause``
+       with ``records_lost`` 0
+   * - P3
+     - Clearing the owed mark on a loss of lock lets a late list load in the
+       middle of a read-out, since a begun codeword is always decoded whole
+       and its list always arrives.
+     - serious
+     - The mark is cleared only by the dropped list and by reset.
+     - ``lane_pause_long``: a loss of lock on a late third list with a
+       paused codeword in flight
+   * - P4
+     - At the word-0 read of a late codeword the counters take the previous
+       codeword's flag and count, so it counts as corrected with the wrong
+       symbols and as uncorrectable.
+     - minor
+     - Both counters and the symbol count read the flag gated by an active
+       list, so a late codeword counts once, as uncorrectable.
+     - every counter pulse of the lane cases matched to the case's
+       ``verdicts.hex``
+   * - P5
+     - The list is late from about 5 added cycles on, not from the PHY's
+       17-cycle gap, so an 18-cycle test misses the edge.
+     - minor
+     - The rule is stated by the list's arrival, with the lane's write,
+       read and list times, and the cases put the list one cycle before, in
+       and after the word-0 read.
+     - ``lane_pause``: the three edges, checked at the ports against the
+       model

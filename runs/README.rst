@@ -272,12 +272,22 @@ the macros.
      - ``betio_lane``, release 1.1
      - 9f4198d (kit update's lane of release_01, RTL patch of 71b9091)
      - functional ECO, GDS, views, equivalence, tile GDS; sign-off ``--only`` slack, electrical, drc: passed
-     - +96.9
+     - +96.9 (six new nets without parasitics; +89.7 in the whole run)
      - 0.0
      - +9.8
      - 0
      - 0
      - 3,779
+   * - `release_02 <release_02.rst>`_
+     - both, released, ECO and release 1.1
+     - 87397e9
+     - ``make signoff`` from a clean checkout: six SIGNOFF PASS, every own check PASS, 38 steps in 1 h 45 min
+     - +80.0 (top), +100.7 (lane); ECO +69.3 and +96.9; 1.1 +69.3 and +89.7
+     - 0.0
+     - +5.6 (top), +9.8 (lane); ECO +5.8 and +9.8; 1.1 +5.8 and +9.8
+     - 0
+     - 0
+     - 5,729 (top), 3,777 (lane); 1.1 lane 3,779
 
 A new record is named after its level, its last stage and a running number, and
 gives the commit that the run was made on. When the tree held changes that were

@@ -31,6 +31,22 @@ betio_cap_eco,setup_slack_ns,0.069276
 betio_cap_eco,synth_cells,25935
 betio_cap_eco,timed_endpoints,43863
 betio_cap_eco,wire_length_um,634429
+betio_cap_r11,bench_lookup_cycles,2
+betio_cap_r11,bench_records,2613
+betio_cap_r11,bench_records_lost,0
+betio_cap_r11,cell_area_um2,5730.19
+betio_cap_r11,core_area_um2,100344
+betio_cap_r11,die_area_um2,101899
+betio_cap_r11,excepted_endpoints,8
+betio_cap_r11,exceptions,7
+betio_cap_r11,hold_slack_ns,0.005843
+betio_cap_r11,max_delays_ns,0.9412
+betio_cap_r11,period_ns,0.9412
+betio_cap_r11,power_mw,186.61
+betio_cap_r11,setup_slack_ns,0.069276
+betio_cap_r11,synth_cells,25935
+betio_cap_r11,timed_endpoints,43863
+betio_cap_r11,wire_length_um,634429
 betio_lane,bench_cycles_per_codeword,176
 betio_lane,cell_area_um2,3776.67
 betio_lane,core_area_um2,8654.69
@@ -57,3 +73,16 @@ betio_lane_eco,setup_slack_ns,0.096915
 betio_lane_eco,synth_cells,21461
 betio_lane_eco,timed_endpoints,24727
 betio_lane_eco,wire_length_um,113257
+betio_lane_r11,bench_cycles_per_codeword,176
+betio_lane_r11,cell_area_um2,3778.71
+betio_lane_r11,core_area_um2,8654.69
+betio_lane_r11,die_area_um2,9069.93
+betio_lane_r11,excepted_endpoints,0
+betio_lane_r11,exceptions,3
+betio_lane_r11,hold_slack_ns,0.009765
+betio_lane_r11,period_ns,0.9412
+betio_lane_r11,power_mw,31.2785
+betio_lane_r11,setup_slack_ns,0.089653
+betio_lane_r11,synth_cells,21488
+betio_lane_r11,timed_endpoints,24732
+betio_lane_r11,wire_length_um,113471
