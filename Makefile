@@ -204,6 +204,7 @@ include mk/eco.mk
 include mk/gds_merge.mk
 include mk/handoff.mk
 include mk/r11.mk
+include mk/r12.mk
 
 include mk/signoff.mk
 

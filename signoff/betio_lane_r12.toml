@@ -1,0 +1,118 @@
+# Lane partition sign-off of release 1.2, SRAM clock gating, under the kit update
+include = ["signoff/betio_lane.limits.toml", "signoff/betio_lane_r12.limits.toml"]
+design = "designs/betio_lane_r12.json"
+
+# Release 1.1's lane, which is the database of record, and the ECO that gates its SRAM clocks. The patched RTL is
+# synthesized only as the reference for the equivalence of the ECO's netlist.
+[vars]
+r11_dir = "build/r11/betio_lane"
+r12_dir = "build/r12/betio_lane"
+
+[files]
+synth = "build/r12/synth/betio_lane/betio_lane.v"
+def = "$r12_dir/6_final.def"
+gds = "$r12_dir/6_final.gds"
+
+# Every corner is extracted with the kit update's rules, which raise the capacitance of M1 to M7 by 8%
+[[corner]]
+name = "SS"
+role = "slow"
+rcx = "build/kit_update/rcx_patterns.rules"
+
+[[corner]]
+name = "TT"
+role = "typical"
+rcx = "build/kit_update/rcx_patterns.rules"
+
+[[corner]]
+name = "FF"
+role = "fast"
+rcx = "build/kit_update/rcx_patterns.rules"
+
+# The ECO keeps release 1.1's ports, pin shapes and order, and outline. Placement is not frozen as a whole,
+# because new and resized cells need room; scripts/macro_placement holds the macros to the released DEF.
+[frozen]
+start = "$r11_dir/6_final.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/betio_lane_func.sdc", "constraints/betio_lane.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/betio_lane_shift.sdc"]
+
+# Port budgets of the partition: the PHY word on the south edge, the top's registers on the north edge
+[[timing.port]]
+name = "phy*"
+modes = ["func"]
+input_ns = [0.0, 0.390]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+# The test controls are held by case analysis in this mode.
+[[timing.port]]
+name = "scan_en"
+modes = ["func"]
+input_ns = [0.0, 0.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "test_mode"
+modes = ["func"]
+input_ns = [0.0, 0.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.56472]
+output_ns = [0.0, 0.56472]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 1.0]
+output_ns = [0.0, 1.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[macro]]
+name = "fakeregfile_128x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
+lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib" }
+model = ["sim/macros/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_64x64.lef"
+lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib" }
+model = ["sim/macros/fakeregfile_64x64.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the plain ones after the floorplan, and the chains are stitched by location after placement"
+
+# Bounds on what the ECO changes, from its own count by cell name (build/r12/betio_lane/reports/eco_summary.txt)
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
