@@ -69,6 +69,10 @@ quoted() {
     echo "golden_x: $golden_x"
     echo "coarse_cells: true"
     echo "clock: $(quoted ${EQUIV_CLOCKS:-clk})"
+    # With more than one clock the checker's control rule does not apply, and crossings are left to sign-off
+    if [ "$(echo ${EQUIV_CLOCKS:-clk} | wc -w)" -gt 1 ]; then
+        echo "control_rule: off"
+    fi
     if [ -n "${EQUIV_CONSTANTS:-}" ]; then
         pairs=()
         for constant in $EQUIV_CONSTANTS; do
