@@ -10,7 +10,7 @@ R11_LANE_VIEWS := $(call lane_view_files,$(R11_LANE_VIEWS_DIR))
 R11_ECO_START := $(ECO_LANE_DIR)/6_final.odb
 R11_ECO_CHAINS := $(ECO_LANE_RESULTS)/scan_chains.txt
 
-.PHONY: r11-eco-lane r11-views-lane r11-equiv-lane r11-top-gds
+.PHONY: r11-eco-lane r11-views-lane r11-equiv-lane r11-top-gds r11-picture-top
 
 # A stamp whose input is missing names the step that makes it
 $(STAMP_DIR)/missing-input-of-r11_%:
@@ -118,3 +118,8 @@ $(R11_CAP_FLOW_RESULTS)/6_1_merged.gds: $(R11_LANE_FINAL) $(R11_LANE_VIEWS) \
 		do-gds > $(R11_CAP_DIR)/gds.log 2>&1 || { tail -20 $(R11_CAP_DIR)/gds.log; exit 1; }
 
 $(eval $(call gds_merge_rule,$(R11_CAP_FLOW_RESULTS)/6_1_merged.gds,$(R11_LANE_DIR)/6_final.gds,$(R11_CAP_DIR)/6_final.gds,$(R11_CAP_GDS_REPORT)))
+
+# The routed picture of the release 1.1 tile, the one in doc/
+r11-picture-top: $(R11_CAP_FLOW_RESULTS)/6_1_merged.gds $(R11_LANE_VIEWS_DIR)/betio_lane.lef
+	$(call routed_picture,$(R11_CAP_DIR)/6_final.def,$(R11_LANE_VIEWS_DIR)/betio_lane.lef,$(R11_CAP_DIR)/betio_cap_routed.png,$(R11_CAP_DIR)/picture_routed.log)
+	@echo "Picture: $(R11_CAP_DIR)/betio_cap_routed.png"

@@ -81,12 +81,15 @@ picture-top: $(TOP_RESULTS)/3_place.def
 	|| { tail -20 $(TOP_LOGS)/picture.log; exit 1; }
 	@echo "Picture: $(TOP_DIR)/betio_cap_placed.png"
 
-# A small picture of the routed top
+# A small picture of the routed top with the lanes and tracker SRAMs marked and labelled: DEF, lane LEF, picture
+# and log. The labels and highlights need the GUI, which runs offscreen here.
+routed_picture = LEF_FILES='$(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(ASAP7_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(ASAP7_DIR)/lef/fakeram_256x128.lef $(2)' \
+	DEF_FILE=$(1) IMAGE_FILE=$(CURDIR)/$(3) QT_QPA_PLATFORM=offscreen \
+	openroad -no_init -no_splash -gui -exit flow/betio_cap/picture_routed.tcl > $(4) 2>&1 \
+	|| { tail -20 $(4); exit 1; }
+
 picture-top-routed: $(TOP_RESULTS)/6_final.def
-	LEF_FILES='$(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(ASAP7_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(ASAP7_DIR)/lef/fakeram_256x128.lef $(LANE_VIEWS)/betio_lane.lef' \
-	DEF_FILE=$< IMAGE_FILE=$(CURDIR)/$(TOP_DIR)/betio_cap_routed.png QT_QPA_PLATFORM=offscreen \
-	openroad -no_init -no_splash -exit flow/betio_cap/picture_routed.tcl > $(TOP_LOGS)/picture_routed.log 2>&1 \
-	|| { tail -20 $(TOP_LOGS)/picture_routed.log; exit 1; }
+	$(call routed_picture,$<,$(LANE_VIEWS)/betio_lane.lef,$(TOP_DIR)/betio_cap_routed.png,$(TOP_LOGS)/picture_routed.log)
 	@echo "Picture: $(TOP_DIR)/betio_cap_routed.png"
 
 # Feed points of the top's supplies under the chip's bumps, for the sign-off configuration's [power] table
