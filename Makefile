@@ -205,6 +205,7 @@ include mk/gds_merge.mk
 include mk/handoff.mk
 include mk/r11.mk
 include mk/r12.mk
+include mk/power.mk
 
 include mk/signoff.mk
 
@@ -219,7 +220,8 @@ CI_DIR := build/ci
 # The benches and the mutants check run on every landing, and coverage has joined them since the RTL froze.
 CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
-CI_STEPS := ci-flow-lane ci-function-top ci-function-top-r11 ci-function-lane ci-function-lane-r11 ci-model ci-mutant-proofs ci-equiv-lane ci-targets-lane ci-check-tests \
+CI_STEPS := ci-function-top-r12 ci-flow-lane ci-function-top ci-function-top-r11 ci-function-lane ci-function-lane-r11 \
+	ci-function-lane-r12 ci-wrapper-proofs ci-model ci-mutant-proofs ci-equiv-lane ci-targets-lane ci-check-tests \
 	ci-views-lane ci-early-lane ci-flow-top ci-targets-top ci-early-top ci-check-sim ci-timing-checks
 .PHONY: ci ci-steps check-tools $(CI_STEPS)
 
@@ -254,6 +256,16 @@ ci-function-lane-r11: $(R11_SOURCES_DONE) $(KIT_UPDATE_FILES)
 
 ci-function-top-r11: $(R11_SOURCES_DONE) $(KIT_UPDATE_FILES)
 	@$(call ci_step,top function release 1.1,signoff run signoff/betio_cap_r11.toml -j $(THREADS) --only $(CI_FUNCTION_CHECKS) --out $(CI_DIR)/function_cap_r11)
+
+# Release 1.2's patched copy, with the SRAM clock gates, and the proofs of the gated wrappers against the ungated
+ci-function-lane-r12: $(R12_SOURCES_DONE) $(KIT_UPDATE_FILES)
+	@$(call ci_step,lane function release 1.2,signoff run signoff/betio_lane_r12.toml -j $(THREADS) --only $(CI_FUNCTION_CHECKS) --out $(CI_DIR)/function_lane_r12)
+
+ci-function-top-r12: $(R12_SOURCES_DONE) $(KIT_UPDATE_FILES)
+	@$(call ci_step,top function release 1.2,signoff run signoff/betio_cap_r12.toml -j $(THREADS) --only $(CI_FUNCTION_CHECKS) --out $(CI_DIR)/function_cap_r12)
+
+ci-wrapper-proofs: $(R12_SOURCES_DONE)
+	@$(call ci_step,SRAM wrapper proofs,$(MAKE) --no-print-directory r12-wrapper-proofs test-r12-wrapper-proofs)
 
 ci-model:
 	@$(call ci_step,model self-tests,python3 model/test_model.py)
@@ -297,4 +309,4 @@ ci-check-sim: ci-flow-lane ci-flow-top
 
 ci-timing-checks:
 	@$(call ci_step,timing IR and GDS checks on broken inputs,$(MAKE) --no-print-directory test-timing-checks test-signoff-steps \
-		test-kit-update test-gds-merge)
+		test-kit-update test-gds-merge test-power-parts)

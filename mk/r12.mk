@@ -47,3 +47,35 @@ $(R12_CAP_NETLIST): $(R12_SOURCES_DONE) $(call content_stamp,r12_top_synthesis,$
 	@mkdir -p $(@D)
 	@$(call run_synthesis,betio_cap,$(@D),$(R12_CAP_SOURCES),$(CAP_SDC),$(CAP_LIBERTY),betio_lane)
 	@grep -E "^(cells|registers|area|worst slack)" $(@D)/synth_results.txt
+
+# Checks on the release 1.2 layouts, whose sign-off folders are the release 1.2 configurations' runs
+R12_LANE_SIGNOFF_DIR ?= $(R12_DIR)/so_lane
+R12_CAP_SIGNOFF_DIR ?= $(R12_DIR)/so_cap
+
+.PHONY: r12-checks r12-checks-sim r12-checks-timing r12-power
+
+# Every SRAM and lane in its released place, and no banned cell in either level
+r12-checks:
+	scripts/macro_placement $(LANE_RESULTS)/6_final.def $(R12_LANE_DIR)/6_final.def --macros $(LANE_MACRO_MASTERS)
+	scripts/macro_placement $(TOP_RESULTS)/6_final.def $(R12_CAP_DIR)/6_final.def --macros $(CAP_MACRO_MASTERS)
+	scripts/banned_cells --banned $(ECO_BANNED) $(R12_LANE_DIR)/6_final.v $(R12_CAP_DIR)/6_final.v
+
+# The scan shift of all chains and the four-state reset simulation of both netlists. No flop or chain changes.
+r12-checks-sim:
+	$(MAKE) --no-print-directory checks-sim-layouts LANE_RESULTS=$(CURDIR)/$(R12_LANE_DIR) \
+		TOP_RESULTS=$(R12_CAP_FLOW_RESULTS) CHECKS_SIM_DIR=$(R12_DIR)/checks_sim
+
+r12-checks-timing:
+	$(MAKE) --no-print-directory flat-timing ir-total LANE_SIGNOFF_DIR=$(R12_LANE_SIGNOFF_DIR) \
+		CAP_SIGNOFF_DIR=$(R12_CAP_SIGNOFF_DIR) CHECKS_TIMING_DIR=$(R12_DIR)/checks_timing
+
+# Workload power by part, release 1.1 against release 1.2, at both levels
+r12-power:
+	@for level in lane:$(R11_LANE_SIGNOFF_DIR):$(R12_LANE_SIGNOFF_DIR) top:$(R11_CAP_SIGNOFF_DIR):$(R12_CAP_SIGNOFF_DIR); do \
+		set -- $$(echo $$level | tr : ' '); \
+		echo "Release 1.1, $$1"; scripts/power_parts $$2 --level $$1 || exit 1; \
+		echo "Release 1.2, $$1"; scripts/power_parts $$3 --level $$1 || exit 1; \
+	done
+
+# The ECOs of both levels, their views, equivalence and the tile's GDS
+include mk/r12_eco.mk

@@ -1,6 +1,7 @@
 # Release run: both levels rebuilt to GDS, signed off and checked by the project's own scripts, then the kit
 # update's ECO of both levels, signed off and checked the same way, the hand-off views of both kits, and release
-# 1.1's ECO of the lane with the sign-off of both levels on it
+# 1.1's ECO of the lane with the sign-off of both levels on it, and release 1.2's ECO of both levels with their
+# sign-off
 
 SIGNOFF_STEP_DIR := build/signoff_steps
 SIGNOFF_JOBS ?= 6
@@ -16,7 +17,9 @@ ECO_STEPS := kit-update eco-lane eco-lane-equiv eco-lane-signoff eco-top eco-top
 	eco-timing handoff-updated
 R11_STEPS := r11-sources r11-cases r11-eco-lane r11-equiv-lane r11-top-gds r11-lane-signoff r11-top-signoff r11-checks \
 	r11-layout-sims r11-timing handoff-r11
-SIGNOFF_STEPS := $(RELEASED_STEPS) $(ECO_STEPS) $(R11_STEPS)
+R12_STEPS := r12-sources r12-eco-lane r12-equiv-lane r12-eco-top r12-equiv-top r12-lane-signoff r12-top-signoff \
+	r12-checks r12-layout-sims r12-timing r12-power handoff-r12
+SIGNOFF_STEPS := $(RELEASED_STEPS) $(ECO_STEPS) $(R11_STEPS) $(R12_STEPS)
 
 .PHONY: signoff signoff-steps test-signoff-steps $(addprefix step-,$(SIGNOFF_STEPS))
 
@@ -172,6 +175,45 @@ step-r11-timing: step-r11-lane-signoff step-r11-top-signoff
 
 step-handoff-r11: step-r11-top-gds
 	@$(call step,handoff-r11,$(sub_make) handoff-r11)
+
+# Release 1.2: the lane's ECO starts from release 1.1's lane, the top's from release 1.1's top on the new lane
+step-r12-sources:
+	@$(call step,r12-sources,$(sub_make) r12-sources r12-synth-lane r12-synth-top)
+
+step-r12-eco-lane: step-r11-eco-lane step-r12-sources
+	@$(call step,r12-eco-lane,$(sub_make) THREADS=$(ECO_THREADS) r12-eco-lane r12-views-lane)
+
+step-r12-equiv-lane: step-r12-eco-lane
+	@$(call step,r12-equiv-lane,$(sub_make) THREADS=$(ECO_THREADS) r12-equiv-lane)
+
+step-r12-eco-top: step-r12-eco-lane step-eco-top
+	@$(call step,r12-eco-top,$(sub_make) THREADS=$(ECO_THREADS) r12-eco-top)
+
+step-r12-equiv-top: step-r12-eco-top
+	@$(call step,r12-equiv-top,$(sub_make) THREADS=$(ECO_THREADS) r12-equiv-top)
+
+step-r12-lane-signoff: step-r12-eco-lane step-r11-lane-signoff
+	@$(call step,r12-lane-signoff,signoff run signoff/betio_lane_r12.toml \
+		-j $(LANE_SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(R12_LANE_SIGNOFF_DIR))
+
+step-r12-top-signoff: step-r12-eco-top step-r12-lane-signoff step-r11-top-signoff
+	@$(call step,r12-top-signoff,signoff run signoff/betio_cap_r12.toml \
+		-j $(CAP_SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(R12_CAP_SIGNOFF_DIR))
+
+step-r12-checks: step-r12-eco-top
+	@$(call step,r12-checks,$(sub_make) r12-checks)
+
+step-r12-layout-sims: step-r12-eco-top
+	@$(call step,r12-layout-sims,$(sub_make) r12-checks-sim)
+
+step-r12-timing: step-r12-lane-signoff step-r12-top-signoff
+	@$(call step,r12-timing,$(sub_make) r12-checks-timing)
+
+step-r12-power: step-r11-lane-signoff step-r11-top-signoff step-r12-lane-signoff step-r12-top-signoff
+	@$(call step,r12-power,$(sub_make) r12-power)
+
+step-handoff-r12: step-r12-eco-top
+	@$(call step,handoff-r12,$(sub_make) handoff-r12)
 
 # The step runner and verdict on passing, failing, missing and unreadable steps
 test-signoff-steps:

@@ -355,14 +355,15 @@ from = ["rst_n", "axi_rst_n"]
 modes = ["shift"]
 reason = "asynchronous reset pins of the core and register clock domains, in scan shift"
 
-# Bounds on what the ECO changes, from its own count by cell name (build/r12/betio_cap/reports/eco_summary.txt)
+# Bounds on what the ECO changes, from its own count by cell name (build/r12/betio_cap/reports/eco_summary.txt):
+# the eight clock gates added, and the eight leaf buffers whose places they take removed
 [[goal]]
 figure = "cells_added"
-max = 0
+max = 8
 
 [[goal]]
 figure = "cells_removed"
-max = 0
+max = 8
 
 [[goal]]
 figure = "cells_resized"

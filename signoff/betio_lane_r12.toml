@@ -100,14 +100,15 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the plain ones after the floorplan, and the chains are stitched by location after placement"
 
-# Bounds on what the ECO changes, from its own count by cell name (build/r12/betio_lane/reports/eco_summary.txt)
+# Bounds on what the ECO changes, from its own count by cell name (build/r12/betio_lane/reports/eco_summary.txt):
+# the six clock gates added, and the six leaf buffers whose places they take removed
 [[goal]]
 figure = "cells_added"
-max = 0
+max = 6
 
 [[goal]]
 figure = "cells_removed"
-max = 0
+max = 6
 
 [[goal]]
 figure = "cells_resized"
