@@ -8,8 +8,10 @@ covers it. R1 to R12 came from the review of the plan before design work. R13
 came up in the sustained-workload bench run, R14 and R15 in the model of the
 exchange messages, and R16 to R21 in a second reading of the plan, each then
 shown with a directed test on the design as it stood. E1 to E4 came from the
-review of the kit-update ECO before its scripts were written, and P1 to P5 from
-the review of release 1.1's late-list change before its RTL was patched.
+review of the kit-update ECO before its scripts were written, P1 to P5 from
+the review of release 1.1's late-list change before its RTL was patched, and
+G1 to G3 from the review of release 1.2's SRAM clock gating before its ECO was
+written.
 
 .. list-table::
    :header-rows: 1
@@ -331,3 +333,46 @@ the review of release 1.1's late-list change before its RTL was patched.
        and after the word-0 read.
      - ``lane_pause``: the three edges, checked at the ports against the
        model
+   * - G1
+     - The repairs left the SRAM inputs little hold slack: the lane's hold
+       repair stops at 10 ps and the top's at 6 ps, and the tracker SRAM
+       inputs were the top's hold misses after its clock tree. A window of
+       10 ps for the gated SRAM clock at FF takes a tracker address pin at
+       +6 ps to -4 ps and a record FIFO data pin at +10 ps to about 0.
+     - serious
+     - At FF an SRAM's clock may arrive later than in release 1.1 only by
+       less than the least hold slack of that SRAM's inputs, less 2 ps, and
+       otherwise those inputs get hold buffers, counted in the goals. At SS
+       the arrival stays within 10 ps of release 1.1's. The registers on the
+       tree nets that the gates join are timed again.
+     - ``r12_eco_01``: each SRAM's clock arrival at SS and FF and its inputs'
+       least hold slack, before and after (at most 0.2 ps later at FF against
+       windows of 14.7 ps and more, no hold buffer); hold at FF of both
+       release 1.2 configurations (+9.8 ps in the lane)
+   * - G2
+     - Each SRAM clock pin (25 fF) has its own BUFx12f leaf, whose input
+       arrives 47 ps (SS) and 24 ps (FF) before the pin, so the tree has no
+       point 30 ps ahead of the pin at which to tap a gate. The wrapper's ICGx1 takes
+       about 200 ps at SS on that pin with a 400 ps edge, beyond the slew
+       tables of the SRAM and the cells. Tapped at the leaf's input, it puts
+       the SRAM clock about 156 ps late and breaks the tracker compare.
+     - serious
+     - The gate takes the leaf's place, at its site and on its input and
+       output nets, and the leaf is removed. The gate is an ICGx8DC, about
+       51 ps at SS and 25 ps at FF, and its threshold voltage is chosen among
+       SLVT, LVT and RVT so that the SRAM clock arrives nearest release 1.1's.
+       LVT was chosen at all 14 pins.
+     - ``r12_eco_01``: 6 cells added and 6 removed in the lane, 8 and 8 at
+       the top, none resized or moved, the three flavor trials and every
+       arrival; ``slack``, ``clocks`` and ``electrical`` of both release 1.2
+       configurations
+   * - G3
+     - An equivalence check compares the SRAMs at their pins, so a patch that
+       gates ``rclk`` by ``write_enable`` and ``wclk`` by ``read_enable``
+       passes it, and the ECO netlist proves equal to that patch.
+     - minor
+     - Each of the three wrappers is proved, gated against ungated, with its
+       macro's simulation model, from any state that both copies share.
+     - ``make r12-wrapper-proofs``, and ``make test-r12-wrapper-proofs``, in
+       which every wrapper's proof fails with the enables swapped (the
+       tracker SRAM's gate on ``write_enable``)

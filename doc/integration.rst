@@ -119,11 +119,12 @@ Views handed off
 ----------------
 
 ``make handoff`` writes the views of both levels, for the released kit, for
-the kit update and for release 1.1, into ``build/handoff/KIT/LEVEL/``, where KIT
-is ``released``, ``updated`` or ``r11`` and LEVEL is ``betio_lane`` or
-``betio_cap``. Every step is a session on one thread, so run it as ``make -j 2
-handoff``. ``make handoff-released``, ``make handoff-updated`` and ``make
-handoff-r11`` build one set, and ``make handoff-KIT-LEVEL`` (for example
+the kit update and for releases 1.1 and 1.2, into ``build/handoff/KIT/LEVEL/``,
+where KIT is ``released``, ``updated``, ``r11`` or ``r12`` and LEVEL is
+``betio_lane`` or ``betio_cap``. Every step is a session on one thread, so run
+it as ``make -j 2 handoff``. ``make handoff-released``, ``make
+handoff-updated``, ``make handoff-r11`` and ``make handoff-r12`` build one set,
+and ``make handoff-KIT-LEVEL`` (for example
 ``handoff-updated-betio_lane``) one level of it. The released views come from
 each level's routed layout (``6_final.odb``, ``6_final.def`` and ``6_final.gds``
 of its flow). The kit update's views come from the ECO's layouts in
@@ -132,8 +133,17 @@ Release 1.1 takes the kit update's rules and top, the lane of its own ECO in
 ``build/r11/betio_lane/`` and the tile GDS merged on that lane in
 ``build/r11/betio_cap/``. Its lane has the same ports, pins and outline as the
 kit update's, so a chip that holds the kit update's tile takes release 1.1's
-views in their place. Once both levels are routed and their ECO is done, each
-set takes about 70 s. The views are built and never committed.
+views in their place.
+
+Release 1.2 also takes the kit update's rules, with both levels from its own
+ECO: the lane in ``build/r12/betio_lane/`` and the top, whose tile GDS holds
+that lane, in ``build/r12/betio_cap/``. Each level gains the clock gates of
+its SRAMs and keeps release 1.1's ports, pin shapes, pin order and outline, so
+a chip that holds release 1.1's tile takes release 1.2's views in their place.
+The tile behaves at its ports exactly as in release 1.1, cycle for cycle.
+
+Once both levels are routed and their ECO is done, each set takes about 70 s.
+The views are built and never committed.
 
 .. list-table::
    :header-rows: 1
@@ -342,6 +352,13 @@ used for the analysis are 3.5 mW per 256x128 macro (eight at the top), 2.0 mW
 per 128x64 and 1.2 mW per 64x64 (three in each lane). The activity for the
 logic comes from the sustained-workload bench run.
 
+Release 1.2 gates every SRAM clock by its port's enable, which brings the
+tile's power on the workload at TT from 186.6 mW in release 1.1 to about
+113 mW. The tile's analysis takes each lane at 17.8 mW, its own release 1.2
+figure of 17.73 mW rounded up, where release 1.1 took 31.2 mW. These figures
+are estimates, because the kit's SRAM models give their dynamic power only as
+an energy for each clock edge.
+
 Scan
 ----
 
@@ -352,8 +369,11 @@ throughout test. Chains 4k + 4 to 4k + 7 run through lane k, and chains 0 to
 mixes clocks. Chains are stitched by placement, so their lengths and order
 come from the layout. Each lane's chains hold 1,202, 1,202, 1,202 and 1,203
 flops in release 1.0 and the kit update, and 1,202, 1,203, 1,202 and 1,203 in
-release 1.1, whose owed flag joins chain 1. The chain lists are
-``scan_chains.txt`` beside each level's final layout.
+release 1.1, whose owed flag joins chain 1. Release 1.2 adds no register, so
+its chains are those of release 1.1. The chain lists are ``scan_chains.txt``
+beside each level's final layout. The SRAM clock gates of release 1.2 are
+forced on by ``test_mode`` like every other gate, so in test each SRAM is
+clocked on every edge, as before.
 
 In shift timing, hold ``test_mode`` high by case analysis and time ``scan_en``
 like the other inputs, with at most 1.0 ns outside the tile and 0 as the

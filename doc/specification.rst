@@ -705,6 +705,79 @@ reset shows it different from the released RTL (``make r11-equiv-lane``). The
 top's netlist and layout do not change. Its tile GDS is merged again with the
 new lane's GDS, and its sign-off reads the new lane's views and run.
 
+Release 1.2
+-----------
+
+Release 1.2 gates the clock of every SRAM by its port's enable, to save power.
+The kit's SRAM models charge the same energy on every edge of a clock pin,
+whether the port is enabled or not, and on the workload the enables are high
+in only 9% to 29% of cycles. Each SRAM wrapper therefore drives each clock pin
+of its macro through a clock gate of its own:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Wrapper
+     - Instances
+     - Clock pin
+     - Gate
+     - Enable
+   * - ``sram_2p_128x64``
+     - two in each lane (``rs_buffer``)
+     - ``wclk``, ``rclk``
+     - ``u_write_gate``, ``u_read_gate``
+     - ``write_enable``, ``read_enable``
+   * - ``sram_2p_64x64``
+     - one in each lane (``rec_fifo``)
+     - ``wclk``, ``rclk``
+     - ``u_write_gate``, ``u_read_gate``
+     - ``write_enable``, ``read_enable``
+   * - ``sram_1p_256x128``
+     - eight at the top (``xt_bank``)
+     - ``clk``
+     - ``u_clock_gate``
+     - ``chip_enable``
+
+That makes six gates in each lane and eight at the top. Each is a
+``clock_gate`` like every other gate of the design, with ``test_mode`` on its
+test input, which ``rs_buffer``, ``rec_fifo`` and ``xt_bank`` now pass down.
+In test every gate is therefore open and each SRAM is clocked on every edge,
+as before. No register is added, so the scan chains do not change.
+
+A macro acts only on a clock edge with its enable high and holds its read data
+otherwise, so a gate removes only edges on which the SRAM does nothing. Every
+port and every register behaves exactly as in release 1.1, cycle for cycle,
+and release 1.2 is tested with release 1.1's benches and cases. An equivalence
+check compares the SRAMs at their pins and cannot tell a gate on the wrong
+enable. Each wrapper is therefore also proved equal to its ungated form, with
+its macro's simulation model, from any state that both copies share
+(``make r12-wrapper-proofs``). With the enables swapped, so that the read gate
+takes ``write_enable``, every one of these proofs must fail
+(``make test-r12-wrapper-proofs``).
+
+As in release 1.1, the RTL change is a patch (``eco/r12``) that
+``make r12-sources`` applies after release 1.1's patches to a copy under
+``build/r12/src``. The layout change is an ECO on release 1.1's databases of
+both levels, the lane first and then the top with the new lane's views
+(``eco/r12_gating.tcl``, ``make r12-eco-lane r12-eco-top``). Each SRAM clock
+pin is driven alone by a BUFx12f leaf of its tree. The script finds each leaf
+by query and replaces it in place by an ICGx8DC gate, sized for the SRAM's
+25 fF pin. The gate's clock input joins the leaf's input net and its output
+drives the leaf's output net. Its enable is the net on the SRAM's own enable
+pin, and its test input is the test net of the nearest existing clock gate.
+The gate's threshold voltage is chosen to keep the SRAM clock's arrival at the
+slow corner nearest release 1.1's, while its arrival at the fast corner stays
+inside the hold slack of the SRAM's inputs. LVT was chosen at all 14 pins.
+The ECO adds 6 cells and removes 6 in each lane, and adds 8 and removes 8 at
+the top. No other cell is resized or moved and no hold buffer is needed
+(``runs/r12_eco_01.rst``). The netlists of both levels are proved equal to the
+patched RTL.
+
+On the workload at TT the lane's power falls from 31.3 to 17.7 mW and the
+tile's from 186.6 to about 113 mW, almost all of it at the SRAM clock pins.
+These figures are estimates, because the kit's SRAM models give their dynamic
+power only as an energy for each clock edge.
+
 Resets
 ------
 
@@ -897,6 +970,8 @@ pad over the M9 straps of its rail, which it feeds along the pad's width. The
 mesh is twice as dense as the first plan because each lane draws its current
 (31.2 mW on the workload) through it: at the first plan's pitch the top read
 2.09% on VSS.
+Release 1.2 keeps this mesh, although each lane then draws only about
+17.8 mW.
 
 Static IR drop may reach 3% of the supply on each rail. Because the drops of
 the two levels add, 1.0% is given to the lane and 2.0% to the top. The SRAM
@@ -914,7 +989,9 @@ crossing between the two is asynchronous. In scan shift both clocks run at
 
 Each lane builds its own clock tree. At the top, the tree drives each lane's
 clock pin early by the lane's insertion delay, taken from its timing view, and
-the SRAM clock pins hang on the register tree.
+the SRAM clock pins hang on the register tree. From release 1.2 each SRAM
+clock pin is driven by its own clock gate, which stands in place of the
+tree's leaf buffer.
 
 Port budgets count from the mean clock arrival, with a BUFx2 driver and a
 10 fF load, 30 ps of setup uncertainty and 5% derate:
@@ -1216,6 +1293,9 @@ record.
 ``make r11-cases`` runs the three cases on the patched RTL, where all must
 pass, and ``make r11-cases-released`` runs them on the released RTL, where all
 must fail.
+
+Release 1.2 adds no case, because no port or register behaves differently,
+and its wrapper proofs are given under "Release 1.2".
 
 RTL freeze
 ----------
