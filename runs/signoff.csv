@@ -47,6 +47,22 @@ betio_cap_r11,setup_slack_ns,0.069276
 betio_cap_r11,synth_cells,25935
 betio_cap_r11,timed_endpoints,43863
 betio_cap_r11,wire_length_um,634429
+betio_cap_r12,bench_lookup_cycles,2
+betio_cap_r12,bench_records,2613
+betio_cap_r12,bench_records_lost,0
+betio_cap_r12,cell_area_um2,5733.69
+betio_cap_r12,core_area_um2,100344
+betio_cap_r12,die_area_um2,101899
+betio_cap_r12,excepted_endpoints,8
+betio_cap_r12,exceptions,7
+betio_cap_r12,hold_slack_ns,0.005846
+betio_cap_r12,max_delays_ns,0.9412
+betio_cap_r12,period_ns,0.9412
+betio_cap_r12,power_mw,112.7
+betio_cap_r12,setup_slack_ns,0.069215
+betio_cap_r12,synth_cells,25441
+betio_cap_r12,timed_endpoints,43879
+betio_cap_r12,wire_length_um,634698
 betio_lane,bench_cycles_per_codeword,176
 betio_lane,cell_area_um2,3776.67
 betio_lane,core_area_um2,8654.69
@@ -86,3 +102,16 @@ betio_lane_r11,setup_slack_ns,0.089653
 betio_lane_r11,synth_cells,21488
 betio_lane_r11,timed_endpoints,24732
 betio_lane_r11,wire_length_um,113471
+betio_lane_r12,bench_cycles_per_codeword,176
+betio_lane_r12,cell_area_um2,3781.34
+betio_lane_r12,core_area_um2,8654.69
+betio_lane_r12,die_area_um2,9069.93
+betio_lane_r12,excepted_endpoints,0
+betio_lane_r12,exceptions,3
+betio_lane_r12,hold_slack_ns,0.00977
+betio_lane_r12,period_ns,0.9412
+betio_lane_r12,power_mw,17.7317
+betio_lane_r12,setup_slack_ns,0.08713
+betio_lane_r12,synth_cells,21203
+betio_lane_r12,timed_endpoints,24744
+betio_lane_r12,wire_length_um,113550

@@ -46,9 +46,9 @@ keep = ["ports", "pins", "pin_order", "outline"]
 # 16 um pad over the straps of its rail. The list is written by flow/betio_cap/supply_points.tcl
 # (make supply-points-top) from the top's power grid.
 [power]
-# Each lane draws its current through the top's grid: its power on the workload in the release 1.2 lane's own
-# sign-off run, far above what its timing view states
-macro_mw.betio_lane = 31.2
+# Each lane draws its current through the top's grid: 17.73 mW on the workload in the release 1.2 lane's own
+# sign-off run (runs/r12_eco_01.rst), rounded up, far above what its timing view states
+macro_mw.betio_lane = 17.8
 sources.VDD = [
     ["M9", 32.546, 17.000], ["M9", 32.546, 21.000], ["M9", 32.546, 25.000], ["M9", 32.546, 29.000],
     ["M9", 32.546, 33.000], ["M9", 26.296, 17.000], ["M9", 26.296, 21.000], ["M9", 26.296, 25.000],
