@@ -119,7 +119,7 @@ $(R11_CAP_FLOW_RESULTS)/6_1_merged.gds: $(R11_LANE_FINAL) $(R11_LANE_VIEWS) \
 
 $(eval $(call gds_merge_rule,$(R11_CAP_FLOW_RESULTS)/6_1_merged.gds,$(R11_LANE_DIR)/6_final.gds,$(R11_CAP_DIR)/6_final.gds,$(R11_CAP_GDS_REPORT)))
 
-# The routed picture of the release 1.1 tile, the one in doc/
+# The routed picture of the release 1.1 tile
 r11-picture-top: $(R11_CAP_FLOW_RESULTS)/6_1_merged.gds $(R11_LANE_VIEWS_DIR)/betio_lane.lef
 	$(call routed_picture,$(R11_CAP_DIR)/6_final.def,$(R11_LANE_VIEWS_DIR)/betio_lane.lef,$(R11_CAP_DIR)/betio_cap_routed.png,$(R11_CAP_DIR)/picture_routed.log)
 	@echo "Picture: $(R11_CAP_DIR)/betio_cap_routed.png"

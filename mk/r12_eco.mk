@@ -14,7 +14,7 @@ R12_LANE_VIEWS_DIR := $(R12_LANE_DIR)/views
 R12_LANE_VIEWS := $(call lane_view_files,$(R12_LANE_VIEWS_DIR))
 R12_LANE_START := $(R11_LANE_DIR)/6_final.odb
 
-.PHONY: r12-eco-lane r12-views-lane r12-equiv-lane r12-eco-top r12-equiv-top r12-top-gds
+.PHONY: r12-eco-lane r12-views-lane r12-equiv-lane r12-eco-top r12-equiv-top r12-top-gds r12-picture-top
 
 $(STAMP_DIR)/missing-input-of-r12_%:
 	@echo "An input of $* is missing: make r11-eco-lane and r11-views-lane (and eco-top for the top) first"
@@ -155,3 +155,7 @@ r12-equiv-top: $(R12_CAP_FINAL) $(R12_CAP_NETLIST)
 	@$(call write_layout_netlist,$(R12_CAP_DIR)/6_final.odb,$(R12_CAP_EQUIV_NETLIST),scan_out)
 	@echo "The release 1.2 top against the patched RTL"
 	@EQUIV_CLOCKS='clk axi_clk' $(call run_equivalence,betio_cap,$(R12_CAP_EQUIV_DIR)/patched,$(R12_CAP_EQUIV_NETLIST),$(R12_CAP_EQUIV_SOURCES),$(R12_CAP_EQUIV_LIBERTY),$(R12_SYNTH_DIR)/betio_cap/stages,scan_en=0,scan_out)
+
+# The routed picture of the release 1.2 tile, the one in doc/
+r12-picture-top: $(R12_CAP_FINAL) $(R12_LANE_VIEWS_DIR)/betio_lane.lef
+	$(call routed_picture,$(R12_CAP_DIR)/6_final.def,$(R12_LANE_VIEWS_DIR)/betio_lane.lef,$(R12_CAP_DIR)/betio_cap_routed.png,$(R12_CAP_DIR)/picture_routed.log)
