@@ -288,6 +288,26 @@ the macros.
      - 0
      - 0
      - 5,729 (top), 3,777 (lane); 1.1 lane 3,779
+   * - `r12_eco_01 <r12_eco_01.rst>`_
+     - both, release 1.2
+     - d70b352 (release 1.1's lane and top of release_02)
+     - SRAM clock gate ECO, GDS, views, equivalence; whole sign-off of both levels: PASS
+     - +87.1 (lane), +69.2 (top)
+     - 0.0
+     - +9.8 (lane), +5.8 (top)
+     - 0
+     - 0
+     - 3,781 (lane), 5,734 (top)
+   * - `r12_function_01 <r12_function_01.rst>`_
+     - both, release 1.2
+     - c9ec7cf
+     - sign-off's function checks on the patched RTL, each SRAM clock gate's enable tied to 0 and to 1, a probe with the read gate on the write enable
+     - not a layout run
+     - not a layout run
+     - not a layout run
+     - not a layout run
+     - not a layout run
+     - not a layout run
 
 A new record is named after its level, its last stage and a running number, and
 gives the commit that the run was made on. When the tree held changes that were
