@@ -52,7 +52,7 @@ $(R12_CAP_NETLIST): $(R12_SOURCES_DONE) $(call content_stamp,r12_top_synthesis,$
 R12_LANE_SIGNOFF_DIR ?= $(R12_DIR)/so_lane
 R12_CAP_SIGNOFF_DIR ?= $(R12_DIR)/so_cap
 
-.PHONY: r12-checks r12-checks-sim r12-checks-timing r12-power
+.PHONY: r12-checks r12-checks-sim r12-checks-timing r12-power r12-gate-mutants
 
 # Every SRAM and lane in its released place, and no banned cell in either level
 r12-checks:
@@ -77,5 +77,13 @@ r12-power:
 		echo "Release 1.2, $$1"; scripts/power_parts $$3 --level $$1 || exit 1; \
 	done
 
+# Each SRAM clock gate's enable tied to 0 and to 1 in a copy, on the level's benches: every tie to 0 must be
+# caught and every tie to 1 pass (about 30 minutes at four threads)
+r12-gate-mutants: $(R12_SOURCES_DONE)
+	scripts/r12_gate_mutants --out $(R12_DIR)/gate_mutants --jobs $(THREADS)
+
 # The ECOs of both levels, their views, equivalence and the tile's GDS
 include mk/r12_eco.mk
+
+# The gated wrappers against the ungated ones, and the seed-3 lane mutant's proof
+include mk/r12_proofs.mk
