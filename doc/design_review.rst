@@ -348,7 +348,7 @@ written.
      - ``r12_eco_01``: each SRAM's clock arrival at SS and FF and its inputs'
        least hold slack, before and after (at most 0.2 ps later at FF against
        windows of 14.7 ps and more, no hold buffer); hold at FF of both
-       release 1.2 configurations (+9.8 ps in the lane)
+       release 1.2 configurations (+9.8 ps in the lane, +5.8 ps at the top)
    * - G2
      - Each SRAM clock pin (25 fF) has its own BUFx12f leaf, whose input
        arrives 47 ps (SS) and 24 ps (FF) before the pin, so the tree has no

@@ -353,8 +353,8 @@ per 128x64 and 1.2 mW per 64x64 (three in each lane). The activity for the
 logic comes from the sustained-workload bench run.
 
 Release 1.2 gates every SRAM clock by its port's enable, which brings the
-tile's power on the workload at TT from 186.6 mW in release 1.1 to about
-113 mW. The tile's analysis takes each lane at 17.8 mW, its own release 1.2
+tile's power on the workload at TT from 186.6 mW in release 1.1 to
+112.7 mW (release run 03). The tile's analysis takes each lane at 17.8 mW, its own release 1.2
 figure of 17.73 mW rounded up, where release 1.1 took 31.2 mW. These figures
 are estimates, because the kit's SRAM models give their dynamic power only as
 an energy for each clock edge.

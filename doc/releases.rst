@@ -8,10 +8,12 @@ pins and places of the SRAMs and lanes stay those of release 1.0. The RTL and
 bench changes of a release are patches under ``eco/``, which make applies to a
 copy of the sources. The released RTL, benches and scripts stay as they are.
 
-Unless a table says otherwise, the figures below come from release run 02, one
-``make signoff`` from a clean checkout of commit 87397e9
-(``runs/release_02.rst``). Timing is read as for the README's targets table:
-setup at SS, hold at FF, on sign-off's own extraction.
+Unless a table says otherwise, the figures of releases 1.0, the kit update and
+1.1 below come from release run 02, one ``make signoff`` from a clean checkout
+of commit 87397e9 (``runs/release_02.rst``), and release 1.2's from release run
+03 on commit 78e5031 (``runs/release_03.rst``), which rebuilt all four. Timing
+is read as for the README's targets table: setup at SS, hold at FF, on
+sign-off's own extraction.
 
 Release 1.0
 -----------
@@ -19,9 +21,107 @@ Release 1.0
 Release 1.0 is commit 7754667, with the RTL of both levels frozen at d2e8205.
 Its ``make signoff`` from a clean checkout gave SIGNOFF PASS for ``betio_lane``
 and ``betio_cap`` in release run 01 (``runs/release_01.rst``), and release run
-02 rebuilt it with the same figures. The README's targets table gives them, and
+02 rebuilt it with the same figures, which the table below gives. Setup is read
+at the slow corner (SS, 0.63 V, 100 C) and hold at the fast corner (FF), with 5%
+OCV, 30 ps of setup and 8 ps of hold uncertainty, on sign-off's own extraction.
 ``doc/design_review.rst`` holds the review table (R1 to R21 for the plan, E1 to
 E4 for the ECO).
+
+.. list-table::
+   :header-rows: 1
+
+   * - target (specification)
+     - limit
+     - measured
+     - source
+   * - core clock, lane
+     - 941.2 ps at SS
+     - setup +100.7 ps (SS), hold +9.8 ps (FF)
+     - sign-off ``betio_lane``
+   * - core clock, top
+     - 941.2 ps at SS
+     - setup +80.0 ps (SS), hold +5.6 ps (FF)
+     - sign-off ``betio_cap``
+   * - flat timing across the hierarchy
+     - slack at least 0
+     - setup +80.0 ps (func SS), hold +0.04 ps (func FF, a time-bus input against the flat design's mean clock), every mode and corner met
+     - ``make flat-timing``
+   * - wire-bound trees at sign-off
+     - +60 ps
+     - syndrome +147.9, Chien +100.9, tracker compare +169.0 (hit vector) and +206.2 (registered words) ps
+     - ``make flat-timing``
+   * - +8% wire capacitance on M1 to M7
+     - slack at least 0
+     - lane +96.9 ps, top +69.3 ps
+     - ``make cap-margin-lane cap-margin-top``
+   * - lane outline
+     - 1.5 tall:wide, 52% utilization, at most 9,100 um²
+     - 77.76 x 116.64 um (9,069.9 um²)
+     - ``make targets-lane-final``, sign-off ``goals``
+   * - top outline
+     - 2:1, channels at most 12 um, at most 102,000 um²
+     - 451.44 x 225.72 um (101,899 um²), channels 10.8 um
+     - ``make targets-top-final``, sign-off ``goals``
+   * - routing layers
+     - lane M1–M6, top M1–M7 with M8 and M9 for power only
+     - as set, sign-off ``routing`` passes at both levels
+     - sign-off
+   * - global-route overflow, top
+     - none
+     - 0
+     - top layout
+   * - SLVT share
+     - at most 25% per level
+     - lane 1.2%, top 9.1% of final cells
+     - ``make targets-*-final``
+   * - south pin order
+     - PHY lanes 0 to 3, time bus, records
+     - in order at both levels
+     - ``make targets-*-final``
+   * - scan
+     - 4 chains per lane, 4 at the top (one on ``axi_clk``), shift at 200 MHz
+     - all 20 chains shift in simulation of both final netlists, ``scan_en`` timed in shift (setup +2.7 ns, hold +62.8 ps at the top)
+     - ``make checks-sim-layouts``, sign-off
+   * - static IR drop
+     - 1% lane + 2% top, 3% together
+     - lane 0.53%, top 0.94% (VDD) and 1.14% (VSS), together 1.47% and 1.63%
+     - sign-off ``ir``, ``make ir-total``
+   * - no control output unknown after reset
+     - four-state simulation
+     - RTL and final netlists of both levels pass
+     - ``make reset-xcheck-lane reset-xcheck-top checks-sim-layouts``
+   * - decoder rate
+     - at most 176 cycles a codeword
+     - 176
+     - lane bench ``burst``
+   * - sustained capture
+     - ``records`` at least 1,000, ``records_lost`` 0
+     - 2,605 and 0
+     - top bench ``workload``
+   * - tracker rate
+     - ``lookup_cycles`` at most 2.0
+     - 2.00
+     - top bench ``workload``
+   * - mutants
+     - 85% of 30, 70% of 20 in control
+     - lane 30 of 30 and 19 of 20, top 28 of 30 and 18 of 20
+     - sign-off ``mutants``
+   * - coverage
+     - 90% of lines and branches
+     - lane 94.9% and 97.9%, top 96.4% and 98.2%
+     - sign-off ``coverage``
+   * - size
+     - lane about 24,000 cells, top about 14,000 own
+     - lane 21,461 synthesized, top 25,935 own synthesized, the difference being the storage of the merge, output queue, tracker and counters (specification, "Size")
+     - sign-off ``size``
+   * - power on the workload
+     - none set
+     - lane 31.2 mW, top 186.5 mW with the four lanes
+     - sign-off ``power``
+   * - hold buffers at the top
+     - hundreds
+     - 645 (287 after the tree, 353 at global route, 5 on the routed layout)
+     - top layout
 
 Global routing of the top has no overflow, because the tracker banks, the merge
 and the time-bus registers stand in placement regions, which cut the nets
@@ -208,9 +308,10 @@ branches, and top 28 of 30 and 18 of 20, 96.4% and 98.2%.
 
 In one extra draw of lane mutants (``--seed 3``), ``~waiting_valid`` stuck at 1
 in ``load_incoming`` survived. It needs a list to arrive at a last read while
-another waits, which no input can cause by the argument in
-``runs/r11_cases_01.rst``, but that is not proved. The default draw passes its
-bars.
+another waits, which no input can cause. Two harnesses prove it: every list
+arrives exactly 228 cycles after its codeword's last write, and with that no
+list arrives while another waits (``make mutant-proof-seed3``, 14 minutes,
+``runs/wrapper_proofs_01.rst``). The default draw passes its bars.
 
 Late lists in each release
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -232,3 +333,160 @@ In release 1.0 and the kit update ``stat_symbols_corrected`` is unknown for
 about 2,000 cycles after reset. It is defined only while ``stat_cw_corrected``
 is high, where it is known. In release 1.1 it is 0 after reset, because the
 count is gated by an active list.
+
+Release 1.2
+-----------
+
+Release 1.2 recovers power by gating every SRAM clock pin with its port's
+enable: the register files' ``rclk`` by ``read_enable`` and ``wclk`` by
+``write_enable``, and each tracker SRAM's ``clk`` by ``chip_enable``
+(specification, "Release 1.2"). That is six gates in each lane and eight at
+the top. The SRAMs act only on an enabled edge and hold their read data, so
+nothing changes at any port or register, cycle for cycle. The wrapper changes
+are the patch in ``eco/r12``, which ``make r12-sources`` applies after release
+1.1's. Its configurations are ``betio_lane_r12`` and ``betio_cap_r12``.
+
+``eco/r12_gating.tcl`` edits copies of release 1.1's lane and top by query
+(``runs/r12_eco_01.rst``). Each SRAM clock pin has its own ``BUFx12f`` leaf,
+and the gate takes that leaf's place and nets, with its enable on the net that
+the SRAM's own enable pin samples and its test input on the test net of the
+nearest clock gate. The plan's RVT gate arrived 11 to 13 ps late at SS, so the
+session tries the three threshold flavors of ``ICGx8DC``, which share one
+footprint, on the routed wires and keeps the one nearest release 1.1's arrival.
+LVT won at all 14 pins. No hold buffer was needed. The top's ECO runs on the
+lane's release 1.2 views, and the top's configuration gives each lane 17.8 mW
+for the IR drop.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (release run 03, commit 78e5031)
+     - Lane 1.1
+     - Lane 1.2
+     - Top 1.1
+     - Top 1.2
+   * - Cells added, removed, resized, moved (by name, as sign-off counts)
+     - 
+     - 6, 6, 0, 0
+     - 
+     - 8, 8, 0, 0
+   * - Setup at SS (ps)
+     - +89.7
+     - +87.1
+     - +69.3
+     - +69.2
+   * - Hold at FF (ps)
+     - +9.8
+     - +9.8
+     - +5.8
+     - +5.8
+   * - Flat timing, setup and hold (ps)
+     - 
+     - 
+     - +69.3, +3.0
+     - +69.2, +1.1
+   * - SRAM clock arrival at SS (ps)
+     - 224.6 to 226.4
+     - 225.8 to 226.3
+     - 433.9 to 450.6
+     - 434.7 to 451.5
+   * - SRAM clock arrival at FF (ps)
+     - 101.8 to 102.9
+     - 101.6 to 102.2
+     - 206.0 to 221.2
+     - 204.8 to 220.9
+   * - Least hold slack at an SRAM's inputs (ps)
+     - 16.7
+     - 19.0
+     - 28.9
+     - 26.3
+   * - Equivalence with the patched RTL
+     - 
+     - equal
+     - 
+     - equal
+   * - ``frozen`` against release 1.1 (ports, pin shapes, pin order, outline)
+     - 
+     - pass
+     - 
+     - pass
+   * - IR drop, worst rail (%)
+     - 0.53
+     - 0.27
+     - 1.14
+     - 0.65
+
+The arrivals and slacks at the SRAMs are the ECO session's (two corners, the
+updated rules), one row of each SRAM in ``runs/r12_eco_01.rst``. Every SRAM
+clock moved by at most 3.9 ps at SS and arrives at most 0.2 ps later at FF,
+against a hold window of 14.7 ps or more. The flat design's hold fell from
++3.0 to +1.1 ps at a time-bus input, because that input is timed against the
+flat design's mean clock insertion, which the gates moved 1.9 ps earlier. The
+equivalence runs (``make r12-equiv-lane r12-equiv-top``) and sign-off's
+``equiv`` and ``rtl`` checks compare the SRAMs at their pins, so they cannot
+tell a gate on the wrong enable. Each of the three wrappers is therefore proved
+equal to the ungated one with its SRAM's model from any equal start, and each
+proof fails with the enables swapped (``make r12-wrapper-proofs
+test-r12-wrapper-proofs``, ``runs/wrapper_proofs_01.rst``).
+
+Power on the workload at TT, by part (``make r12-power``, ``scripts/power_parts``),
+in mW. The SRAM clock pins' energy is the Liberty's 1.345 pJ on every edge, so
+each pin now costs its enable's duty: 0.178 and 0.173 for the buffer halves,
+0.289 for the record FIFO and 0.093 to 0.164 for the tracker SRAMs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Lane 1.1
+     - Lane 1.2
+     - Top's own 1.1
+     - Top's own 1.2
+   * - SRAM clock pins, from the kit's Liberty
+     - 17.134
+     - 3.659
+     - 22.845
+     - 2.644
+   * - SRAM leakage and other pins, from the kit's Liberty
+     - 0.431
+     - 0.431
+     - 1.083
+     - 1.083
+   * - SRAM power that the specification states
+     - 5.200
+     - 5.200
+     - 28.000
+     - 28.000
+   * - Clock network
+     - 2.036
+     - 1.963
+     - 3.733
+     - 3.623
+   * - Registers
+     - 4.552
+     - 4.552
+     - 4.841
+     - 4.841
+   * - Other logic
+     - 1.926
+     - 1.927
+     - 1.308
+     - 1.309
+   * - Total
+     - 31.279
+     - 17.732
+     - 61.810
+     - 41.500
+   * - Tile, with four lanes at the configuration's lane power
+     - 
+     - 
+     - 186.610
+     - 112.700
+
+The figures rest on the kit's SRAM models, whose power is a clock-pin estimate,
+and on activity without cell delays, so they are estimates. The gate enables
+are shown to matter with ``scripts/r12_gate_mutants``: each enable tied to 0 is
+caught by the benches, and each tied to 1 passes, since the SRAM's own enable
+still selects the access (``runs/r12_function_01.rst``). The benches, coverage
+and mutant draws of release 1.1 give the same figures and survivors on the
+patched copy.

@@ -774,7 +774,7 @@ the top. No other cell is resized or moved and no hold buffer is needed
 patched RTL.
 
 On the workload at TT the lane's power falls from 31.3 to 17.7 mW and the
-tile's from 186.6 to about 113 mW, almost all of it at the SRAM clock pins.
+tile's from 186.6 to 112.7 mW, almost all of it at the SRAM clock pins.
 These figures are estimates, because the kit's SRAM models give their dynamic
 power only as an energy for each clock edge.
 

@@ -298,6 +298,16 @@ the macros.
      - 0
      - 0
      - 3,781 (lane), 5,734 (top)
+   * - `release_03 <release_03.rst>`_
+     - both, releases 1.0 to 1.2
+     - 78e5031
+     - ``make signoff`` from a clean checkout: eight SIGNOFF PASS, every own check PASS, 50 steps in 2 h 20 min
+     - +80.0 (top), +100.7 (lane); 1.2 +69.2 and +87.1
+     - 0.0
+     - +5.6 (top), +9.8 (lane); 1.2 +5.8 and +9.8
+     - 0
+     - 0
+     - 5,729 (top), 3,777 (lane); 1.2 top 5,734, lane 3,781
    * - `r12_function_01 <r12_function_01.rst>`_
      - both, release 1.2
      - c9ec7cf
