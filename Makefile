@@ -42,7 +42,7 @@ LANE_MARGINS := 80:u_syndrome.* 80:u_chien.*
 # The flow's own stages run one at a time under a parallel make, since its rules are not safe side by side.
 LANE_LAYOUT = $(MAKE) --no-print-directory -j 1 -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/betio_lane/config.mk WORK_HOME=$(CURDIR)/$(LANE_DIR) \
-	NUM_CORES=$(THREADS) DONT_USE_CELLS='$(ASAP7_DONT_USE)' $(PNR_MAKE_ARGS) \
+	NUM_CORES=$(THREADS) DONT_USE_CELLS='$(ASAP7_DONT_USE)' $(LANE_LAYOUT_ARGS) $(PNR_MAKE_ARGS) \
 	-o $(LANE_RESULTS)/1_2_yosys.v -o $(LANE_RESULTS)/1_2_yosys.sdc
 
 lane: place-lane
@@ -205,6 +205,7 @@ include mk/gds_merge.mk
 include mk/handoff.mk
 include mk/r11.mk
 include mk/r12.mk
+include mk/r20.mk
 include mk/power.mk
 
 include mk/signoff.mk

@@ -15,7 +15,7 @@ LANE_VIEW_FILES := $(LANE_VIEWS)/betio_lane.lef $(LANE_VIEWS)/betio_lane_slow.li
 TOP_LAYOUT = $(MAKE) --no-print-directory -j 1 -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/betio_cap/config.mk WORK_HOME=$(CURDIR)/$(TOP_DIR) \
 	TOP_NETLIST_FILE=$(abspath $(TOP_NETLIST)) TOP_SDC_FILE=$(abspath $(TOP_SDC)) LANE_VIEWS=$(LANE_VIEWS) \
-	NUM_CORES=$(THREADS) DONT_USE_CELLS='$(ASAP7_DONT_USE)' $(PNR_MAKE_ARGS) \
+	NUM_CORES=$(THREADS) DONT_USE_CELLS='$(ASAP7_DONT_USE)' $(TOP_LAYOUT_ARGS) $(PNR_MAKE_ARGS) \
 	-o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
 
 .PHONY: floorplan-top place-top cts-top grt-top route-top final-top supply-points-top early-placed-top congestion-top picture-top \

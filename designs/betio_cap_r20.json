@@ -1,0 +1,98 @@
+{
+  "top": "betio_cap",
+  "files": [
+    "build/r20/src/rtl/common/*.sv",
+    "build/r20/src/rtl/lane/rs_gf_pkg.sv",
+    "build/r20/src/rtl/lane/fc_crc.sv",
+    "build/r20/src/rtl/lane/fc_framer.sv",
+    "build/r20/src/rtl/lane/fc_header.sv",
+    "build/r20/src/rtl/lane/lane_gearbox.sv",
+    "build/r20/src/rtl/lane/pcs_descramble.sv",
+    "build/r20/src/rtl/lane/pcs_transcode.sv",
+    "build/r20/src/rtl/lane/rec_builder.sv",
+    "build/r20/src/rtl/lane/rec_fifo.sv",
+    "build/r20/src/rtl/lane/rs_buffer.sv",
+    "build/r20/src/rtl/lane/rs_chien.sv",
+    "build/r20/src/rtl/lane/rs_correct.sv",
+    "build/r20/src/rtl/lane/rs_keyeq.sv",
+    "build/r20/src/rtl/lane/rs_lock.sv",
+    "build/r20/src/rtl/lane/rs_syndrome.sv",
+    "build/r20/src/rtl/lane/betio_lane.sv",
+    "build/r20/src/rtl/top/*.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.9412,
+      "target_ns": 0.9412
+    },
+    {
+      "port": "axi_clk",
+      "period_ns": 1.8824,
+      "target_ns": 1.8824
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "axi_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "betio_cap_tb",
+    "files": [
+      "build/r20/src/tb/betio_cap_tb.sv"
+    ],
+    "inc": [
+      "build/r20/src/tb"
+    ],
+    "data": [
+      "tests/cases"
+    ],
+    "plusargs": [
+      "+test=workload +case=top_workload_pause",
+      "+test=order",
+      "+test=tracker",
+      "+test=backpressure",
+      "+test=core_reset",
+      "+test=axi_reset",
+      "+test=axi",
+      "+test=filter",
+      "+test=lanes +crossing=46",
+      "+test=lanes +crossing=47",
+      "+test=overflow",
+      "+test=core_reset_axi"
+    ]
+  },
+  "spec": null,
+  "model": null,
+  "macros": [
+    "betio_lane",
+    "fakeram_256x128",
+    "fakeregfile_128x64",
+    "fakeregfile_64x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/betio_cap/config.mk",
+    "sdc": [
+      "constraints/betio_cap_func.sdc",
+      "constraints/betio_cap.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "area",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

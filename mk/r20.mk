@@ -1,0 +1,71 @@
+# Release 2.0: register clock gating, a new implementation of both levels on the updated kit
+
+# The patched copy: release 1.2's patches, then release 2.0's, on a copy of rtl/ and tb/
+R20_DIR := build/r20
+R20_SOURCE_DIR := $(R20_DIR)/src
+R20_OWN_PATCHES := $(sort $(wildcard eco/r20/*.patch))
+R20_PATCHES := $(R12_PATCHES) $(R20_OWN_PATCHES)
+R20_SOURCES_DONE := $(R20_DIR)/sources.done
+
+.PHONY: r20-sources
+
+r20-sources: $(R20_SOURCES_DONE)
+
+$(R20_SOURCES_DONE): $(call content_stamp,r20_sources,$(R11_COPIED) $(R20_PATCHES),$(R20_PATCHES))
+	@echo "Patched copy of the RTL and benches in $(R20_SOURCE_DIR)"
+	@test -n "$(R20_OWN_PATCHES)" || { echo "No patches in eco/r20"; exit 1; }
+	@rm -rf $(R20_SOURCE_DIR) $@
+	@mkdir -p $(R20_SOURCE_DIR)
+	@cp -r --parents $(R11_COPIED) $(R20_SOURCE_DIR)/
+	@for patch in $(R20_PATCHES); do \
+		echo "  $$patch"; \
+		patch -p1 --no-backup-if-mismatch --forward --quiet -d $(R20_SOURCE_DIR) < $$patch || exit 1; \
+	done
+	@touch $@
+
+# ----------------------------------------------------------------------------------------------------------------
+# Layout of both levels from synthesis on, under the updated kit. The release 1.0 rules run again in a make of
+# their own, with their own build and stamp folders, the patched sources, the banned cells added to every
+# don't-use list, and the updated layer RC and extraction rules at every step.
+R20_FLOW := $(R20_DIR)/flow
+R20_LANE_DIR := $(R20_FLOW)/betio_lane
+R20_CAP_DIR := $(R20_FLOW)/betio_cap
+R20_LANE_RESULTS := $(CURDIR)/$(R20_LANE_DIR)/results/asap7/betio_lane/base
+R20_CAP_RESULTS := $(CURDIR)/$(R20_CAP_DIR)/results/asap7/betio_cap/base
+R20_LANE_VIEWS_DIR := $(R20_LANE_DIR)/views
+R20_LANE_SOURCES = $(call design_files,designs/betio_lane_r20.json)
+R20_CAP_SOURCES = $(call design_files,designs/betio_cap_r20.json)
+R20_CAP_LAYER_RC := $(CURDIR)/flow/betio_cap/layer_rc_updated.tcl
+
+r20_make = $(MAKE) --no-print-directory BUILD=$(R20_FLOW) STAMP_DIR=$(R20_DIR)/stamps \
+	LANE_SOURCES='$(R20_LANE_SOURCES)' CAP_SOURCES='$(R20_CAP_SOURCES)' \
+	ASAP7_DONT_USE="$(ASAP7_DONT_USE) $$(cat $(ECO_BANNED))" \
+	LANE_LAYOUT_ARGS='RCX_RULES=$(ECO_RULES) LAYER_PARASITICS_FILE=$(ECO_LAYER_RC)' \
+	TOP_LAYOUT_ARGS='RCX_RULES=$(ECO_RULES) LAYER_PARASITICS_FILE=$(R20_CAP_LAYER_RC) KIT_LAYER_RC=$(ECO_LAYER_RC)' \
+	LANE_VIEWS=$(CURDIR)/$(R20_LANE_VIEWS_DIR) LANE_GDS=$(R20_LANE_RESULTS)/6_final.gds
+
+.PHONY: r20-synth-lane r20-place-lane r20-lane r20-views-lane r20-synth-top r20-place-top r20-grt-top r20-top
+
+r20-synth-lane: $(R20_SOURCES_DONE) $(KIT_UPDATE_FILES)
+	@$(r20_make) synth-lane
+
+r20-place-lane: $(R20_SOURCES_DONE) $(KIT_UPDATE_FILES)
+	@$(r20_make) place-lane
+
+r20-lane: $(R20_SOURCES_DONE) $(KIT_UPDATE_FILES)
+	@$(r20_make) final-lane
+
+r20-views-lane: r20-lane
+	@$(r20_make) views-lane
+
+r20-synth-top: $(R20_SOURCES_DONE) $(KIT_UPDATE_FILES)
+	@$(r20_make) synth-top
+
+r20-place-top: r20-views-lane
+	@$(r20_make) place-top
+
+r20-grt-top: r20-views-lane
+	@$(r20_make) grt-top
+
+r20-top: r20-views-lane
+	@$(r20_make) final-top
