@@ -37,11 +37,15 @@ R20_LANE_SOURCES = $(call design_files,designs/betio_lane_r20.json)
 R20_CAP_SOURCES = $(call design_files,designs/betio_cap_r20.json)
 R20_CAP_LAYER_RC := $(CURDIR)/flow/betio_cap/layer_rc_updated.tcl
 
+# Settings that only release 2.0's layouts take: scan chains that keep each clock gate's registers together, and
+# clock gates placed by their registers and sized for their load ahead of the clock tree
+R20_FLOW_SETTINGS := SCAN_GROUP_BY_GATE=1 CLOCK_GATE_SIZING=1
+
 r20_make = $(MAKE) --no-print-directory BUILD=$(R20_FLOW) STAMP_DIR=$(R20_DIR)/stamps \
 	LANE_SOURCES='$(R20_LANE_SOURCES)' CAP_SOURCES='$(R20_CAP_SOURCES)' \
 	ASAP7_DONT_USE="$(ASAP7_DONT_USE) $$(cat $(ECO_BANNED))" \
-	LANE_LAYOUT_ARGS='RCX_RULES=$(ECO_RULES) LAYER_PARASITICS_FILE=$(ECO_LAYER_RC)' \
-	TOP_LAYOUT_ARGS='RCX_RULES=$(ECO_RULES) LAYER_PARASITICS_FILE=$(R20_CAP_LAYER_RC) KIT_LAYER_RC=$(ECO_LAYER_RC)' \
+	LANE_LAYOUT_ARGS='RCX_RULES=$(ECO_RULES) LAYER_PARASITICS_FILE=$(ECO_LAYER_RC) $(R20_FLOW_SETTINGS)' \
+	TOP_LAYOUT_ARGS='RCX_RULES=$(ECO_RULES) LAYER_PARASITICS_FILE=$(R20_CAP_LAYER_RC) KIT_LAYER_RC=$(ECO_LAYER_RC) $(R20_FLOW_SETTINGS)' \
 	LANE_VIEWS=$(CURDIR)/$(R20_LANE_VIEWS_DIR) LANE_GDS=$(R20_LANE_RESULTS)/6_final.gds
 
 .PHONY: r20-synth-lane r20-place-lane r20-lane r20-views-lane r20-synth-top r20-place-top r20-grt-top r20-top
