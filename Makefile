@@ -206,6 +206,7 @@ include mk/handoff.mk
 include mk/r11.mk
 include mk/r12.mk
 include mk/r20.mk
+include mk/gate_duty.mk
 include mk/power.mk
 
 include mk/signoff.mk

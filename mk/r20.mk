@@ -73,3 +73,57 @@ r20-grt-top: r20-views-lane
 
 r20-top: r20-views-lane
 	@$(r20_make) final-top
+
+# ----------------------------------------------------------------------------------------------------------------
+# Equivalence of each level's routed netlist with its own patched RTL, scan held off and the scan outputs left out
+R20_EQUIV_DIR := $(R20_DIR)/equiv
+R20_LANE_EQUIV_NETLIST := $(R20_EQUIV_DIR)/betio_lane_r20.v
+R20_CAP_EQUIV_NETLIST := $(R20_EQUIV_DIR)/betio_cap_r20.v
+R20_CAP_EQUIV_SOURCES = $(filter-out $(R20_SOURCE_DIR)/rtl/lane/%,$(R20_CAP_SOURCES))
+
+# The checker runs in its own folder and takes no path through a link, so the lane's view is named by its real path
+R20_CAP_EQUIV_LIBERTY = $(CAP_LIBERTY) $(realpath $(R20_LANE_VIEWS_DIR)/betio_lane_slow.lib)
+
+.PHONY: r20-equiv-lane r20-equiv-top
+
+r20-equiv-lane: $(R20_LANE_RESULTS)/6_final.odb
+	@mkdir -p $(R20_EQUIV_DIR)
+	@$(call write_layout_netlist,$<,$(R20_LANE_EQUIV_NETLIST),scan_out)
+	@echo "The release 2.0 lane against its RTL"
+	@$(call run_equivalence,betio_lane,$(R20_EQUIV_DIR)/lane,$(R20_LANE_EQUIV_NETLIST),$(R20_LANE_SOURCES),$(LANE_LIBERTY),$(R20_LANE_DIR)/synth/stages,scan_en=0,scan_out)
+
+r20-equiv-top: $(R20_CAP_RESULTS)/6_final.odb
+	@mkdir -p $(R20_EQUIV_DIR)
+	@$(call write_layout_netlist,$<,$(R20_CAP_EQUIV_NETLIST),scan_out)
+	@echo "The release 2.0 top against its RTL"
+	@EQUIV_CLOCKS='clk axi_clk' $(call run_equivalence,betio_cap,$(R20_EQUIV_DIR)/top,$(R20_CAP_EQUIV_NETLIST),$(R20_CAP_EQUIV_SOURCES),$(R20_CAP_EQUIV_LIBERTY),$(R20_CAP_DIR)/synth/stages,scan_en=0,scan_out)
+
+# ----------------------------------------------------------------------------------------------------------------
+# Checks on the release 2.0 layouts, whose sign-off folders are the release 2.0 configurations' runs
+R20_LANE_SIGNOFF_DIR ?= $(R20_DIR)/so_lane
+R20_CAP_SIGNOFF_DIR ?= $(R20_DIR)/so_cap
+
+.PHONY: r20-checks r20-checks-sim r20-checks-timing r20-power
+
+# Targets of both layouts, with the macro rules relative to the new outlines, and no banned cell in either level
+r20-checks:
+	scripts/check_targets lane $(R20_LANE_RESULTS)/6_final.def
+	scripts/check_targets cap --set LANE_VIEWS=$(CURDIR)/$(R20_LANE_VIEWS_DIR) $(R20_CAP_RESULTS)/6_final.def
+	scripts/banned_cells --banned $(ECO_BANNED) $(R20_LANE_RESULTS)/6_final.v $(R20_CAP_RESULTS)/6_final.v
+
+# The scan shift of all chains and the four-state reset simulation of both netlists
+r20-checks-sim:
+	$(MAKE) --no-print-directory checks-sim-layouts LANE_RESULTS=$(R20_LANE_RESULTS) TOP_RESULTS=$(R20_CAP_RESULTS) \
+		CHECKS_SIM_DIR=$(R20_DIR)/checks_sim
+
+r20-checks-timing:
+	$(MAKE) --no-print-directory flat-timing ir-total LANE_SIGNOFF_DIR=$(R20_LANE_SIGNOFF_DIR) \
+		CAP_SIGNOFF_DIR=$(R20_CAP_SIGNOFF_DIR) CHECKS_TIMING_DIR=$(R20_DIR)/checks_timing
+
+# Workload power by part, release 1.2 against release 2.0, at both levels
+r20-power:
+	@for level in lane:$(R12_LANE_SIGNOFF_DIR):$(R20_LANE_SIGNOFF_DIR) top:$(R12_CAP_SIGNOFF_DIR):$(R20_CAP_SIGNOFF_DIR); do \
+		set -- $$(echo $$level | tr : ' '); \
+		echo "Release 1.2, $$1"; scripts/power_parts $$2 --level $$1 || exit 1; \
+		echo "Release 2.0, $$1"; scripts/power_parts $$3 --level $$1 || exit 1; \
+	done
