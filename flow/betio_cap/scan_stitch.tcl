@@ -136,6 +136,21 @@ proc nearest {flops bterm skip} {
     return $best
 }
 
+# Links between flops of different clock gates, or between a gate's flop and a free one
+proc gate_changes {order} {
+    set changes 0
+    set previous [clock_gate [[lindex $order 0] findITerm CLK]]
+    foreach inst [lrange $order 1 end] {
+        set gate [clock_gate [$inst findITerm CLK]]
+        if {$gate ne $previous} {
+            incr changes
+        }
+        set previous $gate
+    }
+    return $changes
+}
+
+set by_gate [expr {[info exists ::env(SCAN_GROUP_BY_GATE)] && $::env(SCAN_GROUP_BY_GATE)}]
 set scan_out_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
 
 # Sort the scan flops by clock
@@ -173,6 +188,41 @@ foreach clock [dict keys $by_clock] {
         dict set shares [lindex $entry 1] [lmap item [lrange $flops $first [expr {$last - 1}]] {lindex $item 1}]
         set first $last
     }
+
+    # Keep each clock gate's flops in one share instead. A gate goes to the share where the mean x of its flops
+    # falls, and the free flops then fill each share up to its equal count from the west.
+    if {$by_gate} {
+        set groups [dict create]
+        set free {}
+        foreach item $flops {
+            set gate [clock_gate [[lindex $item 1] findITerm CLK]]
+            if {[$block findInst $gate] eq "NULL"} {
+                lappend free $item
+            } else {
+                dict lappend groups $gate $item
+            }
+        }
+        set ordered_chains [lmap entry [lsort -real -index 0 $chains] {lindex $entry 1}]
+        set count [llength $ordered_chains]
+        set members [lrepeat $count {}]
+        set columns_x [lmap item $flops {lindex $item 0}]
+        dict for {gate items} $groups {
+            set x [expr {[tcl::mathop::+ {*}[lmap item $items {lindex $item 0}]] / [llength $items]}]
+            set rank [expr {max(0, [lsearch -real -sorted -bisect $columns_x $x])}]
+            set column [expr {min($count - 1, $rank * $count / $total)}]
+            lset members $column [concat [lindex $members $column] $items]
+        }
+        set column 0
+        foreach item $free {
+            while {$column < $count - 1 && [llength [lindex $members $column]] >= ($column + 1) * $total / $count - $column * $total / $count} {
+                incr column
+            }
+            lset members $column end+1 $item
+        }
+        foreach chain $ordered_chains share $members {
+            dict set shares $chain [lmap item [lsort -real -index 0 $share] {lindex $item 1}]
+        }
+    }
 }
 
 set report [open $::env(RESULTS_DIR)/scan_chains.txt w]
@@ -201,7 +251,23 @@ foreach chain [lsort -integer [dict keys $shares]] {
     set order [concat $leading $rest]
     set last [nearest [lrange $order 1 end] [$block findBTerm "$::env(SCAN_OUT_PORT)\[$chain\]"] $::env(SCAN_NOT_LAST)]
     incr last
-    set order [concat [lreplace $order $last $last] [list [lindex $order $last]]]
+    set moved [lindex $order $last]
+    set order [lreplace $order $last $last]
+    set gate [clock_gate [$moved findITerm CLK]]
+    if {$by_gate && [$block findInst $gate] ne "NULL" && $gate ne $first_gate} {
+        # Bring the rest of its gate's flops along, so that the gate's run stays whole
+        set kept {}
+        set along {}
+        foreach inst $order {
+            if {[clock_gate [$inst findITerm CLK]] eq $gate} {
+                lappend along $inst
+            } else {
+                lappend kept $inst
+            }
+        }
+        set order [concat $kept $along]
+    }
+    lappend order $moved
 
     # Link scan_in, each QN to the next SI, and the last QN to scan_out, inside the port buffers where placement
     # has put them
@@ -258,7 +324,12 @@ foreach chain [lsort -integer [dict keys $shares]] {
     }
 
     puts $report "chain $chain [lindex $chain_clocks $chain] [llength $order] [$scan_out getName] [lmap inst $order {$inst getName}]"
-    puts "Scan chain $chain on [lindex $chain_clocks $chain]: [llength $order] flops"
+    if {$by_gate} {
+        puts "Scan chain $chain on [lindex $chain_clocks $chain]: [llength $order] flops,\
+            [gate_changes $order] links between clock gates"
+    } else {
+        puts "Scan chain $chain on [lindex $chain_clocks $chain]: [llength $order] flops"
+    }
 }
 close $report
 

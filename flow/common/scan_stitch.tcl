@@ -44,6 +44,68 @@ proc serpentine {flops downward band} {
     return $ordered
 }
 
+# The clock gate whose output clocks a flop, through buffers and inverters, or "" for the free clock
+proc clock_gate {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    for {set depth 0} {$net ne "NULL" && $depth < 32} {incr depth} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} {
+            return ""
+        }
+        set master [[$driver getMaster] getName]
+        if {[string match ICG* $master]} {
+            return [$driver getName]
+        }
+        if {![string match *BUF* $master] && ![string match *INV* $master]} {
+            return ""
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    return ""
+}
+
+# Take each clock gate's flops where its first flop comes in the order, all together and in that order
+proc gather_gates {order} {
+    set groups [dict create]
+    foreach inst $order {
+        set gate [clock_gate $inst]
+        if {$gate ne ""} {
+            dict lappend groups $gate $inst
+        }
+    }
+    set gathered {}
+    foreach inst $order {
+        set gate [clock_gate $inst]
+        if {$gate eq ""} {
+            lappend gathered $inst
+        } elseif {[dict exists $groups $gate]} {
+            lappend gathered {*}[dict get $groups $gate]
+            dict unset groups $gate
+        }
+    }
+    return $gathered
+}
+
+# Links between flops of different clock gates, or between a gate's flop and a free one
+proc gate_changes {order} {
+    set changes 0
+    set previous [clock_gate [lindex $order 0]]
+    foreach inst [lrange $order 1 end] {
+        set gate [clock_gate $inst]
+        if {$gate ne $previous} {
+            incr changes
+        }
+        set previous $gate
+    }
+    return $changes
+}
+
+set by_gate [expr {[info exists ::env(SCAN_GROUP_BY_GATE)] && $::env(SCAN_GROUP_BY_GATE)}]
 set scan_out_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
 
 # Collect the scan flops of this block
@@ -56,7 +118,44 @@ foreach inst [$block getInsts] {
 set flops [lsort -real -index 0 $flops]
 set total [llength $flops]
 
-# Pair the columns with the chains in the order of their scan_in pins from the west
+# Share the flops among the columns with each clock gate's flops in one column. A gate goes to the column where
+# the mean x of its flops falls, and the free flops then fill each column up to its equal share from the west.
+if {$by_gate} {
+    set groups [dict create]
+    set free {}
+    foreach item $flops {
+        set gate [clock_gate [lindex $item 1]]
+        if {$gate eq ""} {
+            lappend free $item
+        } else {
+            dict lappend groups $gate $item
+        }
+    }
+    set shares [dict create]
+    set counts [dict create]
+    for {set share 0} {$share < $chain_count} {incr share} {
+        dict set shares $share {}
+        dict set counts $share 0
+    }
+    set columns_x [lmap item $flops {lindex $item 0}]
+    dict for {gate items} $groups {
+        set x [expr {[tcl::mathop::+ {*}[lmap item $items {lindex $item 0}]] / [llength $items]}]
+        set rank [expr {max(0, [lsearch -real -sorted -bisect $columns_x $x])}]
+        set share [expr {min($chain_count - 1, $rank * $chain_count / $total)}]
+        dict lappend shares $share {*}$items
+        dict incr counts $share [llength $items]
+    }
+    set share 0
+    foreach item $free {
+        while {$share < $chain_count - 1 && [dict get $counts $share] >= ($share + 1) * $total / $chain_count - $share * $total / $chain_count} {
+            incr share
+        }
+        dict lappend shares $share $item
+        dict incr counts $share
+    }
+    set shares [lmap share [dict values $shares] {lmap item [lsort -real -index 0 $share] {lindex $item 1}}]
+}
+
 set chains {}
 for {set chain 0} {$chain < $chain_count} {incr chain} {
     set scan_in [$block findBTerm "$::env(SCAN_IN_PORT)\[$chain\]"]
@@ -71,6 +170,9 @@ foreach entry $chains {
     set chain [lindex $entry 1]
     set last [expr {($column + 1) * $total / $chain_count}]
     set members [lmap item [lrange $flops $first [expr {$last - 1}]] {lindex $item 1}]
+    if {$by_gate} {
+        set members [lindex $shares $column]
+    }
     set first $last
     incr column
 
@@ -79,6 +181,9 @@ foreach entry $chains {
     set down [serpentine [lrange $members 0 [expr {$half - 1}]] 1 $band]
     set up [serpentine [lrange $members $half end] 0 $band]
     set order [concat $down $up]
+    if {$by_gate} {
+        set order [gather_gates $order]
+    }
 
     # Keep a synchronizer's first stage off the end
     set tail [expr {[llength $order] - 1}]
@@ -87,6 +192,20 @@ foreach entry $chains {
     }
     set moved [lindex $order $tail]
     set order [lreplace $order $tail $tail]
+    if {$by_gate && [clock_gate $moved] ne ""} {
+        # Bring the rest of its gate's flops along, so that the gate's run stays whole
+        set gate [clock_gate $moved]
+        set kept {}
+        set along {}
+        foreach inst $order {
+            if {[clock_gate $inst] eq $gate} {
+                lappend along $inst
+            } else {
+                lappend kept $inst
+            }
+        }
+        set order [concat $kept $along]
+    }
     lappend order $moved
 
     # Link scan_in, each QN to the next SI, and the last QN to scan_out
@@ -131,7 +250,11 @@ foreach entry $chains {
     }
 
     puts $report "chain $chain [llength $order] [$scan_out getName] [lmap inst $order {$inst getName}]"
-    puts "Scan chain $chain: [llength $order] flops"
+    if {$by_gate} {
+        puts "Scan chain $chain: [llength $order] flops, [gate_changes $order] links between clock gates"
+    } else {
+        puts "Scan chain $chain: [llength $order] flops"
+    }
 }
 close $report
 
