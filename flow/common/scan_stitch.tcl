@@ -156,6 +156,7 @@ if {$by_gate} {
     set shares [lmap share [dict values $shares] {lmap item [lsort -real -index 0 $share] {lindex $item 1}}]
 }
 
+# Pair the columns with the chains in the order of their scan_in pins from the west
 set chains {}
 for {set chain 0} {$chain < $chain_count} {incr chain} {
     set scan_in [$block findBTerm "$::env(SCAN_IN_PORT)\[$chain\]"]
