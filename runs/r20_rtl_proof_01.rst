@@ -8,7 +8,7 @@ the four lane instances and the SRAMs as black boxes compared at their pins. The
 reference is release 1.2's patched copy (``make r12-sources``) and the candidate
 is release 2.0's (``make r20-sources``) with all three patches of ``eco/r20``
 (FEC and PCS gating of the lane, top gating) as of 3107cea. The proof scripts are
-those of 294f22a, run with Yosys 0.69 and its SystemVerilog reader.
+those of 294f22a, with the witness of the next commit, run with Yosys 0.69 and its SystemVerilog reader.
 ``mk/r20_proofs.mk`` holds the two targets. Until the Makefile includes it, you
 can run them with ``make -f Makefile -f mk/r20_proofs.mk TARGET``.
 
@@ -54,6 +54,12 @@ each remaining output with a SAT solver. The proof passes only when
 ``equiv_status`` reports every output proved. This step is complete: a SAT
 answer is a proof for all values of the inputs and of the cut registers, and it
 has no depth bound.
+
+When an output is not proved, the proof names each register, output or black
+box pin that is left open, with its bit count. For the first one, a second SAT
+run on a miter of that output alone gives one cycle that tells the two apart:
+the values of the registers and inputs that the output depends on, and the
+next value in each release.
 
 The result is an induction over clock edges. If every register pair holds
 equal values, then after the next edge, for any inputs, every pair is still
@@ -219,7 +225,7 @@ Failure tests
 copies ``rtl/`` of ``build/r20/src`` once for each case, replaces one line that
 must occur exactly once, and runs the proof on the copy. A case passes only if
 the proof fails with unproven bits and names the registers that the case
-expects. The target took 57 to 74 s.
+expects. The target took 1 min 30 s.
 
 .. list-table::
    :header-rows: 1
@@ -249,14 +255,24 @@ From the log::
 
    lane_write:   unproven register u_chien.bank_bad, 2 bits
    lane_write:   unproven register u_chien.bank_slot, 14 bits
-   lane_write: fails as it must, 16 of 5196 bits unproven in 2 registers, 12 s
+   lane_write: fails as it must, 16 of 5196 bits unproven in 2 registers, 18 s
    lane_reset:   unproven register u_buffer.write_address, 8 bits
-   lane_reset: fails as it must, 8 of 5196 bits unproven in 1 registers, 10 s
+   lane_reset: fails as it must, 8 of 5196 bits unproven in 1 registers, 18 s
    top_write:   unproven register u_merge.landed_stamp, 256 bits
-   top_write: fails as it must, 256 of 8818 bits unproven in 1 registers, 8 s
-   top_clear: fails as it must, 1248 of 8818 bits unproven in 39 registers, 10 s
-   top_reset: fails as it must, 1248 of 8818 bits unproven in 39 registers, 12 s
+   top_write: fails as it must, 256 of 8818 bits unproven in 1 registers, 24 s
+   top_clear: fails as it must, 1248 of 8818 bits unproven in 39 registers, 14 s
+   top_reset: fails as it must, 1248 of 8818 bits unproven in 39 registers, 15 s
    failure_tests: 5 of 5 copies fail the proof as they must
+
+For ``lane_reset`` the proof shows the missing reset term: with the registered
+reset low and no write, release 1.2 clears the write address and the copy holds
+it::
+
+   lane: next.u_buffer.write_address is 0 in the reference and ba in the candidate (hexadecimal) after one edge from
+   lane:   reg.reset_n = 0
+   lane:   reg.u_buffer.write_address = ba
+   lane:   reg.u_gearbox.sw_locked = 1
+   lane:   reg.u_gearbox.sw_valid = 0
 
 Before the patches were in, the harness was tried on release 1.2 against
 itself and on scratch copies of release 1.2 with a gate added by hand. Both
@@ -270,7 +286,7 @@ clear, it named all 39 counters.
 Run time and CI
 ---------------
 
-The proof and its failure tests take about 25 s and 1 min 15 s, with at most
+The proof and its failure tests take about 25 s and 1 min 30 s, with at most
 two threads. Both fit in CI's 20 minutes. The work folders are
 ``build/r20/proofs/rtl_lane``, ``rtl_top`` and ``failures``, about 145 MB in all.
 
