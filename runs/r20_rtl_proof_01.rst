@@ -8,7 +8,7 @@ the four lane instances and the SRAMs as black boxes compared at their pins. The
 reference is release 1.2's patched copy (``make r12-sources``) and the candidate
 is release 2.0's (``make r20-sources``) with all three patches of ``eco/r20``
 (FEC and PCS gating of the lane, top gating) as of 3107cea. The proof scripts are
-those of 294f22a, with the witness of the next commit, run with Yosys 0.69 and its SystemVerilog reader.
+those of ddbffc2, run with Yosys 0.69 and its SystemVerilog reader.
 ``mk/r20_proofs.mk`` holds the two targets. Until the Makefile includes it, you
 can run them with ``make -f Makefile -f mk/r20_proofs.mk TARGET``.
 
