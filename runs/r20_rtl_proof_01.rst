@@ -94,10 +94,10 @@ gate opens, and a gated register whose multiplexer was removed loads its D input
 where release 1.2 holds. That changes what scan capture loads, by design, and
 it does not affect function.
 
-An array read whose index can point past the array's end gives an undefined
-value. Examples are ``locator`` in ``rs_keyeq`` and ``slot_word`` in
+Most undefined values come from an array read whose index can point past the
+array's end. Examples are ``locator`` in ``rs_keyeq`` and ``slot_word`` in
 ``rec_merge``, read with an index register that the cut leaves free. Release
-1.2's lane has 5,911 such bits in 499 multiplexers and its top 19,939 in 242.
+1.2's lane has 5,911 undefined bits in 499 multiplexers and its top 19,939 in 242.
 An undefined value of release 1.2 may be any value in release 2.0, but not the
 other way round. In a one-off run with every undefined bit taken as 0 in both
 copies and no undefined modelling, both levels were proved as well.
