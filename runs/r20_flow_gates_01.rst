@@ -171,6 +171,43 @@ Top
      - 263 / 246 / 4 (513)
      - 227 / 0 / 72 (299)
 
+A third top run took ``SCAN_GROUP_BY_GATE=1`` alone, on a lane with the
+same setting, to part the two effects up to global route. The lane had the
+same split: 593 and 71 hold buffers with the chains alone (664), 539 and 123
+with both settings (662).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top, up to global route
+     - Neither
+     - Chains only
+     - Both
+   * - Gated minus free registers after the tree (ps, mean)
+     - 9.1
+     - 6.5
+     - 1.5
+   * - Latest tracker SRAM clock pin after the registers' mean (ps)
+     - 13.0
+     - 21.6
+     - 6.1
+   * - Hold buffers after the tree / at global route
+     - 263 / 246
+     - 360 / 183
+     - 227 / 0
+   * - Of these on scan links between gates / elsewhere but scan
+     - 14 / 383
+     - 15 / 449
+     - 1 / 145
+   * - Setup WNS at global route (ps)
+     - 32.7
+     - 18.8
+     - 31.1
+
+In the lane the chains removed the buffers, while at the top the gates placed by
+their registers did. There the hold buffers away from the scan links follow the
+lateness of the gated branches and of the SRAM clock pins.
+
 Of the 72 routed hold buffers with the settings, 70 stand at the D pins of
 ``u_regs`` registers on ``axi_clk``. The register clock's root took 14 delay
 buffers instead of 13 to follow the core clock's new latency (460.1 ps), and
