@@ -393,8 +393,13 @@ the gearbox's step gate. Three ties to 1 pass all 12 runs:
   cycles apart with different degrees or verdicts. The PHY pattern allows at most
   33 words in 50 cycles, so codewords arrive at least 200 cycles apart, and only
   the gearbox's backlog after a burst can bring two of them closer at the decoder.
-  No locked case does that: the burst case's codewords end exactly 200 cycles
-  apart.
+  A probe bound to the Chien search in every lane and top run (12 lane runs and
+  the top's 12 runs with four lanes each) counted no release whose locator had
+  changed since its load, and the earliest change came 193 cycles after a load in
+  every run that decodes two codewords in a row, 6 cycles after the release. A
+  bench case would need two codewords closer than that at the decoder, which the
+  PHY's pattern appears not to allow, so this tie is unobservable on every tested
+  input but unproved.
 
 A proof that the key equation's outputs stay the same with ``u_norm_gate`` tied
 open (SBY with ABC's PDR on a miter of both copies from a zero start, inputs and
