@@ -312,7 +312,11 @@ benches also pass, in the simulator, on a copy with this patch and
      - 19 of 20
 
 The one control survivor is release 1.2's own, ``read_address[7]`` stuck at 1 in
-the upper buffer half's read enable.
+the upper buffer half's read enable. Sign-off could not try survivors for
+equivalence on the patched lane, as it could on release 1.2's: its prover stops
+on a memory cell (``$mem_v2``), because the Chien search's bank and entry arrays
+are now written on several gated clocks and are read in as memories. The bars
+were met without those proofs.
 
 Each changed unit was proved equal to release 1.2's, register by register, in
 Yosys (``read_slang --no-implicit-memories``, ``equiv_make``, ``equiv_simple -seq
