@@ -152,7 +152,35 @@ diff -ruN a/rtl/lane/rs_buffer.sv b/rtl/lane/rs_buffer.sv
 diff -ruN a/rtl/lane/rs_chien.sv b/rtl/lane/rs_chien.sv
 --- a/rtl/lane/rs_chien.sv
 +++ b/rtl/lane/rs_chien.sv
-@@ -303,34 +303,86 @@
+@@ -57,15 +57,19 @@
+     logic               bank_active [2];
+     logic               bank_finish [2];
+     logic [7:0]         bank_timer [2];
+-    logic [2:0]         bank_degree [2];
+-    logic [ENTRIES-1:0] bank_used [2];
+-    logic               bank_fail [2];
+-    logic               bank_bad [2];
+-    logic [ENTRIES-1:0] bank_slot [2];
+     logic [ENTRIES-1:0] bank_next [2];
+-    logic [9:0]         entry_position [2][ENTRIES];
+-    gf_t                entry_value [2][ENTRIES];
+-    gf_t                entry_derivative [2][ENTRIES];
++
++    // Lists written on clocks of their own, one gate for each bank or entry. They are packed, in the word
++    // order of unpacked arrays, so that every reader takes them as registers rather than as a memory with
++    // one write clock for each word.
++    logic [0:1][2:0]                bank_degree;
++    logic [0:1][ENTRIES-1:0]        bank_used;
++    logic [0:1]                     bank_fail;
++    logic [0:1]                     bank_bad;
++    logic [0:1][ENTRIES-1:0]        bank_slot;
++    logic [0:1][0:ENTRIES-1][9:0]   entry_position;
++    gf_t [0:1][0:ENTRIES-1]         entry_value;
++    gf_t [0:1][0:ENTRIES-1]         entry_derivative;
+     logic               oldest_bank;
+ 
+     // Insertion of the roots found in one group
+@@ -303,34 +307,86 @@
              end
          end
  

@@ -273,17 +273,22 @@ diff -ruN a/rtl/top/event_counter.sv b/rtl/top/event_counter.sv
 diff -ruN a/rtl/top/rec_merge.sv b/rtl/top/rec_merge.sv
 --- a/rtl/top/rec_merge.sv
 +++ b/rtl/top/rec_merge.sv
-@@ -81,6 +81,9 @@
-     logic [63:0]  landed_stamp [4];
+@@ -78,9 +78,13 @@
+     logic [3:0]   record_done;
+     logic [63:0]  slot_word [4][SLOTS][4];
+     logic [63:0]  head_stamp [4];
+-    logic [63:0]  landed_stamp [4];
++    // Written on each lane's own gated clock, and packed in the word order of an unpacked array so that
++    // every reader takes it as registers
++    logic [0:3][63:0] landed_stamp;
      logic [1:0]   following_slot [4];
      logic [3:0]   stamp_landing;
 +    logic [3:0]   stamp_enable;
 +    logic [3:0]   stamp_from_slot;
-+    logic         stamp_clk;
      logic [3:0]   stamp_due;
      logic [3:0]   stamp_arriving;
      logic [3:0]   head_valid;
-@@ -117,6 +120,7 @@
+@@ -117,6 +121,7 @@
      logic [3:0]   release_lane;
      logic [3:0]   result_lane;
      logic [1:0]   result_slot;
@@ -291,7 +296,7 @@ diff -ruN a/rtl/top/rec_merge.sv b/rtl/top/rec_merge.sv
  
      // Track which word and slot each lane word fills
      for (genvar lane = 0; lane < 4; lane++) begin : g_lane
-@@ -239,16 +243,16 @@
+@@ -239,15 +244,22 @@
          // head issues
          assign following_slot[lane] = head_slot[lane] == 2'(SLOTS-1) ? 2'd0 : head_slot[lane] + 2'd1;
          assign stamp_landing[lane] = lane_rec_valid[lane] && word_count[lane] == 2'd0;
@@ -303,36 +308,26 @@ diff -ruN a/rtl/top/rec_merge.sv b/rtl/top/rec_merge.sv
 -                if (stamp_landing[lane] && write_slot[lane] == following_slot[lane]) begin
 -                    landed_stamp[lane] <= lane_rec_data[64*lane +: 64];
 -                end else begin
-+        always_ff @(posedge stamp_clk) begin
-+            if (stamp_enable[lane]) begin
-+                if (stamp_from_slot[lane]) begin
-                     landed_stamp[lane] <= slot_word[lane][following_slot[lane]][0];
-+                end else begin
-+                    landed_stamp[lane] <= lane_rec_data[64*lane +: 64];
-                 end
+-                    landed_stamp[lane] <= slot_word[lane][following_slot[lane]][0];
+-                end
 -            end else if (stamp_landing[lane] && write_at_head[lane]) begin
--                landed_stamp[lane] <= lane_rec_data[64*lane +: 64];
++        logic stamp_clk;
++
++        clock_gate u_stamp_gate (
++            .clk       (clk),
++            .enable    (stamp_enable[lane]),
++            .test_mode (test_mode),
++            .gated_clk (stamp_clk)
++        );
++
++        always_ff @(posedge stamp_clk) begin
++            if (stamp_from_slot[lane]) begin
++                landed_stamp[lane] <= slot_word[lane][following_slot[lane]][0];
++            end else begin
+                 landed_stamp[lane] <= lane_rec_data[64*lane +: 64];
              end
          end
- 
-@@ -264,6 +268,16 @@
-         assign head_known[lane] = head_valid[lane] || (write_at_head[lane] && (word_count[lane] != 2'd0 || lane_rec_valid[lane]));
-     end
- 
-+    // Clock the landed stamps only when one of them loads. The four lanes
-+    // share one gate so that the stamp array keeps a single clock, which the
-+    // formal checks need in order to map it to registers.
-+    clock_gate u_stamp_gate (
-+        .clk       (clk),
-+        .enable    (stamp_enable != 4'd0),
-+        .test_mode (test_mode),
-+        .gated_clk (stamp_clk)
-+    );
-+
-     // Delay the time bus to match the stamp path of every lane
-     always_ff @(posedge clk) begin
-         time_pipe[0] <= time_bus;
-@@ -385,11 +399,17 @@
+@@ -385,11 +397,17 @@
          end
      end
  
