@@ -207,6 +207,7 @@ include mk/r11.mk
 include mk/r12.mk
 include mk/r20.mk
 include mk/gate_duty.mk
+include mk/r20_proofs.mk
 include mk/power.mk
 
 include mk/signoff.mk
@@ -222,8 +223,8 @@ CI_DIR := build/ci
 # The benches and the mutants check run on every landing, and coverage has joined them since the RTL froze.
 CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
-CI_STEPS := ci-function-top-r12 ci-flow-lane ci-function-top ci-function-top-r11 ci-function-lane ci-function-lane-r11 \
-	ci-function-lane-r12 ci-wrapper-proofs ci-model ci-mutant-proofs ci-equiv-lane ci-targets-lane ci-check-tests \
+CI_STEPS := ci-function-top-r20 ci-function-top-r12 ci-flow-lane ci-function-top ci-function-top-r11 ci-function-lane ci-function-lane-r11 \
+	ci-function-lane-r12 ci-function-lane-r20 ci-flow-lane-r20 ci-early-lane-r20 ci-r20-proofs ci-wrapper-proofs ci-model ci-mutant-proofs ci-equiv-lane ci-targets-lane ci-check-tests \
 	ci-views-lane ci-early-lane ci-flow-top ci-targets-top ci-early-top ci-check-sim ci-timing-checks
 .PHONY: ci ci-steps check-tools $(CI_STEPS)
 
@@ -265,6 +266,23 @@ ci-function-lane-r12: $(R12_SOURCES_DONE) $(KIT_UPDATE_FILES)
 
 ci-function-top-r12: $(R12_SOURCES_DONE) $(KIT_UPDATE_FILES)
 	@$(call ci_step,top function release 1.2,signoff run signoff/betio_cap_r12.toml -j $(THREADS) --only $(CI_FUNCTION_CHECKS) --out $(CI_DIR)/function_cap_r12)
+
+# Release 2.0's patched copy with the register clock gates, its placed lane under the updated kit with early
+# sign-off, and the proofs of its RTL against release 1.2's
+ci-function-lane-r20: $(R20_SOURCES_DONE) $(KIT_UPDATE_FILES)
+	@$(call ci_step,lane function release 2.0,signoff run signoff/betio_lane_r20.toml -j $(THREADS) --only $(CI_FUNCTION_CHECKS) --out $(CI_DIR)/function_lane_r20)
+
+ci-function-top-r20: $(R20_SOURCES_DONE) $(KIT_UPDATE_FILES)
+	@$(call ci_step,top function release 2.0,signoff run signoff/betio_cap_r20.toml -j $(THREADS) --only $(CI_FUNCTION_CHECKS) --out $(CI_DIR)/function_cap_r20)
+
+ci-flow-lane-r20: $(R20_SOURCES_DONE) $(KIT_UPDATE_FILES)
+	@$(call ci_step,lane flow release 2.0,$(MAKE) --no-print-directory r20-place-lane)
+
+ci-early-lane-r20: ci-flow-lane-r20
+	@$(call ci_step,lane early sign-off release 2.0,signoff run signoff/betio_lane_r20.toml -j $(THREADS) --early $(R20_LANE_RESULTS)/3_place.def --out $(CI_DIR)/early_lane_r20)
+
+ci-r20-proofs: $(R20_SOURCES_DONE)
+	@$(call ci_step,release 2.0 RTL proofs,$(MAKE) --no-print-directory r20-rtl-proof test-r20-rtl-proof)
 
 ci-wrapper-proofs: $(R12_SOURCES_DONE)
 	@$(call ci_step,SRAM wrapper proofs,$(MAKE) --no-print-directory r12-wrapper-proofs test-r12-wrapper-proofs)
