@@ -1,9 +1,9 @@
-# Hand-off views of both levels, for the released kit, the kit update, release 1.1 and release 1.2
+# Hand-off views of both levels, for the released kit, the kit update and releases 1.1, 1.2 and 2.0
 
 $(if $(TOP_RESULTS),,$(error mk/handoff.mk needs the top's layout variables: include it after flow/betio_cap/betio_cap.mk))
 
 HANDOFF_DIR := build/handoff
-HANDOFF_KITS := released updated r11 r12
+HANDOFF_KITS := released updated r11 r12 r20
 HANDOFF_LEVELS := betio_lane betio_cap
 HANDOFF_CORNERS := SS TT FF
 
@@ -43,12 +43,22 @@ HANDOFF_r12_betio_cap_ODB ?= build/r12/betio_cap/6_final.odb
 HANDOFF_r12_betio_cap_DEF ?= build/r12/betio_cap/6_final.def
 HANDOFF_r12_betio_cap_GDS ?= build/r12/betio_cap/6_final.gds
 
+# Release 2.0 is a layout of its own under the kit update's rules
+HANDOFF_r20_RULES ?= build/kit_update/rcx_patterns.rules
+HANDOFF_r20_betio_lane_ODB ?= build/r20/flow/betio_lane/results/asap7/betio_lane/base/6_final.odb
+HANDOFF_r20_betio_lane_DEF ?= build/r20/flow/betio_lane/results/asap7/betio_lane/base/6_final.def
+HANDOFF_r20_betio_lane_GDS ?= build/r20/flow/betio_lane/results/asap7/betio_lane/base/6_final.gds
+HANDOFF_r20_betio_cap_ODB ?= build/r20/flow/betio_cap/results/asap7/betio_cap/base/6_final.odb
+HANDOFF_r20_betio_cap_DEF ?= build/r20/flow/betio_cap/results/asap7/betio_cap/base/6_final.def
+HANDOFF_r20_betio_cap_GDS ?= build/r20/flow/betio_cap/results/asap7/betio_cap/base/6_final.gds
+
 # The tile's GDS is merged again with the lane's GDS of its kit, so that each cell stands once in it however the
 # layout's GDS was made, and the lane's is copied: $(call handoff_gds,GDS,LANE_GDS,OUTPUT,REPORT)
 HANDOFF_released_betio_cap_GDS_LANE := $(HANDOFF_released_betio_lane_GDS)
 HANDOFF_updated_betio_cap_GDS_LANE ?= $(HANDOFF_updated_betio_lane_GDS)
 HANDOFF_r11_betio_cap_GDS_LANE ?= $(HANDOFF_r11_betio_lane_GDS)
 HANDOFF_r12_betio_cap_GDS_LANE ?= $(HANDOFF_r12_betio_lane_GDS)
+HANDOFF_r20_betio_cap_GDS_LANE ?= $(HANDOFF_r20_betio_lane_GDS)
 handoff_gds = $(if $(2),$(call gds_merge,$(1),$(2),$(3),$(4)),cp $(1) $(3))
 
 # Constraint files of each mode, as the sign-off configurations list them (LEVEL:MODE=FILE,FILE)
@@ -156,9 +166,9 @@ handoff_summary = for level in $(HANDOFF_LEVELS); do for corner in $(HANDOFF_COR
 	grep -h -E "^(view |mean clock|port paths)" $(HANDOFF_DIR)/$(1)/$$level/work/$${level}_$$corner.log \
 	| sed "s/^/$$level $$corner: /"; done; done
 
-.PHONY: handoff handoff-released handoff-updated handoff-r11 handoff-r12 test-pin-order
+.PHONY: handoff handoff-released handoff-updated handoff-r11 handoff-r12 handoff-r20 test-pin-order
 
-handoff: handoff-released handoff-updated handoff-r11 handoff-r12
+handoff: handoff-released handoff-updated handoff-r11 handoff-r12 handoff-r20
 
 handoff-released: $(foreach level,$(HANDOFF_LEVELS),$(call handoff_files,released,$(level)))
 	@$(call handoff_summary,released)
@@ -175,6 +185,10 @@ handoff-r11: $(foreach level,$(HANDOFF_LEVELS),$(call handoff_files,r11,$(level)
 handoff-r12: $(foreach level,$(HANDOFF_LEVELS),$(call handoff_files,r12,$(level)))
 	@$(call handoff_summary,r12)
 	@echo "Hand-off views of release 1.2 in $(HANDOFF_DIR)/r12"
+
+handoff-r20: $(foreach level,$(HANDOFF_LEVELS),$(call handoff_files,r20,$(level)))
+	@$(call handoff_summary,r20)
+	@echo "Hand-off views of release 2.0 in $(HANDOFF_DIR)/r20"
 
 # The pin order writer on good and broken DEF files, with the placed lane's DEF as the real one
 test-pin-order: $(LANE_RESULTS)/3_place.def

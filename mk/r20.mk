@@ -127,3 +127,8 @@ r20-power:
 		echo "Release 1.2, $$1"; scripts/power_parts $$2 --level $$1 || exit 1; \
 		echo "Release 2.0, $$1"; scripts/power_parts $$3 --level $$1 || exit 1; \
 	done
+
+# Feed points of the release 2.0 top under the chip's bumps, for its sign-off configuration's [power] table
+.PHONY: r20-supply-points-top
+r20-supply-points-top:
+	@$(r20_make) supply-points-top

@@ -42,7 +42,7 @@ keep = ["ports", "pin_order"]
 
 # The top is fed at points on its M9 straps under the chip's bumps, one bump for each rail every 50 um, each a
 # 16 um pad over the straps of its rail. The list is written by flow/betio_cap/supply_points.tcl
-# (make supply-points-top) from the top's power grid.
+# (make r20-supply-points-top) from the release 2.0 top's power grid.
 [power]
 # Each lane draws its current through the top's grid: 17.73 mW on the workload in the release 1.2 lane's own
 # sign-off run (runs/r12_eco_01.rst), rounded up, far above what its timing view states
