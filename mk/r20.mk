@@ -132,3 +132,9 @@ r20-power:
 .PHONY: r20-supply-points-top
 r20-supply-points-top:
 	@$(r20_make) supply-points-top
+
+# Workload power by part of release 2.0 alone, for the release run, which signs off no release 1.2 to compare with
+.PHONY: r20-power-parts
+r20-power-parts:
+	scripts/power_parts $(R20_LANE_SIGNOFF_DIR) --level lane
+	scripts/power_parts $(R20_CAP_SIGNOFF_DIR) --level top
