@@ -323,6 +323,58 @@ outside the descrambler is the transcoder's ``blk_error`` (−40.9 ps, against
 −37.5 ps in release 1.2's netlist). Every gate enable of this patch has at least
 +287 ps in synthesis.
 
-Not run: coverage and mutants on the patched lane, sign-off's gate-level
-simulation, the level proof, layout, and power measured on a release 2.0 layout,
+Coverage and mutants were run the same way (``--only bench,coverage,mutants -j
+2``, 6 minutes 40 seconds). Coverage is 94.9% of lines and 97.8% of branches,
+and mutants 30 of 30 and 19 of 20 in control, as in release 1.2. The one
+survivor is release 1.2's (``rs_buffer.sv`` line 64, ``read_address[7]`` stuck at
+1 in the upper half's read enable). Two mutants of the draw fell in the
+descrambler's gated assembly block (``lane_next == 2'(l)`` stuck at 1 and at 0)
+and were replaced as proved to change no output. A copy with each of them fails
+all 12 bench runs, so the check's verdict on these two is wrong. The bars are
+met either way.
+
+Enables stuck
+-------------
+
+With the multiplexers gone, an enable stuck at 1 reloads its registers in every
+cycle, so each gate was tied to 1 and to 0 in turn in a copy of the patched
+sources (each assembly lane alone), and the lane benches were run on each copy:
+33 of the 36 copies fail. Every enable tied to 0 is caught. Three tied to 1 pass
+every run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate tied to 1
+     - What changes
+   * - ``u_transcode.u_emit_gate``
+     - The 66b block registers take the next payload in cycles without
+       ``blk_valid``. The framer reads them only into registers that it writes
+       every cycle and whose values the CRC, header and record builder take only
+       in cycles that follow a valid block, so no port should change.
+   * - ``u_framer.u_byte_gate``
+     - ``last_byte`` is reloaded from ``blk_data``, which holds between valid
+       blocks, so it takes its own value in every cycle except around a reset,
+       when ``blk_data`` can load while ``blk_valid`` is held low. A frame must
+       open after a reset before ``last_byte`` is read, and the opening block
+       loads it.
+   * - ``u_fifo.u_send_gate``
+     - ``rec_data`` is reloaded from the macro's read port, which holds between
+       reads, so it takes its own value except after a read in the first cycle
+       of a reset, when ``issued`` is cleared. ``rec_data`` then shows the word
+       that was read while ``rec_valid`` stays low.
+
+A proof that the outputs do not change was tried in ABC (``pdr``) on the
+transcoder, framer, CRC, header and record builder from a zero start, with their
+inputs free. It did not decide within 500 seconds for the first two, and bounded
+checks found no difference in the first 8 cycles. For the record FIFO, with the
+macro's read port taken as a register loaded on ``issue``, it fails in three
+cycles on the reset case above, which changes the lane's ``rec_data`` port in
+cycles where ``rec_valid`` is low. No bench case covers these three yet.
+
+Sign-off's gate-level simulation (``--only gatesim -j 1``, with ``synth`` set to
+the patched lane's synthesized netlist) passes all 12 runs from three random
+starts and from all ones, in 6 minutes 19 seconds.
+
+Not run: the level proof, layout, and power measured on a release 2.0 layout,
 so the savings above are predictions.
