@@ -16,10 +16,11 @@ multiplexer of the register is gone. Where a register has a synchronous reset,
 the enable carries ``!rst_n`` and the reset branch stays first in the block, so
 the reset value is written exactly as before. Two groups keep part of their
 multiplexer. The descrambler's assembly gets one gate per 64-bit lane, enabled
-when a word writes that lane or the next one, and the bits of the current lane
-below the fill position still keep their value. The framer's block count and
-forward error flag share one gate on ``opening || continuing``, and each keeps
-its choice between a new frame and the next block.
+when a word is written into that lane, either as the fill lane or as the one
+after it, and the bits of the fill lane below the fill position still keep their
+value. The framer's block count and the frame's uncorrectable flag
+(``frame_fec``) share one gate on ``opening || continuing``, and each keeps its
+choice between a new frame and the next block.
 
 The descrambler's ``complete`` is now taken as the carry of ``fill`` plus the
 word length, gated off by ``word_first``, rather than the carry of the shifted
