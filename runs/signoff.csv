@@ -115,3 +115,16 @@ betio_lane_r12,setup_slack_ns,0.08713
 betio_lane_r12,synth_cells,21203
 betio_lane_r12,timed_endpoints,24744
 betio_lane_r12,wire_length_um,113550
+betio_lane_r20,bench_cycles_per_codeword,176
+betio_lane_r20,cell_area_um2,3654.36
+betio_lane_r20,core_area_um2,8385.95
+betio_lane_r20,die_area_um2,8794.89
+betio_lane_r20,excepted_endpoints,0
+betio_lane_r20,exceptions,3
+betio_lane_r20,hold_slack_ns,0.012941
+betio_lane_r20,period_ns,0.9412
+betio_lane_r20,power_mw,15.7941
+betio_lane_r20,setup_slack_ns,0.104318
+betio_lane_r20,synth_cells,20115
+betio_lane_r20,timed_endpoints,24856
+betio_lane_r20,wire_length_um,112261
