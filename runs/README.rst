@@ -320,7 +320,7 @@ the macros.
      - not a layout run
    * - `r20_rtl_proof_01 <r20_rtl_proof_01.rst>`_
      - both, release 2.0
-     - ddbffc2 (eco/r20 of 3107cea)
+     - 7d88597 (eco/r20 of 01b1f01)
      - release 2.0's RTL proved equal to release 1.2's register by register, every clock gate as a load enable; five copies with a write, reset or clear term taken out of one gate fail
      - not a layout run
      - not a layout run

@@ -7,8 +7,9 @@ proves that for both levels: ``betio_lane``, and ``betio_cap``'s own logic with
 the four lane instances and the SRAMs as black boxes compared at their pins. The
 reference is release 1.2's patched copy (``make r12-sources``) and the candidate
 is release 2.0's (``make r20-sources``) with all three patches of ``eco/r20``
-(FEC and PCS gating of the lane, top gating) as of 3107cea. The proof scripts are
-those of ddbffc2, run with Yosys 0.69 and its SystemVerilog reader.
+(FEC and PCS gating of the lane, top gating) as of 01b1f01. The proof scripts are
+those of 7d88597, run with Yosys 0.69 and its SystemVerilog reader. Earlier
+versions of the patches were proved too, as described below.
 ``mk/r20_proofs.mk`` holds the two targets. Until the Makefile includes it, you
 can run them with ``make -f Makefile -f mk/r20_proofs.mk TARGET``.
 
@@ -50,16 +51,22 @@ before the solver with::
 Both cut netlists are now a single cycle of the level with the same inputs and
 outputs. Yosys's ``equiv_make`` pairs their outputs by name. ``opt_merge``
 merges the logic that both releases share, and ``equiv_simple -undef`` proves
-each remaining output with a SAT solver. The proof passes only when
-``equiv_status`` reports every output proved. This step is complete: a SAT
-answer is a proof for all values of the inputs and of the cut registers, and it
-has no depth bound.
+each remaining output with a SAT solver. That solver also lets a register hold
+an undefined value, which no flop does, and can then leave an output open
+through pessimism alone: an undefined enable makes a held register undefined in
+one release, where the other's multiplexer gives a defined value. Each output
+left open is therefore proved again by ``sat -enable_undef -set-def-inputs`` on
+a miter of the two netlists, with every register and input defined and only
+the output's own cone imported. The proof passes only when every output is
+proved by one of the two runs. Both steps are complete: a SAT answer is a proof
+for all values of the inputs and of the cut registers, and it has no depth
+bound.
 
 When an output is not proved, the proof names each register, output or black
-box pin that is left open, with its bit count. For the first one, a second SAT
-run on a miter of that output alone gives one cycle that tells the two apart:
-the values of the registers and inputs that the output depends on, and the
-next value in each release.
+box pin that is left open, with its bit count. For the first one, it prints the
+second run's model as one cycle that tells the two apart: the values of the
+registers and inputs that the output depends on, and the next value in each
+release.
 
 The result is an induction over clock edges. If every register pair holds
 equal values, then after the next edge, for any inputs, every pair is still
@@ -105,9 +112,9 @@ copies and no undefined modelling, both levels were proved as well.
 Results
 -------
 
-``make r20-rtl-proof`` took 25 s on two threads. Each level took 9 to 12 s:
+``make r20-rtl-proof`` took 22 s on two threads. Each level took 9 to 10 s:
 both elaborations run side by side on one thread each, and the proof runs on
-two.
+two. Neither level needed the second run.
 
 .. list-table::
    :header-rows: 1
@@ -127,7 +134,7 @@ two.
      - 3 SRAM wrappers
      - 5,196
      - 888, in 34 outputs
-     - proved, 11 s
+     - proved, 10 s
    * - ``betio_cap``
      - 287 (8,335: 8,210 on ``clk``, 125 on ``axi_clk``)
      - 59 to 110
@@ -142,7 +149,7 @@ every black box input pin. The other bits came out structurally equal after the
 merge. From the log::
 
    lane: every register pairs by name with its width and clock, ports and black boxes alike
-   lane: PROVED, 5196 bits equal: the next value of all 298 registers, every output and every black box pin, from any equal register values, 11 s
+   lane: PROVED, 5196 bits equal: the next value of all 298 registers, every output and every black box pin, from any equal register values, 10 s
    top: every register pairs by name with its width and clock, ports and black boxes alike
    top: PROVED, 8818 bits equal: the next value of all 287 registers, every output and every black box pin, from any equal register values, 9 s
 
@@ -241,9 +248,8 @@ expects. The target took 1 min 30 s.
        becomes ``(write_strobe)``
      - ``u_buffer.write_address`` (8 bits)
    * - ``top_write``
-     - ``rec_merge.sv``: ``stamp_enable`` loses
-       ``|| (stamp_landing[lane] && write_at_head[lane])``
-     - ``u_merge.landed_stamp`` (256 bits)
+     - ``axi_regs.sv``: ``config_enable`` loses ``|| write_now``, the AXI write
+     - the 8 configuration registers on ``axi_clk``, 25 bits
    * - ``top_clear``
      - ``event_counter.sv``: ``count_enable`` loses ``|| clear``
      - all 39 counters, 1,248 bits
@@ -251,28 +257,43 @@ expects. The target took 1 min 30 s.
      - ``event_counter.sv``: ``count_enable`` loses ``!rst_n ||``
      - all 39 counters, 1,248 bits
 
-From the log::
+From the log, with the registers of the counter cases left out::
 
    lane_write:   unproven register u_chien.bank_bad, 2 bits
    lane_write:   unproven register u_chien.bank_slot, 14 bits
-   lane_write: fails as it must, 16 of 5196 bits unproven in 2 registers, 18 s
+   lane_write: fails as it must, 16 of 5196 bits unproven in 2 registers, 15 s
    lane_reset:   unproven register u_buffer.write_address, 8 bits
-   lane_reset: fails as it must, 8 of 5196 bits unproven in 1 registers, 18 s
-   top_write:   unproven register u_merge.landed_stamp, 256 bits
-   top_write: fails as it must, 256 of 8818 bits unproven in 1 registers, 24 s
-   top_clear: fails as it must, 1248 of 8818 bits unproven in 39 registers, 14 s
-   top_reset: fails as it must, 1248 of 8818 bits unproven in 39 registers, 15 s
+   lane_reset: fails as it must, 8 of 5196 bits unproven in 1 registers, 16 s
+   top_write:   unproven register u_regs.capture_enable, 1 bits
+   top_write:   unproven register u_regs.drop_crc_error, 1 bits
+   top_write:   unproven register u_regs.drop_untracked, 1 bits
+   top_write:   unproven register u_regs.lane_enable, 4 bits
+   top_write:   unproven register u_regs.nvme_type, 8 bits
+   top_write:   unproven register u_regs.track_enable, 1 bits
+   top_write:   unproven register u_regs.type_match_enable, 1 bits
+   top_write:   unproven register u_regs.type_value, 8 bits
+   top_write: fails as it must, 25 of 8818 bits unproven in 8 registers, 13 s
+   top_clear: fails as it must, 1248 of 8818 bits unproven in 39 registers, 23 s
+   top_reset: fails as it must, 1248 of 8818 bits unproven in 39 registers, 23 s
    failure_tests: 5 of 5 copies fail the proof as they must
 
-For ``lane_reset`` the proof shows the missing reset term: with the registered
-reset low and no write, release 1.2 clears the write address and the copy holds
-it::
+Each failure comes with the cycle that shows it. For ``lane_reset``, with the
+registered reset low and no write, release 1.2 clears the write address and the
+copy holds it. For ``top_clear``, with the clear high and no event, release 1.2
+clears the counter and the copy holds it::
 
    lane: next.u_buffer.write_address is 0 in the reference and ba in the candidate (hexadecimal) after one edge from
    lane:   reg.reset_n = 0
    lane:   reg.u_buffer.write_address = ba
    lane:   reg.u_gearbox.sw_locked = 1
    lane:   reg.u_gearbox.sw_valid = 0
+
+   top: next.u_regs.g_lane[0].g_counter[0].g_events.u_counter.count is 0 in the reference and 1 in the candidate (hexadecimal) after one edge from
+   top:   reg.core_reset_delay = 0
+   top:   reg.u_core_reset_sync.sync_rst_n = 1
+   top:   reg.u_regs.clear_at_counters = 1
+   top:   reg.u_regs.frame_event = 0
+   top:   reg.u_regs.g_lane[0].g_counter[0].g_events.u_counter.count = 1
 
 Before the patches were in, the harness was tried on release 1.2 against
 itself and on scratch copies of release 1.2 with a gate added by hand. Both
@@ -283,10 +304,43 @@ counter on a step, the clear or the reset, also proved. With the header gate on
 ``seq_id`` and ``type_raw`` (56 bits). With the counters' gate missing the
 clear, it named all 39 counters.
 
+Patch revisions
+---------------
+
+The top patch changed twice while this run was made, and the proof was run on
+each version of ``eco/r20`` as it was committed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``eco/r20`` at
+     - Change
+     - Lane
+     - Top
+   * - 3107cea
+     - first version of all three patches, one stamp gate for each lane
+     - proved, 11 s
+     - proved, 10 s
+   * - cd0c271
+     - the four landed stamps share one gate on any lane's load
+     - proved, 11 s
+     - proved, 22 s, with ``u_merge.landed_stamp`` (256 bits) proved by the
+       second run
+   * - 01b1f01
+     - arrays written on a gated clock for each word packed, one stamp gate for
+       each lane again
+     - proved, 10 s
+     - proved, 9 s
+
+In cd0c271 the shared gate leaves each lane's own load condition inside the
+block. With an undefined valid bit in the band, the first run found the
+candidate's stamp undefined where release 1.2's was defined, which a real flop
+cannot produce. The second run proved it with defined values.
+
 Run time and CI
 ---------------
 
-The proof and its failure tests take about 25 s and 1 min 30 s, with at most
+The proof and its failure tests take about 22 s and 1 min 30 s, with at most
 two threads. Both fit in CI's 20 minutes. The work folders are
 ``build/r20/proofs/rtl_lane``, ``rtl_top`` and ``failures``, about 145 MB in all.
 
@@ -305,6 +359,12 @@ What failed on the way
 * The cleanup after elaboration dropped registers that nothing reads (4 bits of
   ``u_merge.snap_ahead`` at the top, 172 bits in the lane). They are now kept so
   that every register of the RTL is compared.
+* On cd0c271 the first run left ``u_merge.landed_stamp`` open, and the witness
+  run then found no cycle that tells it apart. The cause was that the first run
+  allows undefined register values. The second run was added for that case. It
+  first imported the whole miter for each open output and took 6 to 8 minutes
+  for the counter failure cases. Importing only the output's cone brought the
+  whole failure target from 16 minutes to 2.
 
 Not proved
 ----------
