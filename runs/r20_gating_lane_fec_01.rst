@@ -45,7 +45,8 @@ are removed.
      - Flops
      - Enable
      - Duty
-     - Saving (uW)
+     - Predicted (uW)
+     - Measured (uW)
    * - ``u_chien``
      - ``g_bank[0..1].g_entry[0..6].u_insert_gate``
      - ``entry_position``, ``entry_derivative`` of one entry
@@ -53,6 +54,7 @@ are removed.
      - ``fill && insert[e]``
      - 0 to 0.0015
      - 361.1
+     - 338.7
    * - ``u_chien``
      - ``g_bank[0..1].g_entry[0..6].u_value_gate``
      - ``entry_value`` of one entry
@@ -60,6 +62,7 @@ are removed.
      - ``fill && insert[e]``, or the divider writing this entry
      - 0 to 0.0030
      - 180.5
+     - 163.4
    * - ``u_chien``
      - ``g_bank[0..1].u_load_gate``
      - ``bank_degree``, ``bank_used``, ``bank_fail``
@@ -67,6 +70,7 @@ are removed.
      - ``load``
      - 0.0020
      - 28.3
+     - 25.6
    * - ``u_chien``
      - ``g_bank[0..1].u_fill_gate``
      - ``bank_slot``, ``bank_bad``
@@ -74,6 +78,7 @@ are removed.
      - ``load || fill``
      - 0.0047
      - 20.5
+     - 18.8
    * - ``u_keyeq``
      - ``u_scale_gate``
      - ``scale``
@@ -81,6 +86,7 @@ are removed.
      - ``scale_write``, above
      - 0.084
      - 11.8
+     - 10.3
    * - ``u_keyeq``
      - ``u_norm_gate``
      - ``conjugate``, ``norm``
@@ -88,6 +94,7 @@ are removed.
      - ``!syn_valid && scaling``
      - 0.056
      - 18.3
+     - 17.0
    * - ``u_keyeq``
      - ``u_reference_gate``
      - ``reference_inverse``, ``length``
@@ -95,6 +102,7 @@ are removed.
      - ``syn_valid || (!scaling && passing && last_pass && length_change)``
      - 0.0095
      - 17.9
+     - 15.8
    * - ``u_buffer``
      - ``u_write_address_gate``
      - ``write_address``
@@ -102,6 +110,7 @@ are removed.
      - ``!rst_n || write_strobe``
      - 0.352
      - 6.7
+     - 3.7
    * - ``u_buffer``
      - ``u_read_address_gate``
      - ``read_address``, ``read_upper``
@@ -109,6 +118,7 @@ are removed.
      - ``!rst_n || read_enable``
      - 0.352
      - 7.5
+     - 3.6
    * - ``u_gearbox``
      - ``u_step_gate``
      - ``read_slot``, ``offset``, ``shift``, ``need_three``, ``below_twenty``,
@@ -117,6 +127,7 @@ are removed.
      - ``!rst_n || emit``
      - 0.373
      - 27.5
+     - 20.0
    * - total
      - 38 gates
      -
@@ -124,6 +135,7 @@ are removed.
      -
      -
      - 680.1
+     - 616.9
 
 These 548 flops drew 698.1 uW in release 1.2's sign-off power on the workload
 (``build/r12/so_lane``, by instance), 570.7 uW of it in the Chien search. Once the
@@ -141,6 +153,45 @@ from ``fill`` and ``need_three``. None passes the syndrome or Chien search trees
 Static timing of the synthesized lane (SS, the lane's constraints, ideal clocks)
 gives every new gate at least +304.6 ps at its enable pin, the least at the
 entry 3 gates.
+
+Measured saving
+---------------
+
+The measured column comes from ``make r20-gate-savings`` (``scripts/gate_savings``),
+which compares the signed-off release 2.0 lane (``build/r20/so_lane``,
+``betio_lane_r20``, 15.79 mW) with release 1.2's (``build/r12/so_lane``, 17.73 mW),
+both on the workload at TT, instance by instance. Each new gate's flops are found
+by tracing its output through the clock tree's buffers and inverters to flop clock
+pins. The saving is their power in release 1.2, less their power in release 2.0,
+less the gate and the buffers below it. Release 1.2's tree buffers that drove
+these flops are not credited. All 4,810 flops of the lane pair with release 1.2's,
+4,356 by name and the 454 bits of the Chien search's bank fields and entries,
+which release 2.0 packs into vectors, by their bit in the packed vector. Every
+bit that a bank or entry gate reaches pairs with that bank's or entry's word.
+
+.. list-table:: The 38 gates of this record (uW)
+   :header-rows: 1
+
+   * - Flops in release 1.2
+     - Flops in release 2.0
+     - Gates and their buffers
+     - Saving
+     - Predicted
+   * - 697.9
+     - 41.7
+     - 39.5
+     - 616.9
+     - 680.1
+
+The gates save 616.9 uW, 9% under the 680.1 uW predicted and 3% under the
+635 uW left once their own power is counted. The flops fell by 656.2 uW, which
+is 96% of the prediction, and the gates took 39.5 uW against the 45 uW estimated.
+None of these gates needed a buffer below it. The Chien search's 32 gates save
+546.5 against 590.4 uW and the key equation's 43.1 against 48.0 uW. The gates
+that are enabled in about a third of the cycles fall furthest short: the
+gearbox's step gate saves 20.0 against 27.5 uW and the buffer's address gates 3.7
+and 3.6 against 6.7 and 7.5 uW, because each of them draws 2 to 8 uW itself.
+Every gate saves more than it costs.
 
 Ungated registers
 -----------------
@@ -415,6 +466,5 @@ Not run
 
 Not run here: sign-off's gate-level simulation, coverage and mutants at the top,
 the level's RTL proof against release 1.2, the enable timing after clock tree
-synthesis, layout, and power measured on a release 2.0 layout, so the savings
-above are predictions. The three ties above that survive have neither a bench
+synthesis and layout. The three ties above that survive have neither a bench
 case nor a proof.

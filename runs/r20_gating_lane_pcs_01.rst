@@ -50,7 +50,8 @@ counts are those of the synthesized lane, where the transcoder's unconnected
      - Flops
      - Enable
      - Duty
-     - Saving (uW)
+     - Predicted (uW)
+     - Measured (uW)
    * - ``u_descramble``
      - ``u_history_gate``
      - ``history``
@@ -58,6 +59,7 @@ counts are those of the synthesized lane, where the transcoder's unconnected
      - ``take``
      - 0.344
      - 49.1
+     - 28.4
    * - ``u_descramble``
      - ``u_distance_gate``
      - ``header_distance``
@@ -65,6 +67,7 @@ counts are those of the synthesized lane, where the transcoder's unconnected
      - ``!rst_n || take``
      - 0.344
      - 7.6
+     - 3.9
    * - ``u_descramble``
      - ``u_fill_gate``
      - ``fill``
@@ -72,6 +75,7 @@ counts are those of the synthesized lane, where the transcoder's unconnected
      - ``!rst_n || word_valid``
      - 0.344
      - 6.8
+     - 3.9
    * - ``u_descramble``
      - ``g_lane[0..3].u_lane_gate``
      - ``assembly``, 64 bits each
@@ -79,6 +83,7 @@ counts are those of the synthesized lane, where the transcoder's unconnected
      - ``word_valid`` and the lane is ``lane`` or ``lane_next``
      - 0.172 each
      - 4 x 68.4
+     - 194.5 (47.6 to 49.7 each)
    * - ``u_descramble``
      - ``u_held_gate``
      - ``held_lane``, ``block_header``, ``block_uncorrectable``, ``block_lag``
@@ -86,6 +91,7 @@ counts are those of the synthesized lane, where the transcoder's unconnected
      - ``word_valid && complete``
      - 0.080
      - 83.1
+     - 71.3
    * - ``u_transcode``
      - ``u_emit_gate``
      - ``blk_ctrl``, ``blk_data``, ``blk_error``, ``blk_uncorrectable``, ``blk_lag``
@@ -93,6 +99,7 @@ counts are those of the synthesized lane, where the transcoder's unconnected
      - ``emit``
      - 0.320
      - 62.3
+     - 36.2
    * - ``u_framer``
      - ``u_count_gate``
      - ``data_blocks``, ``frame_fec``
@@ -100,6 +107,7 @@ counts are those of the synthesized lane, where the transcoder's unconnected
      - ``opening || continuing``
      - 0.217
      - 10.1
+     - 8.0
    * - ``u_framer``
      - ``u_byte_gate``
      - ``last_byte``
@@ -107,6 +115,7 @@ counts are those of the synthesized lane, where the transcoder's unconnected
      - ``blk_valid``
      - 0.320
      - 7.0
+     - 4.3
    * - ``u_crc``
      - ``u_state_gate``
      - ``state``
@@ -114,6 +123,7 @@ counts are those of the synthesized lane, where the transcoder's unconnected
      - ``data_feed``
      - 0.289
      - 29.3
+     - 20.2
    * - ``u_header``
      - ``u_open_gate``
      - ``r_ctl``, ``d_id``, ``s_id_high``
@@ -121,6 +131,7 @@ counts are those of the synthesized lane, where the transcoder's unconnected
      - ``frame_open``
      - 0.072
      - 47.9
+     - 41.5
    * - ``u_header``
      - ``u_first_gate``
      - ``s_id_low``, ``type_raw``, ``f_ctl``, ``seq_id``
@@ -128,6 +139,7 @@ counts are those of the synthesized lane, where the transcoder's unconnected
      - ``capture_first``
      - 0.072
      - 67.0
+     - 58.2
    * - ``u_header``
      - ``u_second_gate``
      - ``ox_id``, ``rx_id``
@@ -135,6 +147,7 @@ counts are those of the synthesized lane, where the transcoder's unconnected
      - ``capture_second``
      - 0.072
      - 38.3
+     - 31.9
    * - ``u_header``
      - ``u_third_gate``
      - ``opcode_raw``
@@ -142,6 +155,7 @@ counts are those of the synthesized lane, where the transcoder's unconnected
      - ``capture_third``
      - 0.000
      - 10.3
+     - 8.9
    * - ``u_builder``
      - ``u_accept_gate``
      - ``timestamp``, ``duration``, ``words``, ``uncorrectable``,
@@ -151,6 +165,7 @@ counts are those of the synthesized lane, where the transcoder's unconnected
      - ``accept``
      - 0.072
      - 123.3
+     - 112.5
    * - ``u_fifo``
      - ``u_send_gate``
      - ``rec_data``
@@ -158,6 +173,7 @@ counts are those of the synthesized lane, where the transcoder's unconnected
      - ``issued``
      - 0.289
      - 58.7
+     - 41.3
    * - total
      - 18 gates
      -
@@ -165,6 +181,7 @@ counts are those of the synthesized lane, where the transcoder's unconnected
      -
      -
      - 874.2
+     - 665.0
 
 These flops drew 1,113.6 uW in release 1.2's sign-off power on the workload
 (``build/r12/so_lane``, by instance), so the prediction leaves about 240 uW on
@@ -179,6 +196,58 @@ and ``active``, ``opening`` and ``continuing`` from the 66b block's type and the
 framer's count, ``data_feed``, ``frame_open``, the capture strobes, ``accept`` and
 ``issued`` straight from flops or one gate behind them. None passes the syndrome,
 Chien or tracker trees.
+
+Measured saving
+---------------
+
+The measured column comes from ``make r20-gate-savings`` (``scripts/gate_savings``),
+which compares the signed-off release 2.0 lane (``build/r20/so_lane``,
+``betio_lane_r20``, 15.79 mW) with release 1.2's (``build/r12/so_lane``, 17.73 mW),
+both on the workload at TT, instance by instance. Each new gate's flops are found
+by tracing its output through the clock tree's buffers and inverters to flop clock
+pins. The saving is their power in release 1.2, less their power in release 2.0,
+less the gate and the buffers below it. Release 1.2's tree buffers that drove
+these flops are not credited. Every flop of these groups pairs with release 1.2's
+by name.
+
+.. list-table:: The 18 gates of this record (uW)
+   :header-rows: 1
+
+   * - Gates
+     - Flops in release 1.2
+     - Flops in release 2.0
+     - Gates and their buffers
+     - Saving
+     - Predicted
+   * - 6 enabled in at most 8% of cycles
+     - 389.7
+     - 45.7
+     - 19.4 (9 buffers)
+     - 324.3
+     - 369.9
+   * - 12 enabled in 17% to 34% of cycles
+     - 723.9
+     - 291.1
+     - 92.1 (18 buffers)
+     - 340.7
+     - 504.5
+   * - all 18
+     - 1,113.6
+     - 336.8
+     - 111.5 (27 buffers)
+     - 665.0
+     - 874.2
+
+The gates save 665.0 uW, 24% under the prediction and about 190 uW under the
+856 uW left once the gates' clock pins are counted. The rarely enabled groups
+(the held lane, the header fields and the record builder) reach 88% of their
+prediction. The busier ones fall short in two ways. Their flops lost
+432.8 uW, 86% of the prediction, and their gates and buffers take 92.1 uW,
+because such a gate switches its output and its buffers on every enabled cycle.
+The estimate of about 1 uW a gate came from release 1.2's gates with their enable
+low, so it holds only for the rare groups. The descrambler's fill and distance
+gates and the framer's byte gate save 3.9 to 4.3 uW each, a half to two thirds
+of their prediction, and every gate still saves more than it costs.
 
 Ungated registers
 -----------------
@@ -377,5 +446,4 @@ Sign-off's gate-level simulation (``--only gatesim -j 1``, with ``synth`` set to
 the patched lane's synthesized netlist) passes all 12 runs from three random
 starts and from all ones, in 6 minutes 19 seconds.
 
-Not run: the level proof, layout, and power measured on a release 2.0 layout,
-so the savings above are predictions.
+Not run here: the level proof and the layout.
