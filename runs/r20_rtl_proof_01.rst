@@ -307,7 +307,7 @@ clear, it named all 39 counters.
 Patch revisions
 ---------------
 
-The top patch changed twice while this run was made, and the proof was run on
+The patches changed twice while this run was made, and the proof was run on
 each version of ``eco/r20`` as it was committed.
 
 .. list-table::
