@@ -41,11 +41,15 @@ R20_CAP_LAYER_RC := $(CURDIR)/flow/betio_cap/layer_rc_updated.tcl
 # clock gates placed by their registers and sized for their load ahead of the clock tree
 R20_FLOW_SETTINGS := SCAN_GROUP_BY_GATE=1 CLOCK_GATE_SIZING=1
 
+# The top's north pins keep release 1.2's order on the new outline
+R20_PIN_ORDER_REFERENCE := build/r12/betio_cap/6_final.def
+
 r20_make = $(MAKE) --no-print-directory BUILD=$(R20_FLOW) STAMP_DIR=$(R20_DIR)/stamps \
 	LANE_SOURCES='$(R20_LANE_SOURCES)' CAP_SOURCES='$(R20_CAP_SOURCES)' \
 	ASAP7_DONT_USE="$(ASAP7_DONT_USE) $$(tr "\n" " " < $(ECO_BANNED))" \
 	LANE_LAYOUT_ARGS='RCX_RULES=$(ECO_RULES) LAYER_PARASITICS_FILE=$(ECO_LAYER_RC) $(R20_FLOW_SETTINGS)' \
-	TOP_LAYOUT_ARGS='RCX_RULES=$(ECO_RULES) LAYER_PARASITICS_FILE=$(R20_CAP_LAYER_RC) KIT_LAYER_RC=$(ECO_LAYER_RC) $(R20_FLOW_SETTINGS)' \
+	TOP_LAYOUT_ARGS='RCX_RULES=$(ECO_RULES) LAYER_PARASITICS_FILE=$(R20_CAP_LAYER_RC) KIT_LAYER_RC=$(ECO_LAYER_RC) \
+		$(R20_FLOW_SETTINGS) PIN_ORDER_REFERENCE=$(CURDIR)/$(R20_PIN_ORDER_REFERENCE)' \
 	LANE_VIEWS=$(CURDIR)/$(R20_LANE_VIEWS_DIR) LANE_GDS=$(R20_LANE_RESULTS)/6_final.gds
 
 .PHONY: r20-synth-lane r20-place-lane r20-lane r20-views-lane r20-synth-top r20-place-top r20-grt-top r20-top
@@ -65,13 +69,13 @@ r20-views-lane: r20-lane
 r20-synth-top: $(R20_SOURCES_DONE) $(KIT_UPDATE_FILES)
 	@$(r20_make) synth-top
 
-r20-place-top: r20-views-lane
+r20-place-top: r20-views-lane $(R20_PIN_ORDER_REFERENCE)
 	@$(r20_make) place-top
 
-r20-grt-top: r20-views-lane
+r20-grt-top: r20-views-lane $(R20_PIN_ORDER_REFERENCE)
 	@$(r20_make) grt-top
 
-r20-top: r20-views-lane
+r20-top: r20-views-lane $(R20_PIN_ORDER_REFERENCE)
 	@$(r20_make) final-top
 
 # ----------------------------------------------------------------------------------------------------------------

@@ -97,6 +97,11 @@ foreach chain {1 2} {
     set north [concat $north $chain_ports]
 }
 
+# A new outline keeps a released layout's north pin order
+if {[info exists ::env(PIN_ORDER_REFERENCE)]} {
+    source $::env(TOP_FLOW_DIR)/pin_order_reference.tcl
+}
+
 # Check that every port has a pin, on its edge and in order
 set faults {}
 set placed {}
