@@ -54,7 +54,7 @@ are removed.
      - ``fill && insert[e]``
      - 0 to 0.0015
      - 361.1
-     - 338.7
+     - 338.5
    * - ``u_chien``
      - ``g_bank[0..1].g_entry[0..6].u_value_gate``
      - ``entry_value`` of one entry
@@ -62,7 +62,7 @@ are removed.
      - ``fill && insert[e]``, or the divider writing this entry
      - 0 to 0.0030
      - 180.5
-     - 163.4
+     - 163.1
    * - ``u_chien``
      - ``g_bank[0..1].u_load_gate``
      - ``bank_degree``, ``bank_used``, ``bank_fail``
@@ -70,7 +70,7 @@ are removed.
      - ``load``
      - 0.0020
      - 28.3
-     - 25.6
+     - 25.7
    * - ``u_chien``
      - ``g_bank[0..1].u_fill_gate``
      - ``bank_slot``, ``bank_bad``
@@ -135,7 +135,7 @@ are removed.
      -
      -
      - 680.1
-     - 616.9
+     - 616.6
 
 These 548 flops drew 698.1 uW in release 1.2's sign-off power on the workload
 (``build/r12/so_lane``, by instance), 570.7 uW of it in the Chien search. Once the
@@ -177,17 +177,17 @@ bit that a bank or entry gate reaches pairs with that bank's or entry's word.
      - Gates and their buffers
      - Saving
      - Predicted
-   * - 697.9
-     - 41.7
-     - 39.5
-     - 616.9
+   * - 698.1
+     - 42.0
+     - 39.6
+     - 616.6
      - 680.1
 
-The gates save 616.9 uW, 9% under the 680.1 uW predicted and 3% under the
+The gates save 616.6 uW, 9% under the 680.1 uW predicted and 3% under the
 635 uW left once their own power is counted. The flops fell by 656.2 uW, which
-is 96% of the prediction, and the gates took 39.5 uW against the 45 uW estimated.
+is 96% of the prediction, and the gates took 39.6 uW against the 45 uW estimated.
 None of these gates needed a buffer below it. The Chien search's 32 gates save
-546.5 against 590.4 uW and the key equation's 43.1 against 48.0 uW. The gates
+546.1 against 590.4 uW and the key equation's 43.0 against 48.0 uW. The gates
 that are enabled in about a third of the cycles fall furthest short: the
 gearbox's step gate saves 20.0 against 27.5 uW and the buffer's address gates 3.7
 and 3.6 against 6.7 and 7.5 uW, because each of them draws 2 to 8 uW itself.

@@ -83,7 +83,7 @@ counts are those of the synthesized lane, where the transcoder's unconnected
      - ``word_valid`` and the lane is ``lane`` or ``lane_next``
      - 0.172 each
      - 4 x 68.4
-     - 194.5 (47.6 to 49.7 each)
+     - 194.4 (47.6 to 49.7 each)
    * - ``u_descramble``
      - ``u_held_gate``
      - ``held_lane``, ``block_header``, ``block_uncorrectable``, ``block_lag``
@@ -221,19 +221,19 @@ by name.
      - Predicted
    * - 6 enabled in at most 8% of cycles
      - 389.7
-     - 45.7
-     - 19.4 (9 buffers)
-     - 324.3
+     - 45.8
+     - 19.5 (9 buffers)
+     - 324.4
      - 369.9
    * - 12 enabled in 17% to 34% of cycles
-     - 723.9
+     - 723.8
      - 291.1
-     - 92.1 (18 buffers)
+     - 92.0 (18 buffers)
      - 340.7
      - 504.5
    * - all 18
-     - 1,113.6
-     - 336.8
+     - 1,113.5
+     - 336.9
      - 111.5 (27 buffers)
      - 665.0
      - 874.2
@@ -242,7 +242,7 @@ The gates save 665.0 uW, 24% under the prediction and about 190 uW under the
 856 uW left once the gates' clock pins are counted. The rarely enabled groups
 (the held lane, the header fields and the record builder) reach 88% of their
 prediction. The busier ones fall short in two ways. Their flops lost
-432.8 uW, 86% of the prediction, and their gates and buffers take 92.1 uW,
+432.7 uW, 86% of the prediction, and their gates and buffers take 92.0 uW,
 because such a gate switches its output and its buffers on every enabled cycle.
 The estimate of about 1 uW a gate came from release 1.2's gates with their enable
 low, so it holds only for the rare groups. The descrambler's fill and distance

@@ -64,7 +64,8 @@ synthesized top, where ``w_data[31:16]`` is removed (no field reads it).
      - Flops
      - Enable
      - Duty
-     - Saving (uW)
+     - Predicted (uW)
+     - Measured (uW)
    * - ``u_regs``
      - ``g_lane[0..3].g_counter[0]...u_count_gate``
      - frame counters
@@ -72,6 +73,7 @@ synthesized top, where ``w_data[31:16]`` is removed (no field reads it).
      - step, clear or reset
      - 0.040 to 0.041
      - 158.4
+     - 144.8
    * - ``u_regs``
      - ``g_lane[0..3].g_counter[1]``
      - CRC error counters
@@ -79,6 +81,7 @@ synthesized top, where ``w_data[31:16]`` is removed (no field reads it).
      - step, clear or reset
      - 0.000 to 0.001
      - 165.2
+     - 156.3
    * - ``u_regs``
      - ``g_lane[0..3].g_counter[2]``
      - corrected codeword counters
@@ -86,6 +89,7 @@ synthesized top, where ``w_data[31:16]`` is removed (no field reads it).
      - step, clear or reset
      - 0.002 to 0.003
      - 164.8
+     - 156.6
    * - ``u_regs``
      - ``g_lane[0..3].g_counter[3]``
      - uncorrectable codeword counters
@@ -93,6 +97,7 @@ synthesized top, where ``w_data[31:16]`` is removed (no field reads it).
      - step, clear or reset
      - 0.000
      - 165.2
+     - 161.9
    * - ``u_regs``
      - ``g_lane[0..3].g_counter[4]``
      - corrected symbol counters (3-bit step)
@@ -100,6 +105,7 @@ synthesized top, where ``w_data[31:16]`` is removed (no field reads it).
      - ``step != 0``, clear or reset
      - 0.002 to 0.003
      - 164.8
+     - 154.1
    * - ``u_regs``
      - ``g_lane[0..3].g_counter[5..7]``
      - block error, lock loss and record drop counters
@@ -107,6 +113,7 @@ synthesized top, where ``w_data[31:16]`` is removed (no field reads it).
      - step, clear or reset
      - 0.000
      - 495.6
+     - 472.9
    * - ``u_regs``
      - ``g_trk[0].u_counter.u_count_gate``
      - lookup counter
@@ -114,6 +121,7 @@ synthesized top, where ``w_data[31:16]`` is removed (no field reads it).
      - step, clear or reset
      - 0.161
      - 34.6
+     - 28.5
    * - ``u_regs``
      - ``g_trk[1..4]``
      - opened, closed, evicted and untracked counters
@@ -121,6 +129,7 @@ synthesized top, where ``w_data[31:16]`` is removed (no field reads it).
      - step, clear or reset
      - 0.059, 0.050, 0.000, 0.014
      - 160.1
+     - 146.7
    * - ``u_regs``
      - ``u_out_records``, ``u_out_filtered``
      - sent and filtered record counters
@@ -128,6 +137,7 @@ synthesized top, where ``w_data[31:16]`` is removed (no field reads it).
      - step, clear or reset
      - 0.161, 0.000
      - 75.9
+     - 68.3
    * - ``u_regs``
      - ``u_config_gate``
      - ``capture_enable``, ``track_enable``, ``lane_enable``,
@@ -137,6 +147,7 @@ synthesized top, where ``w_data[31:16]`` is removed (no field reads it).
      - ``!axi_rst_n || write_now``
      - 0.017
      - 15.9
+     - 14.9
    * - ``u_regs``
      - ``u_aw_gate``
      - ``aw_word``
@@ -144,6 +155,7 @@ synthesized top, where ``w_data[31:16]`` is removed (no field reads it).
      - ``aw_take``
      - 0.016
      - 6.3
+     - 5.9
    * - ``u_regs``
      - ``u_w_gate``
      - ``w_data``, ``w_strb``
@@ -151,6 +163,7 @@ synthesized top, where ``w_data[31:16]`` is removed (no field reads it).
      - ``w_take``
      - 0.016
      - 11.4
+     - 10.8
    * - ``u_regs``
      - ``u_ar_gate``
      - ``ar_word``
@@ -158,6 +171,7 @@ synthesized top, where ``w_data[31:16]`` is removed (no field reads it).
      - ``ar_take``
      - 0.060
      - 6.1
+     - 5.3
    * - ``u_regs``
      - ``u_rdata_gate``
      - ``s_axi_rdata``
@@ -165,6 +179,7 @@ synthesized top, where ``w_data[31:16]`` is removed (no field reads it).
      - ``read_now``
      - 0.060
      - 19.4
+     - 17.6
    * - ``u_merge``
      - ``g_lane[0..3].u_stamp_gate``
      - ``landed_stamp``, 64 bits each
@@ -172,6 +187,7 @@ synthesized top, where ``w_data[31:16]`` is removed (no field reads it).
      - ``(issue_now && eligible[lane]) || (stamp_landing[lane] && write_at_head[lane])``
      - 0.049 to 0.057
      - 313.0
+     - 273.1
    * - ``u_merge``
      - ``u_flight_gate``
      - ``flight_lane``, ``flight_slot``
@@ -179,6 +195,7 @@ synthesized top, where ``w_data[31:16]`` is removed (no field reads it).
      - ``issue_valid``
      - 0.161
      - 26.0
+     - 22.5
    * - ``u_tracker``
      - ``u_request_gate``
      - ``request_key``, ``request_index``, ``request_stamp``,
@@ -187,6 +204,7 @@ synthesized top, where ``w_data[31:16]`` is removed (no field reads it).
      - ``lookup_valid``
      - 0.161
      - 135.3
+     - 110.9
    * - ``u_tracker``
      - ``u_clear_gate``
      - ``clearing``, ``clear_address``
@@ -194,6 +212,7 @@ synthesized top, where ``w_data[31:16]`` is removed (no field reads it).
      - ``!rst_n || clearing``
      - 0.016
      - 11.4
+     - 10.8
    * - total
      - 51 gates
      -
@@ -201,6 +220,7 @@ synthesized top, where ``w_data[31:16]`` is removed (no field reads it).
      -
      -
      - 2,128.8
+     - 1,961.7
 
 These flops drew 2,188.7 uW in release 1.2's sign-off power on the workload
 (``build/r12/so_cap``, by instance), of which the 1,248 counter flops drew
@@ -242,6 +262,74 @@ each enable pin these setup slacks with ideal clocks:
    * - configuration, read data
      - +1,396.1
      - the AXI reset synchronizer, ``s_axi_rvalid``
+
+Measured saving
+---------------
+
+The measured column comes from ``make r20-gate-savings`` (``scripts/gate_savings``),
+which compares the release 2.0 top's sign-off run (``build/r20/so_cap``,
+``betio_cap_r20``, 102.03 mW) with release 1.2's (``build/r12/so_cap``,
+112.70 mW), both on the workload at TT, instance by instance. Each new gate's
+flops are found by tracing its output through the clock tree's buffers and
+inverters to flop clock pins. The saving is their power in release 1.2, less
+their power in release 2.0, less the gate and the buffers below it. Release 1.2's
+tree buffers that drove these flops are not credited. The signed-off netlist has
+one stamp gate for each lane, as in the table. All 7,989 of the top's own flops
+pair with release 1.2's, 7,733 by name and the 256 bits of the merge's landed
+stamps, which release 2.0 packs into one vector, by their bit in it. Each stamp
+gate reaches exactly its own lane's 64 bits.
+
+.. list-table:: The 51 gates of this record (uW)
+   :header-rows: 1
+
+   * - Gates
+     - Flops in release 1.2
+     - Flops in release 2.0
+     - Gates and their buffers
+     - Saving
+     - Predicted
+   * - 39 event counters
+     - 1,596.9
+     - 31.3
+     - 75.7 (8 buffers)
+     - 1,490.0
+     - 1,584.6
+   * - 5 configuration and AXI
+     - 61.3
+     - 2.8
+     - 3.9 (6 buffers)
+     - 54.5
+     - 59.1
+   * - 7 merge and tracker
+     - 530.5
+     - 69.8
+     - 43.5 (29 buffers)
+     - 417.2
+     - 485.7
+   * - all 51
+     - 2,188.7
+     - 103.9
+     - 123.1 (43 buffers)
+     - 1,961.7
+     - 2,128.8
+
+The gates save 1,961.7 uW, 8% under the 2,128.8 uW predicted before their own
+power and 4% under the 2.05 mW expected after it. The flops fell by 2,084.8 uW,
+98% of the prediction, so the duties hold. The gates and the 43 buffers below
+them take 123.1 uW, above the 50 to 100 uW expected for the gates alone. Of the
+167 uW shortfall, 94.6 uW is in the counters, whose flops fell as predicted and
+whose gates draw 0.7 to 5.0 uW each, 1.9 uW on average. The merge and the
+tracker account for 68.5 uW. The four stamp gates save 273.1 against 313.0 uW,
+each driving its 64 flops through six buffers, with 5.4 to 6.8 uW in each gate
+and its buffers. The request gate saves 110.9 against 135.3 uW, its flops
+keeping 37.1 uW at a duty of 0.161. Every gate saves more than it costs.
+
+At the level, sign-off's registers part falls from 4.841 to 2.788 mW and its
+clock network part from 3.623 to 3.018 mW. The gated flops fell by 2.085 mW,
+and the other flops rose by 0.031 mW. The clock network falls by 0.605 mW with the
+new gates and their buffers in it (0.123 mW), and this measure credits none of
+that fall to the gates, although 1,757 fewer flops on the free-running tree are
+likely part of it.
 
 Ungated registers
 -----------------
@@ -400,5 +488,5 @@ counters' 31-bit carry (``count[1]`` to ``count[31]``) and the merge's snapshot
 compare, as in release 1.2. The logic area falls by only 20 um², because the
 counters had no load multiplexer to remove.
 
-Not run: sign-off's gate-level simulation, the level proof, layout, and power
-measured on a release 2.0 layout, so the savings above are predictions.
+Not run here: sign-off's gate-level simulation, the level proof and the
+layout.
