@@ -184,7 +184,8 @@ def main():
                             "no flop found below the gate u_unit.u_count_gate.u_icg"))
 
     folder = copy_run(after, "clock_into_logic", args.out)
-    edit(os.path.join(folder, "layout", "final.v"), lambda text: text.replace("(.A(rst_n),\n    .B", "(.A(_00010_),\n    .B"))
+    edit(os.path.join(folder, "layout", "final.v"),
+         lambda text: text.replace("(.A(rst_n),\n    .B", "(.A(_00010_),\n    .B"))
     results.append(run_case("clock_into_logic", before, folder, 1, "neither a flop's clock nor a buffer"))
 
     folder = copy_run(after, "unpaired_flop", args.out)
