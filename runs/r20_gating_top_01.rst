@@ -273,7 +273,7 @@ which compares the release 2.0 top's sign-off run (``build/r20/so_cap``,
 flops are found by tracing its output through the clock tree's buffers and
 inverters to flop clock pins. The saving is their power in release 1.2, less
 their power in release 2.0, less the gate and the buffers below it. Release 1.2's
-tree buffers that drove these flops are not credited. The signed-off netlist has
+tree buffers that drove these flops are not credited. The netlist of that run has
 one stamp gate for each lane, as in the table. All 7,989 of the top's own flops
 pair with release 1.2's, 7,733 by name and the 256 bits of the merge's landed
 stamps, which release 2.0 packs into one vector, by their bit in it. Each stamp
