@@ -208,6 +208,7 @@ include mk/r12.mk
 include mk/r20.mk
 include mk/gate_duty.mk
 include mk/r20_proofs.mk
+include mk/r20_savings.mk
 include mk/power.mk
 
 include mk/signoff.mk
