@@ -1,0 +1,79 @@
+#!/usr/bin/env python3
+# Release 2.0 gate tie check on good and broken inputs
+
+import argparse
+import os
+import re
+import shutil
+import subprocess
+import sys
+
+PROJECT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
+SCRIPT = os.path.join(PROJECT, "scripts", "r20_gate_mutants")
+SOURCE = "build/r20/src"
+
+
+def progress(text):
+    print(text, flush=True)
+
+
+def run(out, *words):
+    command = [SCRIPT, "--level", "lane", "--ties", "1", "--jobs", "2", "--out", out] + list(words)
+    result = subprocess.run(command, cwd=PROJECT, capture_output=True, text=True)
+    return result.returncode, result.stdout + result.stderr
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Check the release 2.0 gate tie check on good and broken inputs")
+    parser.add_argument("--out", required=True)
+    arguments = parser.parse_args()
+    out = os.path.join(PROJECT, arguments.out)
+    os.makedirs(out, exist_ok=True)
+    empty = os.path.join(out, "no_answers.txt")
+    open(empty, "w").close()
+    failures = []
+
+    def expect(title, status, text, code, pattern):
+        last = text.strip().splitlines()[-1] if text.strip() else "(no output)"
+        good = status == code and re.search(pattern, text, re.M)
+        progress("%-60s exit %d, %s" % (title, status, "as expected" if good else "NOT AS EXPECTED"))
+        progress("  " + last)
+        if not good:
+            failures.append(title)
+
+    # Catch the record FIFO's send gate held open by the added bench alone
+    status, text = run(os.path.join(out, "send_gate"), "u_fifo.u_send_gate")
+    expect("send gate held open", status, text, 0, r"caught by rec_hold")
+
+    # Fail on a survivor that no answer names
+    status, text = run(os.path.join(out, "no_answer"), "--answers", empty, "u_keyeq.u_norm_gate")
+    expect("norm gate held open, no answers", status, text, 1, r"^R20 GATE MUTANTS FAIL: .*u_keyeq\.u_norm_gate")
+
+    # Refuse a copy whose own RTL fails a bench: the send gate already held open in the release
+    broken = os.path.join(out, "broken_src")
+    shutil.rmtree(broken, ignore_errors=True)
+    shutil.copytree(os.path.join(PROJECT, SOURCE), broken)
+    path = os.path.join(broken, "rtl", "lane", "rec_fifo.sv")
+    text = open(path).read()
+    held = re.sub(r"(clock_gate u_send_gate \(.*?\.enable\s*\()issued(\))", r"\g<1>1'b1\g<2>", text, flags=re.S)
+    if held == text:
+        progress("R20 GATE MUTANTS TEST CANNOT RUN: no send gate in %s" % path)
+        return 2
+    open(path, "w").write(held)
+    source_dir = os.path.relpath(broken, PROJECT)
+    status, text = run(os.path.join(out, "broken"), "--source", source_dir, "u_keyeq.u_norm_gate")
+    expect("copy with the send gate already open", status, text, 2, r"CANNOT RUN: lane: the copy as built fails")
+
+    # Refuse a missing copy
+    status, text = run(os.path.join(out, "missing"), "--source", "build/r20/no_such_copy")
+    expect("missing copy", status, text, 2, r"CANNOT RUN: no patched copy")
+
+    if failures:
+        print("R20 GATE MUTANTS TEST FAIL: %s" % ", ".join(failures))
+        return 1
+    print("R20 GATE MUTANTS TEST PASS: 4 cases")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
