@@ -28,13 +28,27 @@ first in the block. The enables are:
   ``ar_take``, ``read_now``), on ``axi_clk``.
 - Each lane's ``landed_stamp`` in the merge is clocked when the head issues or
   its stamp word lands at the head. The block then only chooses between the
-  following slot's word and the incoming word.
+  following slot's word and the incoming word. The array is declared packed
+  (``logic [0:3][63:0]``), indexed as before.
 - The merge's queue of records in the tracker (``flight_lane``,
   ``flight_slot``) is clocked on ``issue_valid``. The write pointer still
   selects the entry, since one entry alone holds 6 flops.
 - The tracker's request registers (key, set, stamp and frame class) are
   clocked on ``lookup_valid``. Its clear state (``clearing``,
   ``clear_address``) is clocked in reset and while clearing.
+
+The stamp array was first left unpacked. Its four words on four clocks then
+made a memory with four write clocks, which Yosys's ``memory_map`` refuses, and
+sign-off reads the RTL through it for the mutant proofs and the ``rtl`` check.
+The mutant run could not model the top (``Not mapping memory
+\u_merge.landed_stamp ... write clock 2 is incompatible with other clocks``),
+tried no survivor for equivalence, and release 1.2's proved control mutant 105
+fell back to a survivor. A single shared gate for the four lanes was tried next.
+It keeps the array on one clock but saves 262 uW where four gates save 313 uW,
+so the four gates stay with the packed array, which every reader takes as
+registers. In the netlist these flops are now named by the packed bit
+(``landed_stamp[0]`` to ``landed_stamp[255]``, lane 3 in the lowest bits)
+instead of ``landed_stamp[lane][bit]``.
 
 Splitting each counter's upper bits onto a second gate driven by the carry was
 not done. The busiest counters (lookups and sent records) step in 16% of
@@ -432,11 +446,76 @@ counter clear and the core reset in mid-traffic are checked by ``+test=axi``,
 ``+test=core_reset`` and ``+test=core_reset_axi``. A copy whose counter enable
 drops the clear fails ``+test=axi``, one that drops the reset fails
 ``+test=core_reset`` and ``+test=core_reset_axi``, and one whose stamp enable
-drops the landing term fails all 12 runs on the merge's stamp assertion.
+drops the landing term fails all 12 runs on the merge's assertion that the
+landed stamp equals the head slot's stamp word.
 
 ``signoff run CONFIG --only bench,coverage,mutants -j 2`` was also run with a
 configuration and design description that differ from ``betio_cap_r20`` only in
-pointing at the copy with this patch alone. Bench and coverage pass.
+pointing at the copy with this patch alone (28 minutes). All three pass with
+release 1.2's figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Release 1.2
+     - With this patch
+   * - coverage, lines
+     - 96.43%
+     - 96.42%
+   * - coverage, branches
+     - 98.24%
+     - 98.19%
+   * - mutants caught, all (bar 26 of 30)
+     - 28
+     - 28
+   * - mutants caught, control (bar 14 of 20)
+     - 18
+     - 18
+
+No top line is left uncovered in either. The survivors are release 1.2's four
+(22, a counter's bit 30 that no bench reaches, 24, ``test_mode`` stuck at 1 on a
+lane gate, and the lane's 100 and 107), and mutant 105 is again proved
+equivalent. No mutant of the draw falls on a new gate's enable.
+
+Each kind of gate was also tied open (enable 1'b1) in a copy and run on the 12
+locked cases and on the AXI bench ``tests/r20/betio_cap_axi_hold_tb.sv``, whose
+buses move after each handshake and whose read response is left waiting:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate tied open
+     - Locked cases failing
+     - AXI bench
+   * - the 39 counters
+     - none
+     - not run
+   * - configuration
+     - ``axi_reset``
+     - fails
+   * - write address, write data, read address, read data
+     - none
+     - fails
+   * - merge stamps
+     - all 12
+     - not run
+   * - flight queue
+     - none
+     - not run
+   * - tracker request
+     - 9 of 12
+     - not run
+   * - tracker clear
+     - none
+     - not run
+
+The counters, the flight queue and the clear state pass every bench when tied
+open. The counters then load their own value, the queue writes only its free
+entry, and the clear address counts on where the banks read it only while
+clearing. These three are answered by the proofs listed in
+``formal/r20_gates/answers.txt``. The AXI bench passes on
+the patch itself.
 
 Each changed unit was proved equal to release 1.2's, register by register, in
 Yosys (``read_slang``, ``equiv_make``, ``equiv_simple -seq 2``,
@@ -445,12 +524,14 @@ a load enable of its registers as ``scripts/mutant_proof`` does, ``test_mode``
 held low, and every input, reset and the clear free. The tracker's banks were
 cut out, their outputs free inputs in both copies. All three proofs pass:
 ``axi_regs`` with its 39 counters (5,500 matched signals), ``rec_merge``
-(8,616) and ``xt_tracker`` (1,254). The proof fails with 2,496 unproven signals
+(8,616) and ``xt_tracker`` (1,254). For ``rec_merge`` the release 1.2 copy's
+``landed_stamp`` is declared packed alike, so that its 256 bits pair by name.
+The proof fails with 2,496 unproven signals
 when the counter enable drops the clear, and again when it drops the reset, with
 256 when the stamp enable drops the landing term, with 9 when the clear gate
 drops ``!rst_n``, and with 25 when the configuration gate drops ``!axi_rst_n``.
-This proof was run on unit copies before the patch was taken and is not a make
-target. The level's proof against release 1.2 is the release's check and was not
+This proof was run on unit copies of each version of the patch and is not a
+make target. The level's proof against release 1.2 is the release's check and was not
 run here.
 
 The top was synthesized with the project's synthesis script, the release 1.2
