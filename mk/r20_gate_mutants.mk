@@ -1,6 +1,6 @@
 # Release 2.0 clock gate enables stuck at 1 and at 0
 
-R20_GATE_MUTANTS_DIR := $(R20_DIR)/gate_mutants
+R20_GATE_MUTANTS_DIR = $(R20_DIR)/gate_mutants
 R20_GATE_THREADS ?= 6
 
 .PHONY: r20-gate-proofs r20-gate-mutants test-r20-gate-mutants

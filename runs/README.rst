@@ -328,6 +328,16 @@ the macros.
      - not a layout run
      - not a layout run
      - not a layout run
+   * - `r20_gate_mutants_01 <r20_gate_mutants_01.rst>`_
+     - both, release 2.0
+     - 9dcb629 (eco/r20 of 01b1f01)
+     - every gate release 2.0 adds tied to 1 and to 0, 214 copies on the locked benches: every tie to 0 caught, ties to 1 caught by two added benches or proved harmless, five open
+     - not a layout run
+     - not a layout run
+     - not a layout run
+     - not a layout run
+     - not a layout run
+     - not a layout run
 
 A new record is named after its level, its last stage and a running number, and
 gives the commit that the run was made on. When the tree held changes that were
