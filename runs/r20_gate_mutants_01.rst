@@ -31,7 +31,11 @@ first run that fails. A copy that passes them all then runs its level's added
 bench. Before any tie, the patched copy itself must pass every run and its
 level's added bench, or the check cannot run. The script exits 1 for a survivor that
 ``formal/r20_gates/answers.txt`` does not answer, and prints OPEN, exit 0, when
-only survivors listed there as open remain.
+only survivors listed there as open remain. ``make test-r20-gate-mutants`` (1 min
+40 s) sees the check pass on the FIFO's send gate held open, fail on the norm
+gate held open with no answers, refuse a copy whose own RTL fails the added
+bench and refuse a missing copy, and runs each proof on a copy where it must
+fail.
 
 .. list-table::
    :header-rows: 1
