@@ -1,0 +1,64 @@
+# Release 2.0 mutant survivors
+
+R20_MUTANT_PROOF_DIR := $(R20_DIR)/mutant_proofs
+
+# Survivors of the release 2.0 draws at both levels, each proved invisible at the outputs of its scope
+R20_MUTANT_PROOFS := r20_buffer_upper_read r20_counter_high_carry r20_transcode_step_reset \
+	r20_chien_root_reset_pair r20_header_second_falling
+
+# Copies close to those survivors that must differ
+R20_MUTANT_VARIANTS := r20_header_first_falling r20_buffer_lower_unread r20_transcode_active_reset \
+	r20_chien_idle_take_pair
+
+.PHONY: r20-mutant-proofs test-r20-mutant-proofs
+
+R20_INVERT_SECOND_GATE := -e '/u_second_gate (/,/);/s/\.clk       (clk),/.clk       (~clk),/'
+
+# Stage in $(1) the header beside a copy whose second gate takes the inverted clock ($(2) = inverted) or the
+# plain one ($(2) = plain), with the gate cell's latch
+define stage_falling_capture
+	@command -v sby >/dev/null && command -v yices-smt2 >/dev/null || { echo "SymbiYosys and Yices are needed"; exit 1; }
+	@rm -rf $(1)
+	@mkdir -p $(1)
+	@cp formal/r20_survivors/header_falling_pair.sv formal/r20_survivors/header_falling.sby \
+		formal/sram_gating/ICGx1_ASAP7_75t_R.sv $(R20_SOURCE_DIR)/rtl/common/clock_gate.sv \
+		$(R20_SOURCE_DIR)/rtl/lane/fc_header.sv $(1)/
+	@sed -e 's/\<fc_header\>/fc_header_falling/' $(if $(filter inverted,$(2)),$(R20_INVERT_SECOND_GATE)) \
+		$(R20_SOURCE_DIR)/rtl/lane/fc_header.sv > $(1)/fc_header_falling.sv
+	@changed=$$(diff $(1)/fc_header.sv $(1)/fc_header_falling.sv | grep -c '^>'); \
+	expected=$(if $(filter inverted,$(2)),2,1); \
+	[ $$changed = $$expected ] || { echo "The falling copy changes $$changed lines of fc_header.sv, not $$expected"; exit 1; }
+endef
+
+# Run the staged proof in $(1), which must end as $(2) (PASS or FAIL)
+define run_falling_capture
+	@start=$$(date +%s); \
+	( cd $(1) && sby -f header_falling.sby > sby.log 2>&1 ); \
+	seconds=$$(( $$(date +%s) - start )); \
+	status=$$(sed -n 's/.*DONE (\([A-Z]*\).*/\1/p' $(1)/sby.log); \
+	failed=$$(grep -m 1 -o "failed assertion .*" $(1)/sby.log | sed 's/.* at //'); \
+	if [ "$$status" != "$(2)" ]; then \
+		tail -n 20 $(1)/sby.log; \
+		echo "header_falling: ended as $${status:-no verdict}, not $(2), in $$seconds s (see $(1)/sby.log)"; \
+		exit 1; \
+	elif [ "$(2)" = PASS ]; then \
+		echo "header_falling: the inverted gate's fields equal the RTL's while the clock is high and the loaded value while it is low, by k-induction, $$seconds s"; \
+	else \
+		echo "header_falling: fails as it must, at $$failed, $$seconds s"; \
+	fi
+endef
+
+# The zero-delay proofs, then the inverted clock of survivor 12 taken edge by edge
+r20-mutant-proofs: $(R20_SOURCES_DONE)
+	scripts/mutant_proof --out $(R20_MUTANT_PROOF_DIR) --r20-sources $(R20_SOURCE_DIR) $(R20_MUTANT_PROOFS)
+	@echo "Survivor 12 edge by edge in $(R20_MUTANT_PROOF_DIR)/header_falling"
+	$(call stage_falling_capture,$(R20_MUTANT_PROOF_DIR)/header_falling,inverted)
+	$(call run_falling_capture,$(R20_MUTANT_PROOF_DIR)/header_falling,PASS)
+
+# The variants, which every proof must find different, and the edge-by-edge proof on a copy whose second
+# gate keeps the plain clock, which must fail
+test-r20-mutant-proofs: $(R20_SOURCES_DONE)
+	scripts/mutant_proof --out $(R20_MUTANT_PROOF_DIR) --r20-sources $(R20_SOURCE_DIR) $(R20_MUTANT_VARIANTS)
+	@echo "Edge by edge on the plain clock in $(R20_MUTANT_PROOF_DIR)/header_plain"
+	$(call stage_falling_capture,$(R20_MUTANT_PROOF_DIR)/header_plain,plain)
+	$(call run_falling_capture,$(R20_MUTANT_PROOF_DIR)/header_plain,FAIL)
