@@ -1,7 +1,7 @@
 # Release run: both levels rebuilt to GDS, signed off and checked by the project's own scripts, then the kit
-# update's ECO of both levels, signed off and checked the same way, the hand-off views of both kits, and release
-# 1.1's ECO of the lane with the sign-off of both levels on it, and release 1.2's ECO of both levels with their
-# sign-off
+# update's ECO of both levels, signed off and checked the same way, and release 2.0, built again from its RTL on
+# the updated kit beside the ECO chain, with the sign-off of both levels. Releases 1.1 and 1.2, which release 2.0
+# supersedes, keep a run of their own (make signoff-r12).
 
 SIGNOFF_STEP_DIR := build/signoff_steps
 SIGNOFF_JOBS ?= 6
@@ -19,20 +19,33 @@ R11_STEPS := r11-sources r11-cases r11-eco-lane r11-equiv-lane r11-top-gds r11-l
 	r11-layout-sims r11-timing handoff-r11
 R12_STEPS := r12-sources r12-eco-lane r12-equiv-lane r12-eco-top r12-equiv-top r12-lane-signoff r12-top-signoff \
 	r12-checks r12-layout-sims r12-timing r12-power handoff-r12
-SIGNOFF_STEPS := $(RELEASED_STEPS) $(ECO_STEPS) $(R11_STEPS) $(R12_STEPS)
+# Release 2.0 keeps release 1.2's ports and pin order, so release 1.2's ECO databases are rebuilt as its reference
+R20_REFERENCE_STEPS := r11-sources r11-eco-lane r12-sources r12-eco-lane r12-eco-top
+R20_STEPS := $(R20_REFERENCE_STEPS) r20-sources r20-rtl-proof r20-lane-layout r20-top-layout r20-equiv-lane r20-equiv-top r20-lane-signoff \
+	r20-top-signoff r20-checks r20-layout-sims r20-timing r20-power handoff-r20
+SIGNOFF_STEPS := $(RELEASED_STEPS) $(ECO_STEPS) $(R20_STEPS)
+SUPERSEDED_STEPS := $(RELEASED_STEPS) $(ECO_STEPS) $(R11_STEPS) $(R12_STEPS)
+ALL_STEPS := $(sort $(SIGNOFF_STEPS) $(SUPERSEDED_STEPS))
 
-.PHONY: signoff signoff-steps test-signoff-steps $(addprefix step-,$(SIGNOFF_STEPS))
+.PHONY: signoff signoff-r12 signoff-steps signoff-r12-steps test-signoff-steps $(addprefix step-,$(ALL_STEPS))
 
 # Run every step that its inputs allow, then judge them all. A step whose inputs failed counts as not run.
+release_run = rm -rf $(SIGNOFF_STEP_DIR) && mkdir -p $(SIGNOFF_STEP_DIR) && \
+	echo "Release run on $$(git rev-parse --short HEAD 2>/dev/null || echo 'an unversioned tree'), $$(nproc) cores" && \
+	started=$$(date +%s); \
+	$(MAKE) --no-print-directory --keep-going -j $(SIGNOFF_JOBS) $(1); \
+	scripts/step_verdict --name $(2) --wall $$(( $$(date +%s) - started )) $(SIGNOFF_STEP_DIR) $(3)
+
 signoff:
-	@rm -rf $(SIGNOFF_STEP_DIR)
-	@mkdir -p $(SIGNOFF_STEP_DIR)
-	@echo "Release run on $$(git rev-parse --short HEAD 2>/dev/null || echo 'an unversioned tree'), $$(nproc) cores"
-	@started=$$(date +%s); \
-	$(MAKE) --no-print-directory --keep-going -j $(SIGNOFF_JOBS) signoff-steps; \
-	scripts/step_verdict --name signoff --wall $$(( $$(date +%s) - started )) $(SIGNOFF_STEP_DIR) $(SIGNOFF_STEPS)
+	@$(call release_run,signoff-steps,signoff,$(SIGNOFF_STEPS))
 
 signoff-steps: $(addprefix step-,$(SIGNOFF_STEPS))
+
+# Releases 1.0, the kit update, 1.1 and 1.2, as release run 03 signed them off
+signoff-r12:
+	@$(call release_run,signoff-r12-steps,signoff-r12,$(SUPERSEDED_STEPS))
+
+signoff-r12-steps: $(addprefix step-,$(SUPERSEDED_STEPS))
 
 step = scripts/run_step $(1) $(SIGNOFF_STEP_DIR) $(2)
 sub_make = $(MAKE) --no-print-directory
@@ -214,6 +227,51 @@ step-r12-power: step-r11-lane-signoff step-r11-top-signoff step-r12-lane-signoff
 
 step-handoff-r12: step-r12-eco-top
 	@$(call step,handoff-r12,$(sub_make) handoff-r12)
+
+# ----------------------------------------------------------------------------------------------------------------
+# Release 2.0, a new layout of both levels from its RTL under the updated kit, beside the kit update's ECOs. Its
+# top sign-off waits for the kit update's, one top run at a time.
+
+step-r20-sources: step-kit-update
+	@$(call step,r20-sources,$(sub_make) r20-sources)
+
+step-r20-rtl-proof: step-r20-sources step-r12-sources
+	@$(call step,r20-rtl-proof,$(sub_make) r20-rtl-proof test-r20-rtl-proof)
+
+step-r20-lane-layout: step-r20-sources
+	@$(call step,r20-lane-layout,$(sub_make) THREADS=$(LAYOUT_THREADS) r20-lane r20-views-lane)
+
+step-r20-top-layout: step-r20-lane-layout step-r12-eco-top
+	@$(call step,r20-top-layout,$(sub_make) THREADS=$(LAYOUT_THREADS) r20-top)
+
+step-r20-equiv-lane: step-r20-lane-layout
+	@$(call step,r20-equiv-lane,$(sub_make) THREADS=$(ECO_THREADS) r20-equiv-lane)
+
+step-r20-equiv-top: step-r20-top-layout
+	@$(call step,r20-equiv-top,$(sub_make) THREADS=$(ECO_THREADS) r20-equiv-top)
+
+step-r20-lane-signoff: step-r20-lane-layout step-r12-eco-lane
+	@$(call step,r20-lane-signoff,signoff run signoff/betio_lane_r20.toml \
+		-j $(LANE_SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(R20_LANE_SIGNOFF_DIR))
+
+step-r20-top-signoff: step-r20-top-layout step-r20-lane-signoff step-eco-top-signoff
+	@$(call step,r20-top-signoff,signoff run signoff/betio_cap_r20.toml \
+		-j $(CAP_SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(R20_CAP_SIGNOFF_DIR))
+
+step-r20-checks: step-r20-top-layout
+	@$(call step,r20-checks,$(sub_make) r20-checks)
+
+step-r20-layout-sims: step-r20-top-layout
+	@$(call step,r20-layout-sims,$(sub_make) r20-checks-sim)
+
+step-r20-timing: step-r20-lane-signoff step-r20-top-signoff
+	@$(call step,r20-timing,$(sub_make) r20-checks-timing)
+
+step-r20-power: step-r20-lane-signoff step-r20-top-signoff
+	@$(call step,r20-power,$(sub_make) r20-power-parts)
+
+step-handoff-r20: step-r20-top-layout
+	@$(call step,handoff-r20,$(sub_make) handoff-r20)
 
 # The step runner and verdict on passing, failing, missing and unreadable steps
 test-signoff-steps:
