@@ -339,6 +339,17 @@ the macros.
      - not a layout run
      - not a layout run
 
+   * - `r20_layout_01 <r20_layout_01.rst>`_
+     - both, release 2.0
+     - 01b1f01 (lane), e894a0d (top)
+     - both levels to GDS from the release 2.0 RTL under the updated kit; lane signed off, the top's first layout failing only ``frozen`` on 16 north pins, mended by keeping release 1.2's pin order
+     - +104.3 (lane), +53.1 (top, flow)
+     - 0
+     - +12.9 (lane)
+     - 0
+     - 0
+     - 3,654 (lane, sign-off's cell area)
+
 A new record is named after its level, its last stage and a running number, and
 gives the commit that the run was made on. When the tree held changes that were
 not committed, the record says which files they were.
