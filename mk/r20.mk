@@ -142,3 +142,9 @@ r20-supply-points-top:
 r20-power-parts:
 	scripts/power_parts $(R20_LANE_SIGNOFF_DIR) --level lane
 	scripts/power_parts $(R20_CAP_SIGNOFF_DIR) --level top
+
+# The routed picture of the release 2.0 tile, the one in doc/
+.PHONY: r20-picture-top
+r20-picture-top:
+	$(call routed_picture,$(R20_CAP_RESULTS)/6_final.def,$(CURDIR)/$(R20_LANE_VIEWS_DIR)/betio_lane.lef,$(R20_CAP_DIR)/betio_cap_routed.png,$(R20_CAP_DIR)/picture_routed.log)
+	@echo "Picture: $(R20_CAP_DIR)/betio_cap_routed.png"
