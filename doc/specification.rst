@@ -778,6 +778,210 @@ tile's from 186.6 to 112.7 mW, almost all of it at the SRAM clock pins.
 These figures are estimates, because the kit's SRAM models give their dynamic
 power only as an energy for each clock edge.
 
+Release 2.0
+-----------
+
+Release 2.0 gates the clocks of registers that are written rarely, to save
+power. Most of the logic's power in release 1.2 is drawn at the clock pins of
+registers that are clocked in every cycle and seldom take a new value. Because
+gating changes the clock trees and the cell area, release 2.0 is a new
+implementation of both levels from its RTL on the updated kit, not an ECO.
+
+A register group is gated when its registers share their write conditions, it
+is written in under half of the workload's cycles and it holds at least 8
+flops. Its gate is a ``clock_gate`` whose enable is high in every cycle in which
+release 1.2 writes any register of the group, synchronous reset and clear
+included. The gated block then assigns on every edge of its gated clock, and
+the hold multiplexer is gone. An event counter, for example, is enabled on a
+step, the counter clear or the core reset. A clear lasts one cycle and seldom
+meets a step, so a counter enabled on its step alone would keep its count. Where
+a block has a synchronous reset, its reset branch stays first. No register is
+added or removed and every register keeps release 1.2's name, so every port and
+every register holds release 1.2's value in every cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Unit
+     - Gates
+     - Flops
+     - Enabled on
+   * - Lane
+     - ``u_chien``
+     - 32
+     - 458
+     - Each entry on a fill that inserts into it, and its value also on the
+       divider's write. Each bank's fields on a load, its slot pointer on a
+       load or a fill.
+   * - Lane
+     - ``u_keyeq``
+     - 3
+     - 39
+     - Each group on the step of the sequence that writes it
+   * - Lane
+     - ``u_buffer``, ``u_gearbox``
+     - 3
+     - 51
+     - An address step or an emitted word, or the reset
+   * - Lane
+     - ``u_descramble``
+     - 8
+     - 401
+     - A word taken or valid, with the reset for the fill and distance. A
+       word for its own assembly lane. A complete block.
+   * - Lane
+     - ``u_transcode``, ``u_framer``, ``u_crc``
+     - 4
+     - 121
+     - An emitted block, a valid block, a frame's opening or continuing
+       block, a CRC feed
+   * - Lane
+     - ``u_header``, ``u_builder``, ``u_fifo``
+     - 6
+     - 303
+     - A frame's opening and each header capture, an accepted record, a word
+       sent
+   * - Top
+     - ``u_regs``
+     - 44
+     - 1,343
+     - Each of the 39 counters on its step, the clear or the core reset. The
+       configuration on the AXI reset or a write, and the AXI address, data
+       and read data registers on their handshakes.
+   * - Top
+     - ``u_merge``
+     - 5
+     - 280
+     - Each lane's landed stamp when its head issues or its stamp lands at
+       the head. The queue of records in the tracker on an issue.
+   * - Top
+     - ``u_tracker``
+     - 2
+     - 134
+     - The request on a lookup, the clear state in reset and while clearing
+
+That makes 56 gates over 1,373 flops in each lane and 51 over 1,757 at the top.
+The configuration and AXI registers are on ``axi_clk``, all others on ``clk``.
+Registers that load in every cycle stay ungated however rarely their value
+changes, because their gate would be open in every cycle. These are the band
+stages, the time-bus copies, the merge's time-bus delay line, the tracker
+banks' compare keys, and in the lane the search, divider and fold stages.
+Groups of fewer than 8 flops and single flops on their own conditions stay
+ungated too. The gating records list every ungated register that changes in
+under 5% of the workload's cycles, with the reason it stays
+(``runs/r20_gating_lane_fec_01.rst``, ``runs/r20_gating_lane_pcs_01.rst`` and
+``runs/r20_gating_top_01.rst``).
+
+The Chien search's bank fields and entries and the merge's landed stamps are
+written on one gated clock for each word. They are declared as packed vectors
+in the word order of the former arrays, so that every RTL reader takes them as
+registers, and their flops are named by their bit in the vector.
+
+Each new gate takes ``test_mode`` on its test input, like every other gate.
+``betio_lane`` now passes ``test_mode`` down to its PCS, frame and record units,
+and ``betio_cap`` to its register block. In test every gate is open, so a gated
+register loads its D input on every capture edge, where release 1.2 held it
+through its multiplexer. Scan capture therefore differs from release 1.2's by
+design, and function does not, because ``test_mode`` is low in operation.
+
+Layout
+~~~~~~
+
+Both levels are built from synthesis to GDS with the kit update's banned cells
+in the don't-use list of synthesis and of every repair, and with its layer RC
+and extraction rules at every step. The floorplan scripts compute each outline
+from the new netlist by the rules of "Floorplan". For the lane:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Term
+     - Area (um²)
+   * - Standard cells, each of the 4,810 flops at its scan size
+     - 3,428
+   * - Growth for placement repair, 2%
+     - 69
+   * - Register files
+     - 796
+   * - About 1,436 tap cells
+     - 42
+   * - Core at 52% utilization
+     - 8,336
+
+With the same aspect, margin and grid as before, the lane is
+76.464 x 115.020 um. The top's stack of rows with the new lane's height comes to
+223.98 um and snaps to 224.100 um, and the die is twice as wide, snapped to
+448.416 um. The lanes stand 10.8 um apart as before, and the macros keep their
+rules relative to the new outlines. The metal layers and the power grid's
+pitches do not change.
+
+The ports and the order of the pins on each edge stay release 1.2's, which
+sign-off checks against release 1.2's layout of the level. The pins move with
+the outline. On the narrower top, placing the north pins by release 1.0's rules
+would reorder 16 of them, so they are put back into release 1.2's order as near
+their own places as a spacing of four tracks allows.
+
+Each gate is placed at the centroid of its registers before the clock tree is
+built. The tree builder then sizes the gate for its subtree and balances the
+gated sinks against the ungated ones. Each enable is timed at its gate, whose
+clock arrives ahead of its registers' by the subtree below it. No enable passes
+the syndrome, Chien or compare trees. The top drives each lane's clock pin early
+by the new lane's insertion delay, which it takes from the lane's timing views
+as before. The scan chains are stitched again by location with the flops behind
+each gate kept together, so the chains of a level are no longer of equal length
+(the integration notes list them).
+
+Verification
+~~~~~~~~~~~~
+
+Release 2.0's RTL is proved equal to release 1.2's at both levels, register by
+register (``make r20-rtl-proof``). Each clock gate of both releases is taken as
+a load enable of its registers, as in the mutant proofs, and the resets and the
+counter clear are free inputs in every cycle. ``test_mode`` and ``scan_en`` are
+held at 0. Registers pair by name, width and clock, so a register that is
+renamed, added or removed stops the proof. ``make test-r20-rtl-proof`` runs the
+proof on copies in which one enable drops a write condition, a reset term or
+the clear, and each copy must fail and name its registers. Each routed netlist
+is proved equal to its own RTL (``make r20-equiv-lane r20-equiv-top``, and
+sign-off's ``equiv`` and ``rtl`` checks).
+
+The locked benches and cases pass unchanged on the release 2.0 RTL of both
+levels and in sign-off's gate-level simulation, with release 1.2's figures, and
+mutants and coverage keep their bars.
+
+Without the multiplexer, an enable stuck at 1 reloads its registers in every
+cycle and can change function. ``make r20-gate-mutants`` therefore ties each
+enable that release 2.0 adds to 1 and then to 0, one copy for each gate
+instance, and runs the level's locked runs on each copy and then the level's
+added bench in ``tests/r20``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bench
+     - What it checks
+   * - ``betio_lane_rec_hold_tb``
+     - The lane is reset as each of four records starts to leave, and
+       ``rec_data`` may change only at an edge after which ``rec_valid`` is
+       high, or at the record FIFO's first reset edge.
+   * - ``betio_cap_axi_hold_tb``
+     - The AXI address and data buses move after each handshake and a read
+       response is left waiting. Every write must reach its own register, and
+       ``s_axi_rdata`` must hold while the response waits.
+
+The two benches stand outside the level's bench description, which holds the
+most runs that a description may have, so the gate check runs them itself. A
+tie that no run catches is answered by a proof (``make r20-gate-proofs``) that
+its registers load their own value when the gate is held open, or that no
+register reads the extra loads, or it is listed as open with its reason in
+``formal/r20_gates/answers.txt``. The check fails on any other survivor.
+
+Release 2.0's power on the workload at TT, from the same runs as release 1.2,
+must be at most 16.2 mW in the lane and 105 mW in the tile. The measured power,
+by part and by gate, is given in ``doc/releases.rst``. As for release 1.2, these
+figures are estimates.
+
 Resets
 ------
 
@@ -970,8 +1174,8 @@ pad over the M9 straps of its rail, which it feeds along the pad's width. The
 mesh is twice as dense as the first plan because each lane draws its current
 (31.2 mW on the workload) through it: at the first plan's pitch the top read
 2.09% on VSS.
-Release 1.2 keeps this mesh, although each lane then draws only about
-17.8 mW.
+Releases 1.2 and 2.0 keep this mesh, although each lane then draws only about
+17.8 mW in release 1.2 and 15.8 mW in release 2.0.
 
 Static IR drop may reach 3% of the supply on each rail. Because the drops of
 the two levels add, 1.0% is given to the lane and 2.0% to the top. The SRAM
@@ -991,7 +1195,8 @@ Each lane builds its own clock tree. At the top, the tree drives each lane's
 clock pin early by the lane's insertion delay, taken from its timing view, and
 the SRAM clock pins hang on the register tree. From release 1.2 each SRAM
 clock pin is driven by its own clock gate, which stands in place of the
-tree's leaf buffer.
+tree's leaf buffer. Release 2.0 builds its trees below these gates and its
+register gates alike.
 
 Port budgets count from the mean clock arrival, with a BUFx2 driver and a
 10 fF load, 30 ps of setup uncertainty and 5% derate:
@@ -1294,8 +1499,9 @@ record.
 pass, and ``make r11-cases-released`` runs them on the released RTL, where all
 must fail.
 
-Release 1.2 adds no case, because no port or register behaves differently,
-and its wrapper proofs are given under "Release 1.2".
+Releases 1.2 and 2.0 add no locked case, because no port or register behaves
+differently. Release 1.2's wrapper proofs are given under "Release 1.2", and
+release 2.0's proofs and its two added benches under "Release 2.0".
 
 RTL freeze
 ----------
