@@ -55,10 +55,19 @@ r20-mutant-proofs: $(R20_SOURCES_DONE)
 	$(call stage_falling_capture,$(R20_MUTANT_PROOF_DIR)/header_falling,inverted)
 	$(call run_falling_capture,$(R20_MUTANT_PROOF_DIR)/header_falling,PASS)
 
-# The variants, which every proof must find different, and the edge-by-edge proof on a copy whose second
-# gate keeps the plain clock, which must fail
+# The variants, which every proof must find different, a wrapper whose read gate takes the write enable,
+# which the script must refuse, and the edge-by-edge proof on a copy whose second gate keeps the plain
+# clock, which must fail
 test-r20-mutant-proofs: $(R20_SOURCES_DONE)
 	scripts/mutant_proof --out $(R20_MUTANT_PROOF_DIR) --r20-sources $(R20_SOURCE_DIR) $(R20_MUTANT_VARIANTS)
+	@echo "A register file wrapper with its read gate on the write enable"
+	@mkdir -p $(R20_MUTANT_PROOF_DIR)
+	@if scripts/mutant_proof --out $(R20_MUTANT_PROOF_DIR) --r20-sources $(R20_SOURCE_DIR) r20_buffer_swapped_gate \
+		> $(R20_MUTANT_PROOF_DIR)/swapped_gate.log 2>&1; then \
+		cat $(R20_MUTANT_PROOF_DIR)/swapped_gate.log; echo "The swapped gate was taken off the macro"; exit 1; \
+	fi
+	@grep "is not the gate's enable" $(R20_MUTANT_PROOF_DIR)/swapped_gate.log || \
+		{ cat $(R20_MUTANT_PROOF_DIR)/swapped_gate.log; echo "The script stopped for another reason"; exit 1; }
 	@echo "Edge by edge on the plain clock in $(R20_MUTANT_PROOF_DIR)/header_plain"
 	$(call stage_falling_capture,$(R20_MUTANT_PROOF_DIR)/header_plain,plain)
 	$(call run_falling_capture,$(R20_MUTANT_PROOF_DIR)/header_plain,FAIL)

@@ -191,14 +191,16 @@ From the logs of ``make r20-mutant-proofs``, which took 68 s::
    header_falling: the inverted gate's fields equal the RTL's while the clock is high and the loaded value while it is low, by k-induction, 1 s
 
 ``make test-r20-mutant-proofs`` runs the four variants, each of which must
-differ, and the edge-by-edge harness on the plain clock, which must fail. It
-took 49 s::
+differ, the ring buffer on a wrapper whose read gate takes the write enable,
+which the script must refuse to take off the macro, and the edge-by-edge
+harness on the plain clock, which must fail. It took 53 s::
 
    r20_header_first_falling: the outputs differ in frame 5
    r20_buffer_lower_unread: the outputs differ in frame 3
    r20_transcode_active_reset: the outputs differ in frame 3
    r20_chien_idle_take_pair: mutant_pair_chien.sv:107 fails in step 1 from the start, 5 s
    mutant_proof: 4 of 4 passed
+   mutant_proof: the gated clock read_clk in rtl/common/sram_2p_128x64.sv drives a rclk pin whose ren_in is not the gate's enable write_enable
    header_falling: fails as it must, at header_falling_pair.sv:100.13-100.112 step 2, 0 s
 
 Both targets together take about 2 min, so they fit in CI. Release 1.0's
