@@ -8,10 +8,11 @@ covers it. R1 to R12 came from the review of the plan before design work. R13
 came up in the sustained-workload bench run, R14 and R15 in the model of the
 exchange messages, and R16 to R21 in a second reading of the plan, each then
 shown with a directed test on the design as it stood. E1 to E4 came from the
-review of the kit-update ECO before its scripts were written, P1 to P5 from
-the review of release 1.1's late-list change before its RTL was patched, and
-G1 to G3 from the review of release 1.2's SRAM clock gating before its ECO was
-written.
+review of the kit-update ECO before its scripts were written, and P1 to P5
+from the review of release 1.1's late-list change before its RTL was patched.
+G1 to G3 came from the review of release 1.2's SRAM clock gating before its ECO
+was written, and C1 to C4 from the review of release 2.0's register clock
+gating before its RTL was patched.
 
 .. list-table::
    :header-rows: 1
@@ -376,3 +377,72 @@ written.
      - ``make r12-wrapper-proofs``, and ``make test-r12-wrapper-proofs``, in
        which every wrapper's proof fails with the enables swapped (the
        tracker SRAM's gate on ``write_enable``)
+   * - C1
+     - Software writes COUNTER_CLEAR while lane 0's frame counter reads 1,000.
+       The clear lasts one cycle, and a frame ends at most once in 13.75
+       cycles, so a counter whose gate opens on its step alone sees no enable
+       in that cycle and keeps 1,000 where release 1.2 reads 0. A core reset
+       alone in mid-traffic leaves all 39 counters at their counts in the same
+       way, because no events arrive during reset.
+     - serious
+     - Every enable covers each condition under which release 1.2 writes the
+       register, its synchronous reset and any clear included, so a counter is
+       enabled on a step, the clear or the core reset. The RTL proof leaves
+       the resets and the clear free.
+     - ``make r20-rtl-proof``, both levels proved register by register, and
+       ``make test-r20-rtl-proof``, in which copies that drop a write term
+       (a Chien bank's load, the configuration's AXI write), a reset term (the
+       buffer's write address, the counters) or the clear fail and name their
+       registers, and top bench runs ``axi`` (counter clear), ``core_reset`` and
+       ``core_reset_axi``, which fail on copies whose counter enable drops the
+       clear or the reset
+   * - C2
+     - Top sign-offs take up to 36 GB each and run one after another. Four of
+       them already bring the release run near the four hours allowed on the
+       slower machine, which is 1.51 times slower than the one on which
+       release run 03 took 2 h 20 min. A fifth top sign-off with its flat
+       timing adds 46 to 65 minutes there.
+     - serious
+     - ``make signoff`` rebuilds and signs off release 1.0, the kit update and
+       release 2.0, whose chain starts from its RTL beside the kit update's
+       ECOs. Release 1.2's ECO databases are rebuilt in it only as the
+       reference for release 2.0's pins. Release 2.0 contains releases 1.1 and
+       1.2, which keep their sources, scripts and configurations.
+       ``make signoff-r12`` rebuilds and signs them off with release 1.0 and
+       the kit update, and release run 03 stays their record.
+     - the steps of ``make signoff`` and ``make signoff-r12``, and the release
+       run's wall time in ``runs/release_04.rst``
+   * - C3
+     - A Chien entry loads only on a fill that inserts into it. With a gate in
+       place of its multiplexer, its D input is the insert position, which is
+       0 in every cycle without a root. With that enable stuck at 1, every
+       stored error position becomes 0 and codewords are miscorrected, so such
+       a fault is no longer one that costs power alone.
+     - minor
+     - Every enable that release 2.0 adds is tied to 1 and to 0 in a copy of
+       its own. A tie to 1 that changes a port gets a bench that catches it. A
+       proof answers only a gate whose registers take their own value when it
+       is held open, or whose extra loads no register reads.
+     - ``make r20-gate-mutants`` (``runs/r20_gate_mutants_01.rst``): every tie
+       to 0 caught, ties to 1 caught by the locked runs or the two added
+       benches in ``tests/r20``, or proved by ``make r20-gate-proofs``, with
+       five ties to 1 open and the reason for each in
+       ``formal/r20_gates/answers.txt``
+   * - C4
+     - The band stages (608 flops), the time-bus copy (64) and the merge's
+       time-bus delay line load in every cycle without a condition. They count
+       among the rarely changing flops only because the upper time bits and
+       idle record words seldom change, and no gate can save their power.
+       They hold at least 0.87 mW of the top's 4.10 mW of ungated register
+       power, so the top's own power stays at 38.3 mW or more, and four lanes
+       at 16.5 mW each would put the tile at its 105 mW bound.
+     - minor
+     - Registers are chosen by their write conditions, and those written in
+       every cycle are listed as excluded with their reason. The lane's bound
+       is 16.2 mW, which leaves the tile's 105 mW a margin at the expected
+       15.8 mW a lane and about 39 mW for the top's own.
+     - the ungated registers and their reasons in
+       ``runs/r20_gating_lane_fec_01.rst``, ``runs/r20_gating_lane_pcs_01.rst``
+       and ``runs/r20_gating_top_01.rst``, the measured saving of each gate
+       (``make r20-gate-savings``) and the power by part of both levels in
+       ``doc/releases.rst``, the lane at 15.79 mW
