@@ -56,8 +56,8 @@ r20-mutant-proofs: $(R20_SOURCES_DONE)
 	$(call run_falling_capture,$(R20_MUTANT_PROOF_DIR)/header_falling,PASS)
 
 # The variants, which every proof must find different, a wrapper whose read gate takes the write enable,
-# which the script must refuse, and the edge-by-edge proof on a copy whose second gate keeps the plain
-# clock, which must fail
+# which the script must refuse, survivor 12's proof told of too few readers, which must stop, and the
+# edge-by-edge proof on a copy whose second gate keeps the plain clock, which must fail
 test-r20-mutant-proofs: $(R20_SOURCES_DONE)
 	scripts/mutant_proof --out $(R20_MUTANT_PROOF_DIR) --r20-sources $(R20_SOURCE_DIR) $(R20_MUTANT_VARIANTS)
 	@echo "A register file wrapper with its read gate on the write enable"
@@ -68,6 +68,12 @@ test-r20-mutant-proofs: $(R20_SOURCES_DONE)
 	fi
 	@grep "is not the gate's enable" $(R20_MUTANT_PROOF_DIR)/swapped_gate.log || \
 		{ cat $(R20_MUTANT_PROOF_DIR)/swapped_gate.log; echo "The script stopped for another reason"; exit 1; }
+	@echo "Survivor 12's lane proof with the builder left out of the fields' readers"
+	@if scripts/mutant_proof --out $(R20_MUTANT_PROOF_DIR) --r20-sources $(R20_SOURCE_DIR) r20_header_readers_narrow; then \
+		echo "The proof passed with a reader outside the files named"; exit 1; \
+	fi
+	@grep "ERROR: Assertion failed: selection is not empty" $(R20_MUTANT_PROOF_DIR)/r20_header_readers_narrow/miter.log || \
+		{ echo "The proof stopped for another reason"; exit 1; }
 	@echo "Edge by edge on the plain clock in $(R20_MUTANT_PROOF_DIR)/header_plain"
 	$(call stage_falling_capture,$(R20_MUTANT_PROOF_DIR)/header_plain,plain)
 	$(call run_falling_capture,$(R20_MUTANT_PROOF_DIR)/header_plain,FAIL)
