@@ -351,7 +351,7 @@ the macros.
      - 3,654 (lane, sign-off's cell area)
    * - `r20_mutant_proofs_01 <r20_mutant_proofs_01.rst>`_
      - both, release 2.0
-     - cfb8375 (eco/r20 of 01b1f01)
+     - d20e206 (eco/r20 of 01b1f01)
      - the five mutant survivors of both levels proved invisible on the patched sources, survivor 12's falling-edge gate also edge by edge and against the lane's half-cycle slacks; four variants and the plain-clock harness fail
      - not a layout run
      - not a layout run

@@ -5,7 +5,7 @@ Sign-off's mutant check passes its bars on release 2.0 at both levels, but
 leaves five survivors: four of the top's draw and one of the lane's. Each one is
 answered here by a proof that no output of its unit shows it, run on release
 2.0's patched copy of the sources (``make r20-sources``, ``eco/r20`` as of
-01b1f01). The scripts are those of cfb8375, run with Yosys 0.69 and its
+01b1f01). The scripts are those of d20e206, run with Yosys 0.69 and its
 SystemVerilog reader, SBY 0.68, Yices 2.7.0 and ABC, one solver at a time.
 ``mk/r20_mutant_proofs.mk`` holds the two targets. Until the Makefile includes
 it, you can run them with ``make -f Makefile -f mk/r20_mutant_proofs.mk TARGET``.
@@ -80,11 +80,14 @@ fields equal what the next rising edge loads into the RTL's, that is
 The lane proof (``r20_header_second_falling``) then uses exactly that model: in
 the copy, ``ox_id`` and ``rx_id`` are rising-edge registers under new names,
 and the loaded value passes on in the loading cycle. The record builder is the
-only reader of both fields. Its outputs (the words into the record FIFO,
-``rec_stamp`` and ``stat_rec_drop``) are equal in every cycle. The builder reads
-``ox_id`` only in word 2, one cycle after it accepts a record, and the framer
-can't report a frame's second data block in that cycle, because a frame that
-closes must first open again.
+only reader of both fields outside the header, and the proof stops unless every
+reader lies in ``fc_header.sv`` or ``rec_builder.sv``. The builder's outputs
+(the words into the record FIFO, ``rec_stamp`` and ``stat_rec_drop``) are equal
+in every cycle, and the rest of the lane and the top is the same in both
+copies. The builder reads ``ox_id`` and ``rx_id`` only in word 2, one cycle
+after it accepts a record, and the framer can't report a frame's second data
+block in that cycle, because the next frame needs its start block and its first
+data block before it.
 
 With the layout's delays, the mutant makes three half-cycle paths. The table
 gives their slack on the signed-off release 2.0 lane at SS (OpenSTA on
@@ -133,8 +136,8 @@ The other survivors
   case.
 * 105: ``step`` chooses the block position only while ``active`` is set, and
   only a new block sets ``active``, which loads ``step`` as well. The
-  transcoder's outputs are proved equal in under a second. The same proof with ``active`` kept through a
-  reset fails in frame 3.
+  transcoder's outputs are proved equal in under a second. The same proof with
+  ``active`` kept through a reset fails in frame 3.
 * 106: The mutant takes a false root on a reset only while both lists are idle.
   Release 1.0's harness proves the outputs equal by k-induction of depth 2 in
   18 s. With roots taken even when no search is running, the same harness fails
@@ -184,16 +187,18 @@ Results
      - 2 copies of ``fc_header``
      - proved, 1 s
 
-From the logs of ``make r20-mutant-proofs``, which took 68 s::
+From the logs of ``make r20-mutant-proofs``, which took 68 s, and 82 s at a
+load average of about 20::
 
-   r20_header_second_falling: PROVED, equal at the record builder's outputs (the words into the record FIFO, rec_stamp and stat_rec_drop), the only readers of ox_id and rx_id, with the framer's inputs free, from an all-zero start under every input sequence
+   r20_header_second_falling: PROVED, equal at the record builder's outputs (the words into the record FIFO, rec_stamp and stat_rec_drop), with every reader of ox_id and rx_id in the header and the builder, and the framer's inputs free, from an all-zero start under every input sequence
    mutant_proof: 5 of 5 passed
    header_falling: the inverted gate's fields equal the RTL's while the clock is high and the loaded value while it is low, by k-induction, 1 s
 
 ``make test-r20-mutant-proofs`` runs the four variants, each of which must
 differ, the ring buffer on a wrapper whose read gate takes the write enable,
-which the script must refuse to take off the macro, and the edge-by-edge
-harness on the plain clock, which must fail. It took 53 s::
+which the script must refuse to take off the macro, survivor 12's lane proof
+told that only the header reads the fields, which must stop, and the
+edge-by-edge harness on the plain clock, which must fail. It took 54 s::
 
    r20_header_first_falling: the outputs differ in frame 5
    r20_buffer_lower_unread: the outputs differ in frame 3
@@ -201,9 +206,10 @@ harness on the plain clock, which must fail. It took 53 s::
    r20_chien_idle_take_pair: mutant_pair_chien.sv:107 fails in step 1 from the start, 5 s
    mutant_proof: 4 of 4 passed
    mutant_proof: the gated clock read_clk in rtl/common/sram_2p_128x64.sv drives a rclk pin whose ren_in is not the gate's enable write_enable
+   ERROR: Assertion failed: selection is not empty: w:u_header.ox_id w:u_header.rx_id %u %a %co1 c:* %i a:src=*fc_header.sv:* %d
    header_falling: fails as it must, at header_falling_pair.sv:100.13-100.112 step 2, 0 s
 
-Both targets together take about 2 min, so they fit in CI. Release 1.0's
+Both targets together take about 2 to 2.5 min, so they fit in CI. Release 1.0's
 ``make test-mutant-proofs mutant-proofs`` still passes on the changed script
 (8 of 8, 1 min 45 s).
 
@@ -216,8 +222,12 @@ What failed on the way
   mutant's upper half shows that read's word. The miter found this in frame 640
   after 223 s. The transcoder's block registers likewise load in idle cycles,
   and its ``blk_pos``, which the lane leaves open, shows the stale ``step`` in
-  frame 2. Both proofs now hold ``test_mode`` at 0, as the benches and the
-  functional constraints do.
+  frame 2. Both proofs now hold ``test_mode`` at 0, as the locked benches and
+  the functional constraints do.
+* Survivor 12 compared at every output of the lane instead of the builder's
+  gave a miter of 13,833 state bits, 3,171 after merging, and reachability
+  found no answer in 900 s (frame 74). The builder's outputs with the check on
+  the fields' readers replaced it.
 * The first failing variant for 91 wrote the upper half on every write.
   Reachability needs about 130 frames to reach the overwritten word, and the
   run was stopped after about three minutes without an answer. The copy that
@@ -226,13 +236,12 @@ What failed on the way
 Not checked
 -----------
 
-* Survivors 12, 91, 105 and 106 are proved with ``test_mode`` at 0 only, and 91
-  and 105 were seen to show in test mode. Sign-off's configuration holds only
-  ``scan_en`` under ``[[inserted]]``, so ``test_mode`` is an input like any
-  other to sign-off's own prover.
-* Survivor 12's lane proof compares the record builder's outputs, the only
-  readers of ``ox_id`` and ``rx_id`` in ``betio_lane.sv``. The rest of the lane
-  and the top is the same in both copies.
+* Survivors 12, 91, 105 and 106 are proved with ``test_mode`` at 0 only. In
+  test mode, 91 shows at the ring buffer's outputs, and 105 at the
+  transcoder's ``blk_pos``, which the lane leaves open. Whether 105 reaches a
+  port of the lane in test mode was not tried. Sign-off's configuration holds
+  only ``scan_en`` under ``[[inserted]]``, so ``test_mode`` is an input like
+  any other to sign-off's own prover.
 * The half-cycle slacks leave out the inverted clock's own tree and any glitch
   on the FIFO's write data while another word is selected.
 * Every proof starts from zeros, and the Chien harness names the RTL's internal
