@@ -48,7 +48,7 @@ define run_falling_capture
 	fi
 endef
 
-# The zero-delay proofs, then the inverted clock of survivor 12 taken edge by edge
+# The zero-delay proofs, then the inverted clock of survivor 12 taken edge by edge (70 to 80 s)
 r20-mutant-proofs: $(R20_SOURCES_DONE)
 	scripts/mutant_proof --out $(R20_MUTANT_PROOF_DIR) --r20-sources $(R20_SOURCE_DIR) $(R20_MUTANT_PROOFS)
 	@echo "Survivor 12 edge by edge in $(R20_MUTANT_PROOF_DIR)/header_falling"
@@ -57,7 +57,7 @@ r20-mutant-proofs: $(R20_SOURCES_DONE)
 
 # The variants, which every proof must find different, a wrapper whose read gate takes the write enable,
 # which the script must refuse, survivor 12's proof told of too few readers, which must stop, and the
-# edge-by-edge proof on a copy whose second gate keeps the plain clock, which must fail
+# edge-by-edge proof on a copy whose second gate keeps the plain clock, which must fail (about 55 s)
 test-r20-mutant-proofs: $(R20_SOURCES_DONE)
 	scripts/mutant_proof --out $(R20_MUTANT_PROOF_DIR) --r20-sources $(R20_SOURCE_DIR) $(R20_MUTANT_VARIANTS)
 	@echo "A register file wrapper with its read gate on the write enable"
