@@ -210,6 +210,7 @@ include mk/gate_duty.mk
 include mk/r20_proofs.mk
 include mk/r20_savings.mk
 include mk/r20_gate_mutants.mk
+include mk/r20_mutant_proofs.mk
 include mk/power.mk
 
 include mk/signoff.mk
@@ -226,7 +227,7 @@ CI_DIR := build/ci
 CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 CI_STEPS := ci-function-top-r20 ci-function-top-r12 ci-flow-lane ci-function-top ci-function-top-r11 ci-function-lane ci-function-lane-r11 \
-	ci-function-lane-r12 ci-function-lane-r20 ci-flow-lane-r20 ci-early-lane-r20 ci-r20-proofs ci-r20-gate-proofs ci-wrapper-proofs ci-model ci-mutant-proofs ci-equiv-lane ci-targets-lane ci-check-tests \
+	ci-function-lane-r12 ci-function-lane-r20 ci-flow-lane-r20 ci-early-lane-r20 ci-r20-proofs ci-r20-gate-proofs ci-r20-mutant-proofs ci-wrapper-proofs ci-model ci-mutant-proofs ci-equiv-lane ci-targets-lane ci-check-tests \
 	ci-views-lane ci-early-lane ci-flow-top ci-targets-top ci-early-top ci-check-sim ci-timing-checks
 .PHONY: ci ci-steps check-tools $(CI_STEPS)
 
@@ -288,6 +289,9 @@ ci-r20-proofs: $(R20_SOURCES_DONE)
 
 ci-r20-gate-proofs: $(R20_SOURCES_DONE) $(R12_SOURCES_DONE)
 	@$(call ci_step,release 2.0 gate proofs,$(MAKE) --no-print-directory r20-gate-proofs test-r20-gate-mutants)
+
+ci-r20-mutant-proofs: $(R20_SOURCES_DONE)
+	@$(call ci_step,release 2.0 mutant proofs,$(MAKE) --no-print-directory r20-mutant-proofs test-r20-mutant-proofs)
 
 ci-wrapper-proofs: $(R12_SOURCES_DONE)
 	@$(call ci_step,SRAM wrapper proofs,$(MAKE) --no-print-directory r12-wrapper-proofs test-r12-wrapper-proofs)
