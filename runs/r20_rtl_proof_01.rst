@@ -10,8 +10,8 @@ is release 2.0's (``make r20-sources``) with all three patches of ``eco/r20``
 (FEC and PCS gating of the lane, top gating) as of 01b1f01. The proof scripts are
 those of 7d88597, run with Yosys 0.69 and its SystemVerilog reader. Earlier
 versions of the patches were proved too, as described below.
-``mk/r20_proofs.mk`` holds the two targets. Until the Makefile includes it, you
-can run them with ``make -f Makefile -f mk/r20_proofs.mk TARGET``.
+``mk/r20_proofs.mk`` holds the two targets, ``make r20-rtl-proof`` and
+``make test-r20-rtl-proof``.
 
 How the proof works
 -------------------
