@@ -1,10 +1,11 @@
 Betio-CAP integration notes
 ===========================
 
-The analyzer chip carries four Betio-CAP tiles. Each tile is a hard macro of
-451.44 x 225.72 um on ASAP7 that holds four hardened lane partitions and uses
-metal up to M9, with M8 and M9 for power only. It takes its PHY lanes, the
-time bus and the record port on its south edge and its clocks, resets, test
+The analyzer chip carries four Betio-CAP tiles. Each tile is a hard macro on
+ASAP7 that holds four hardened lane partitions and uses metal up to M9, with M8
+and M9 for power only. The tile of release 2.0 is 448.416 x 224.100 um, and
+that of every earlier release 451.44 x 225.72 um. The tile takes its PHY lanes,
+the time bus and the record port on its south edge and its clocks, resets, test
 controls and AXI4-Lite port on its north edge. The ports are listed in the
 interface description.
 
@@ -83,6 +84,11 @@ lane, ``scan_en`` and ``test_mode`` over the channel between lanes 1 and 2, the
 group of ``clk``, ``rst_n`` and scan chain 0 in the middle of the edge, and
 chains 1 and 2 over the tracker macros.
 
+Release 2.0 keeps every signal pin of release 1.2 on its edge, in the same
+order and on M5, and places the pins by the same rules. Because its outline and
+lanes are narrower, the pins stand at other positions than in release 1.2, so
+take them from release 2.0's own views and pin file.
+
 Budgets at the pins
 -------------------
 
@@ -119,13 +125,14 @@ Views handed off
 ----------------
 
 ``make handoff`` writes the views of both levels, for the released kit, for
-the kit update and for releases 1.1 and 1.2, into ``build/handoff/KIT/LEVEL/``,
-where KIT is ``released``, ``updated``, ``r11`` or ``r12`` and LEVEL is
-``betio_lane`` or ``betio_cap``. Every step is a session on one thread, so run
-it as ``make -j 2 handoff``. ``make handoff-released``, ``make
-handoff-updated``, ``make handoff-r11`` and ``make handoff-r12`` build one set,
-and ``make handoff-KIT-LEVEL`` (for example
-``handoff-updated-betio_lane``) one level of it. The released views come from
+the kit update and for releases 1.1, 1.2 and 2.0, into
+``build/handoff/KIT/LEVEL/``, where KIT is ``released``, ``updated``, ``r11``,
+``r12`` or ``r20`` and LEVEL is ``betio_lane`` or ``betio_cap``. Every step is a
+session on one thread, so run it as ``make -j 2 handoff``. ``make
+handoff-released``, ``make handoff-updated``, ``make handoff-r11``, ``make
+handoff-r12`` and ``make handoff-r20`` build one set, and ``make
+handoff-KIT-LEVEL`` (for example ``handoff-updated-betio_lane``) one level of
+it. The released views come from
 each level's routed layout (``6_final.odb``, ``6_final.def`` and ``6_final.gds``
 of its flow). The kit update's views come from the ECO's layouts in
 ``build/eco/LEVEL/`` and the extraction rules that ``make kit-update`` writes.
@@ -141,6 +148,20 @@ that lane, in ``build/r12/betio_cap/``. Each level gains the clock gates of
 its SRAMs and keeps release 1.1's ports, pin shapes, pin order and outline, so
 a chip that holds release 1.1's tile takes release 1.2's views in their place.
 The tile behaves at its ports exactly as in release 1.1, cycle for cycle.
+
+Release 2.0 takes the kit update's rules too, with both levels from its own
+layouts in ``build/r20/flow/LEVEL/``, built again from the release 2.0 RTL
+(``make r20-lane r20-views-lane r20-top``). That RTL is the copy that ``make
+r20-sources`` writes to ``build/r20/src``. The tile behaves at its ports exactly
+as release 1.2's, cycle for cycle, but it is not a drop-in replacement for it.
+Its die is smaller and its pins have moved with the outline, so the chip's
+floorplan and its routes to the tile must be redone, and its timing models,
+parasitics and pin file replace release 1.2's as a new macro's would.
+
+Release 2.0 contains the changes of releases 1.1 and 1.2 and draws less power,
+so it is the release to take for a chip whose floorplan can take its outline.
+A chip whose floorplan is fixed around the earlier outline can take release
+1.2's views instead. ``doc/releases.rst`` gives the sign-off of each release.
 
 Once both levels are routed and their ECO is done, each set takes about 70 s.
 The views are built and never committed.
@@ -335,7 +356,8 @@ layers. The script fails on a pin statement that it cannot read, a pin that
 is not placed, and a pin that does not touch exactly one edge of the die.
 ``make test-pin-order`` runs it on broken files of each kind and on the
 placed lane's DEF. The kit update keeps every pin, so the lane's two pin
-files are identical but for their first line.
+files are identical but for their first line. Release 2.0's pin files list the
+same pins in the same order as release 1.2's, at their new positions.
 
 Power
 -----
@@ -359,6 +381,13 @@ figure of 17.73 mW rounded up, where release 1.1 took 31.2 mW. These figures
 are estimates, because the kit's SRAM models give their dynamic power only as
 an energy for each clock edge.
 
+Release 2.0 also gates the clocks of registers that are written rarely. Its
+power on the workload is bounded at 16.2 mW for each lane and 105 mW for the
+tile, and its tile's analysis takes each lane at 15.8 mW, the release 2.0
+lane's own figure rounded up. The grid, the bump rule and the shares of the IR
+drop are those above. The tile's measured power and IR drop are given in
+``doc/releases.rst``.
+
 Scan
 ----
 
@@ -374,6 +403,36 @@ its chains are those of release 1.1. The chain lists are ``scan_chains.txt``
 beside each level's final layout. The SRAM clock gates of release 1.2 are
 forced on by ``test_mode`` like every other gate, so in test each SRAM is
 clocked on every edge, as before.
+
+Release 2.0 keeps the 20 chains and their clocks, but stitches them again on
+its own layouts with the flops behind each clock gate kept together, so the
+chains of a level differ in length:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Chain 0
+     - Chain 1
+     - Chain 2
+     - Chain 3
+   * - ``betio_lane`` (chains 4k + 4 to 4k + 7 of the tile)
+     - 1,249
+     - 1,203
+     - 1,202
+     - 1,156
+   * - ``betio_cap``, own flops
+     - 2,627
+     - 2,558
+     - 2,697
+     - 107 (``axi_clk``)
+
+Its new clock gates are forced on by ``test_mode`` as well. A gated register
+of release 2.0 has no hold multiplexer, so in test it loads its D input on
+every capture edge where release 1.2's register held its value. Because both
+the chains and the capture differ, test patterns made for release 1.2 do not
+apply, and you must generate them again from release 2.0's netlists and chain
+lists.
 
 In shift timing, hold ``test_mode`` high by case analysis and time ``scan_en``
 like the other inputs, with at most 1.0 ns outside the tile and 0 as the
