@@ -64,6 +64,17 @@ def main():
     status, text = run(os.path.join(out, "broken"), "--source", source_dir, "u_keyeq.u_norm_gate")
     expect("copy with the send gate already open", status, text, 2, r"CANNOT RUN: lane: the copy as built fails")
 
+    # Refuse the frame path proof when the lane reads the framer's data outside the units that the proof holds
+    path = os.path.join(broken, "rtl", "lane", "betio_lane.sv")
+    text = open(path).read()
+    open(path, "w").write(text.replace("endmodule", "    logic frame_spare;\n    assign frame_spare = frame_data[0];\n\n"
+                                                    "endmodule"))
+    result = subprocess.run([os.path.join(PROJECT, "scripts", "r20_gate_proofs"), "--source", source_dir, "--out",
+                             os.path.join(arguments.out, "lane_nets"), "framer_byte"], cwd=PROJECT,
+                            capture_output=True, text=True)
+    expect("frame data read outside the frame path", result.returncode, result.stdout + result.stderr, 1,
+           r"CANNOT RUN: frame_data in .* reaches outside any instance")
+
     # Refuse a missing copy
     status, text = run(os.path.join(out, "missing"), "--source", "build/r20/no_such_copy")
     expect("missing copy", status, text, 2, r"CANNOT RUN: no patched copy")
@@ -71,7 +82,7 @@ def main():
     if failures:
         print("R20 GATE MUTANTS TEST FAIL: %s" % ", ".join(failures))
         return 1
-    print("R20 GATE MUTANTS TEST PASS: 4 cases")
+    print("R20 GATE MUTANTS TEST PASS: 5 cases")
     return 0
 
 
