@@ -284,7 +284,7 @@ ci-flow-lane-r20: $(R20_SOURCES_DONE) $(KIT_UPDATE_FILES)
 ci-early-lane-r20: ci-flow-lane-r20
 	@$(call ci_step,lane early sign-off release 2.0,signoff run signoff/betio_lane_r20.toml -j $(THREADS) --early $(R20_LANE_RESULTS)/3_place.def --out $(CI_DIR)/early_lane_r20)
 
-ci-r20-proofs: $(R20_SOURCES_DONE)
+ci-r20-proofs: $(R20_SOURCES_DONE) $(R12_SOURCES_DONE)
 	@$(call ci_step,release 2.0 RTL proofs,$(MAKE) --no-print-directory r20-rtl-proof test-r20-rtl-proof)
 
 ci-r20-gate-proofs: $(R20_SOURCES_DONE) $(R12_SOURCES_DONE)
