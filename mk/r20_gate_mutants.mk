@@ -2,12 +2,13 @@
 
 R20_GATE_MUTANTS_DIR = $(R20_DIR)/gate_mutants
 R20_GATE_THREADS ?= 6
+R20_GATE_PROOF_JOBS ?= 3
 
 .PHONY: r20-gate-proofs r20-gate-mutants test-r20-gate-mutants
 
 # Gates held open whose registers would take their own value, or whose extra loads are never read
 r20-gate-proofs: $(R20_SOURCES_DONE)
-	scripts/r20_gate_proofs --out $(R20_GATE_MUTANTS_DIR)/proofs
+	scripts/r20_gate_proofs --jobs $(R20_GATE_PROOF_JOBS) --out $(R20_GATE_MUTANTS_DIR)/proofs
 
 # Every gate that release 2.0 adds, in a copy of its own tied to 1 and then to 0, on the level's benches
 r20-gate-mutants: $(R20_SOURCES_DONE) $(R12_SOURCES_DONE) r20-gate-proofs
@@ -16,5 +17,5 @@ r20-gate-mutants: $(R20_SOURCES_DONE) $(R12_SOURCES_DONE) r20-gate-proofs
 # The proofs on copies where they must fail, and the tie check on a survivor with no answer, a copy that fails
 # its own added bench and a missing copy
 test-r20-gate-mutants: $(R20_SOURCES_DONE) $(R12_SOURCES_DONE)
-	scripts/r20_gate_proofs --broken --out $(R20_GATE_MUTANTS_DIR)/proofs_broken
+	scripts/r20_gate_proofs --broken --jobs $(R20_GATE_PROOF_JOBS) --out $(R20_GATE_MUTANTS_DIR)/proofs_broken
 	python3 tests/checks/r20_gate_mutants_test.py --out $(R20_GATE_MUTANTS_DIR)/tests
