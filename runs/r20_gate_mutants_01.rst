@@ -31,11 +31,12 @@ first run that fails. A copy that passes them all then runs its level's added
 bench. Before any tie, the patched copy itself must pass every run and its
 level's added bench, or the check cannot run. The script exits 1 for a survivor that
 ``formal/r20_gates/answers.txt`` does not answer, and prints OPEN, exit 0, when
-only survivors listed there as open remain. ``make test-r20-gate-mutants`` (1 min
-40 s) sees the check pass on the FIFO's send gate held open, fail on the norm
+only survivors listed there as open remain. ``make test-r20-gate-mutants`` (2 min
+14 s) sees the check pass on the FIFO's send gate held open, fail on the norm
 gate held open with no answers, refuse a copy whose own RTL fails the added
-bench and refuse a missing copy, and runs each proof on a copy where it must
-fail.
+bench, refuse the frame path proofs when the lane reads ``frame_data`` outside
+the units that they hold, and refuse a missing copy. It also runs each proof on
+a copy where it must fail.
 
 .. list-table::
    :header-rows: 1
@@ -50,8 +51,8 @@ fail.
    * - lane
      - 112
      - 50 of 56
-     - 1
-     - 5
+     - 4
+     - 2
      - 56 of 56
      - 1 min 47 s
    * - top
@@ -68,7 +69,10 @@ gates and the framer's byte gate, and the core reset run the AXI address and
 data gates. Almost all the run time goes to the top's 41 tie-to-1 survivors,
 which pass all 12 runs at about 7 s each.
 
-The lane's ties ran with the scripts of 9dcb629. The top's come from the first
+The lane's ties ran with the scripts of 9dcb629, and again once the frame path and
+scale proofs were added, on 2 threads (one copy at a time) in 5 min 3 s. Every
+tie ended as before, caught by the same run, and the three survivors that the
+new proofs answer now count as proved. The top's come from the first
 whole run, made before that commit with the same tie logic and the same top
 bench. Its lane half was run again once the lane's added bench had become a
 bench of the whole lane.
@@ -220,7 +224,7 @@ is the script's ``summary.csv``.
      - ``u_framer.u_byte_gate``
      - 1
      - 8
-     - open (reset)
+     - proof ``framer_byte``
      - blocks
      - 18
    * - lane
@@ -283,14 +287,14 @@ is the script's ``summary.csv``.
      - ``u_keyeq.u_scale_gate``
      - 1
      - 10
-     - open (finishing cycle)
+     - proof ``keyeq_scale``
      - workload
      - 14
    * - lane
      - ``u_transcode.u_emit_gate``
      - 1
      - 71
-     - open (reset)
+     - proof ``transcode_emit``
      - workload
      - 14
    * - top
@@ -443,10 +447,14 @@ Proofs
 
 ``scripts/r20_gate_proofs`` stages each unit from ``build/r20/src`` with every
 clock gate rewritten as its registers' load enable and the RTL's assertions left
-out, and runs SymbiYosys with Yices (k-induction, depth 6) on a harness in
-``formal/r20_gates``. Each harness asserts the reset at the first edge and leaves
-every input free after it. ``make test-r20-gate-mutants`` runs each proof again
-on a copy where it must fail, and each does.
+out, and runs SymbiYosys on a harness in ``formal/r20_gates``, three proofs at a
+time. The single-copy harnesses assert the reset at the first edge and leave
+every input free after it, and are proved by k-induction with Yices (depth 6).
+The three side-by-side harnesses (``framer_byte``, ``transcode_emit`` and
+``keyeq_scale``) start from any pair of states that agree as their invariants
+say, and are proved by reachability (ABC's ``pdr``). ``make
+test-r20-gate-mutants`` runs each proof again on a copy where it must fail, and
+each does.
 
 .. list-table::
    :header-rows: 1
@@ -479,6 +487,29 @@ on a copy where it must fail, and each does.
        flags, so it is at most 3 and the write pointer is never a queued entry.
        Every result reads a queued entry.
      - the queue's write pointer without its reset
+   * - ``framer_byte``
+     - ``u_framer.u_byte_gate``
+     - The transcoder, framer, CRC, header and record builder, once as built and
+       once with the byte gate held open, write the same record words
+       (``word_valid``, ``word_index``, and ``word_data`` whenever
+       ``word_valid`` is high) and give the same ``rec_stamp`` and status
+       outputs. ``last_byte`` agrees inside a frame, and held open it equals the
+       block register's top byte in every invalid cycle of a frame.
+     - the transcoder's emit gate held open in both paths
+   * - ``transcode_emit``
+     - ``u_transcode.u_emit_gate``
+     - The same outputs, with the transcoder's gate held open. The block
+       registers agree whenever ``blk_valid`` is high, and the frame fields
+       after every cycle that feeds the CRC or closes a frame.
+     - the framer's byte gate held open in both paths
+   * - ``keyeq_scale``
+     - ``u_keyeq.u_scale_gate``
+     - The key equation as built and with the scale gate held open give the
+       same ``kes_valid``, ``kes_lambda`` and ``kes_fail`` in every cycle and
+       the same ``kes_omega`` with ``kes_valid``. The scale agrees in every
+       pass and evaluator step, every slot agrees up to the finishing cycle,
+       and after evaluator step k slots 7 - k to 6 agree.
+     - the evaluator's slot 6 taking the carry from slot 7
 
 The counters' registers take their own value when gated, so the two copies are
 compared directly. The other three gates load different values when held open
@@ -490,20 +521,89 @@ for ``norm`` and ``conjugate``; the banks' address multiplexer under
 ``clear_enable`` for ``clear_address``; the release mask under ``result_valid``
 and ``result_record`` for ``result_lane`` and ``result_slot``, where
 ``rec_output`` reads ``in_record`` only through ``keep`` and into entries gated by
-``store``, both qualified by ``in_valid``. All five proofs take 6 s together and
-the five failure copies 5 s.
+``store``, both qualified by ``in_valid``.
 
-A proof of the key equation as two whole copies side by side, with every output
-and register compared, did not finish: it ran out its 15 minutes with the gate
-cells as latches, and was stopped after 4 minutes with the gates as load
-enables. The gf multipliers of both copies were in the solver's cone, so the
-proofs above keep to one copy and to its control registers.
+The three side-by-side proofs compare two copies, because their registers load a
+different value when held open and the value is read. The byte gate's
+``last_byte`` differs after a reset that loads the block register while
+``blk_valid`` is low, and the frame fields that read it differ in cycles that
+neither feed the CRC nor close a frame. The emit gate's block registers take the
+payloads between valid blocks, and the framer's output registers follow them in
+those cycles. The held scale gate loads the scale in the last pass, so that the
+finishing cycle writes other values into every slot. These proofs make the
+following assumptions, each stated in the harness:
+
+* ``test_mode`` is low, as the specification states for operation. In test
+  every gate is open and both copies are the same design.
+* The copies start from any pair of states in which their invariants hold, so
+  the registers without a reset start equal, as in the counter proof.
+* The record FIFO's ``fifo_room`` is a free input shared by both paths. It
+  follows from the words written, which the proof shows equal.
+* The key equation has 15 processing elements, the lane's value, so each round
+  has one pass (``pass`` stays 0). With fewer elements the held gate also
+  reloads the scale between the passes of a round, which the proof does not
+  cover.
+
+The frame path proofs are paired with a check of ``betio_lane.sv``: each of the
+37 nets from ``blk_valid`` to ``word_data`` must appear only in the port lists of
+the transcoder, framer, CRC, header, record builder and record FIFO, and the
+FIFO must take ``word_data`` only into its macro's write data, whose write enable
+is ``word_valid``. The scale proof is paired with a check that the Chien search
+reads ``kes_omega`` only in its ``kes_valid`` loads and that the lane connects it
+only to the key equation and the Chien search.
+
+Each side-by-side proof is seen to fail on a copy that must fail. The frame
+path's two gates are each harmless alone and harmful together: with both held
+open, ``last_byte`` takes the block register's changing top byte in a pause
+inside a frame, and a T0 terminate block after the pause reads it as its EOF
+code. For each failure copy a bounded search of 12 cycles (ABC's ``bmc3``) with
+only the outputs checked, the CRC result left out, shows the status word of the
+record differing in its EOF kind, in 20 s for the byte gate and 9 s for the emit
+gate::
+
+   framer_byte            FAIL           6 s
+   framer_byte_outputs    FAIL          20 s
+   transcode_emit         FAIL           6 s
+   transcode_emit_outputs FAIL           9 s
+   keyeq_scale            FAIL          18 s
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Before
+     - After (three at a time)
+   * - ``make r20-gate-proofs``
+     - 6 s (five proofs)
+     - 3 min 5 s (eight proofs, ``keyeq_scale`` 182 s, each frame path 30 s)
+   * - ``make test-r20-gate-mutants``
+     - 1 min 40 s
+     - 2 min 14 s
+
+What failed on the way:
+
+* k-induction with Yices on the frame path harness at depth 4 found a
+  counterexample to induction in 2 s, where reachability proves it. The
+  release 1.2 mutant proof of the same path found no answer for the induction
+  step in 600 s.
+* k-induction with Yices on the key equation pair, with the invariants above,
+  gave no answer for the base case's second step in 2 minutes and was stopped.
+  An earlier proof of two whole copies with every register compared, without
+  these invariants, ran out its 15 minutes with the gate cells as latches and
+  was stopped after 4 minutes with the gates as load enables.
+* The aiger model that reachability needs refused the key equation for its
+  undefined bits until the design was mapped to gates and those bits made free
+  (``techmap``, ``setundef -anyseq``), which can only add behaviour. The likely
+  source is the pass select, a one-bit index into a one-entry array.
+* The first frame path run with ``test_mode`` free failed at its second step:
+  in test the record builder's gate loads every cycle, which copies a frame
+  field that the invariants leave free into the record.
 
 Open survivors
 --------------
 
-Five ties to 1 are not caught and have no proof. Each changes registers, and
-each needs a proof of port equivalence, which was not made.
+The Chien search's two load gates stay open. Each changes registers that are
+read, and neither a bench case nor a proof was made.
 
 .. list-table::
    :header-rows: 1
@@ -513,29 +613,21 @@ each needs a proof of port equivalence, which was not made.
      - What changes, and why no output should
    * - ``u_chien.g_bank[0..1].u_load_gate``
      - 11 each
-     - ``bank_degree``, ``bank_used`` and ``bank_fail`` follow the key
-       equation's current locator. A released list changes only if two
-       codewords finish less than about 195 cycles apart, and the PHY pattern
-       brings them at least 200 cycles apart. A case would need a PHY pattern
-       faster than the line rate. The proof would need that pattern as an
-       assumption on the whole decoder.
-   * - ``u_keyeq.u_scale_gate``
-     - 10
-     - ``scale`` also loads in the last pass, and the finishing cycle reads it
-       into every slot. The evaluator steps shift slots 0 to 6 out before
-       ``kes_valid``, and the higher slots are reloaded by the next syndromes.
-       The slots differ between the copies until then, so a proof needs a
-       slot-by-slot invariant over the seven evaluator steps.
-   * - ``u_framer.u_byte_gate``
-     - 8
-     - ``last_byte`` takes ``blk_data`` in every cycle, which holds between
-       valid blocks except around a reset. A frame must open before
-       ``last_byte`` is read, and the opening block loads it.
-   * - ``u_transcode.u_emit_gate``
-     - 71
-     - The block registers take payloads between valid blocks. The framer reads
-       them only into registers that it writes again before the CRC, header and
-       record builder use them.
+     - Held open, ``bank_degree``, ``bank_used`` and ``bank_fail`` follow the
+       key equation's current locator. They are read up to the bank's release,
+       186 cycles after its load, and the next codeword's locator reaches them
+       6 cycles before its ``kes_valid``. A released list therefore changes
+       only if two ``kes_valid`` pulses come 192 cycles apart or less.
+
+The specification's PHY pattern (at most 33 valid words in any 50 cycles) puts
+the last words of two codewords at least 200 cycles apart, because the 133
+words from one last word to the next need 201 cycles. The gearbox can leave up to
+360 bits (12 decoder cycles) waiting after a burst, which delays a codeword's end
+at the decoder, but a codeword whose last word comes exactly 200 cycles after a
+burst-ended one ends in a full burst as well and waits about as long. No legal pattern was found that brings the decoder's codewords within
+192 cycles, which is why no bench case was made. A proof would need the PHY
+pattern as an assumption on the gearbox, syndrome, key equation and Chien
+search together, which is a larger model than any proof here and was not tried.
 
 Not run
 -------
@@ -548,6 +640,8 @@ bench as the design's bench. Both pass on release 2.0 (4 and 5 items), and fail
 on the five tied copies that they catch, each with the errors above.
 
 Not run: the locked benches' ties through sign-off's bench, a tie of more than
-one gate at a time, gate-level simulation of any tied copy, and proofs for the
-five open survivors. The flop counts are from the RTL before synthesis, which
+one gate at a time on the benches (the frame path proofs show that the byte and
+emit gates held open together change the record), gate-level simulation of any
+tied copy, the side-by-side proofs with ``test_mode`` free or with fewer than 15
+key equation elements, and any case or proof for the Chien load gates. The flop counts are from the RTL before synthesis, which
 removes the five unloaded bits of ``norm``.
