@@ -422,11 +422,12 @@ gating before its RTL was patched.
      - Every enable that release 2.0 adds is tied to 1 and to 0 in a copy of
        its own. A tie to 1 that changes a port gets a bench that catches it. A
        proof answers only a gate whose registers take their own value when it
-       is held open, or whose extra loads no register reads.
+       is held open, whose extra loads no register reads, or whose extra loads
+       reach no output of the units that read them.
      - ``make r20-gate-mutants`` (``runs/r20_gate_mutants_01.rst``): every tie
        to 0 caught, ties to 1 caught by the locked runs or the two added
        benches in ``tests/r20``, or proved by ``make r20-gate-proofs``, with
-       five ties to 1 open and the reason for each in
+       the Chien search's two load gates open and the reason in
        ``formal/r20_gates/answers.txt``
    * - C4
      - The band stages (608 flops), the time-bus copy (64) and the merge's

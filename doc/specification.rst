@@ -973,8 +973,9 @@ added bench in ``tests/r20``:
 The two benches stand outside the level's bench description, which holds the
 most runs that a description may have, so the gate check runs them itself. A
 tie that no run catches is answered by a proof (``make r20-gate-proofs``) that
-its registers load their own value when the gate is held open, or that no
-register reads the extra loads, or it is listed as open with its reason in
+its registers load their own value when the gate is held open, that no
+register reads the extra loads, or that the units reading them give the same
+outputs with the gate held open, or it is listed as open with its reason in
 ``formal/r20_gates/answers.txt``. The check fails on any other survivor.
 
 Release 2.0's power on the workload at TT, from the same runs as release 1.2,
