@@ -32,7 +32,7 @@ bench. Before any tie, the patched copy itself must pass every run and its
 level's added bench, or the check cannot run. The script exits 1 for a survivor that
 ``formal/r20_gates/answers.txt`` does not answer, and prints OPEN, exit 0, when
 only survivors listed there as open remain. ``make test-r20-gate-mutants`` (2 min
-14 s) sees the check pass on the FIFO's send gate held open, fail on the norm
+4 s) sees the check pass on the FIFO's send gate held open, fail on the norm
 gate held open with no answers, refuse a copy whose own RTL fails the added
 bench, refuse the frame path proofs when the lane reads ``frame_data`` outside
 the units that they hold, and refuse a missing copy. It also runs each proof on
@@ -558,14 +558,14 @@ open, ``last_byte`` takes the block register's changing top byte in a pause
 inside a frame, and a T0 terminate block after the pause reads it as its EOF
 code. For each failure copy a bounded search of 12 cycles (ABC's ``bmc3``) with
 only the outputs checked, the CRC result left out, shows the status word of the
-record differing in its EOF kind, in 20 s for the byte gate and 9 s for the emit
+record differing in its EOF kind, in 13 s for the byte gate and 8 s for the emit
 gate::
 
-   framer_byte            FAIL           6 s
-   framer_byte_outputs    FAIL          20 s
-   transcode_emit         FAIL           6 s
-   transcode_emit_outputs FAIL           9 s
-   keyeq_scale            FAIL          18 s
+   framer_byte            FAIL           8 s at frame_path_pair.sv:305.13-305.28
+   framer_byte_outputs    FAIL          13 s at frame_path_pair.sv:305.13-305.28
+   transcode_emit         FAIL           8 s at frame_path_pair.sv:305.13-305.28
+   transcode_emit_outputs FAIL           8 s at frame_path_pair.sv:305.13-305.28
+   keyeq_scale            FAIL          21 s at keyeq_scale_pair.sv:112.13-112.28
 
 .. list-table::
    :header-rows: 1
@@ -575,10 +575,14 @@ gate::
      - After (three at a time)
    * - ``make r20-gate-proofs``
      - 6 s (five proofs)
-     - 3 min 5 s (eight proofs, ``keyeq_scale`` 182 s, each frame path 30 s)
+     - 37 s (eight proofs, ``keyeq_scale`` 34 s, the frame paths 16 and 18 s)
    * - ``make test-r20-gate-mutants``
      - 1 min 40 s
-     - 2 min 14 s
+     - 2 min 4 s
+
+Each side-by-side harness checks all its agreements as one property. With each
+agreement as a property of its own, reachability took 182 s for the key
+equation and 30 s for each frame path.
 
 What failed on the way:
 

@@ -154,7 +154,7 @@ module frame_path_pair (
     end
 
 // Check the invariants, or with OUTPUTS_ONLY take them at the start alone and check only the outputs
-`define AGREE(condition) if (!started) assume (condition); else assert (condition);
+`define AGREE(condition) if (!started) assume (condition); else agree = agree & (condition);
 `ifdef OUTPUTS_ONLY
 `define HOLD(condition) if (!started) assume (condition);
 `else
@@ -174,7 +174,12 @@ module frame_path_pair (
     assign word_mask = '1;
 `endif
 
+    // Check every agreement as one property, which reachability proves several times faster than each alone
+    logic agree;
+
     always_comb begin
+        agree = 1'b1;
+
         // Lane outputs and the writes into the record FIFO, whose macro takes the data only with word_valid
         `AGREE((gated_flags & flag_mask) == (open_flags & flag_mask))
         if (gated_flags[3]) begin
@@ -295,6 +300,10 @@ module frame_path_pair (
         `HOLD(u_gated.u_builder.sequence_step != 2'd1 || u_gated.u_crc.half_close)
         `HOLD(u_gated.u_builder.sequence_step != 2'd2 || u_gated.u_crc.data_close)
         `HOLD(u_gated.u_builder.sequence_step != 2'd3 || u_gated.u_crc.state_close)
+
+        if (started) begin
+            assert (agree);
+        end
     end
 
 endmodule

@@ -55,10 +55,15 @@ module keyeq_scale_pair
         assume (!test_mode);
     end
 
-`define AGREE(condition) if (!started) assume (condition); else assert (condition);
+`define AGREE(condition) if (!started) assume (condition); else agree = agree & (condition);
 `define SAME(name) `AGREE(u_gated.name == u_open.name)
 
+    // Check every agreement as one property, which reachability proves several times faster than each alone
+    logic agree;
+
     always_comb begin
+        agree = 1'b1;
+
         // Outputs: the evaluator is read only with kes_valid
         `AGREE(gated_valid == open_valid)
         `AGREE(gated_lambda == open_lambda)
@@ -101,6 +106,10 @@ module keyeq_scale_pair
             if ((u_gated.evaluating && n + int'(u_gated.round) >= RS_T) || u_gated.kes_valid) begin
                 `SAME(value[n])
             end
+        end
+
+        if (started) begin
+            assert (agree);
         end
     end
 
