@@ -2,11 +2,11 @@
 
 R20_GATE_MUTANTS_DIR = $(R20_DIR)/gate_mutants
 R20_GATE_THREADS ?= 6
-R20_GATE_PROOF_JOBS ?= 3
+R20_GATE_PROOF_JOBS ?= 2
 
 .PHONY: r20-gate-proofs r20-gate-mutants test-r20-gate-mutants
 
-# Gates held open whose registers would take their own value, or whose extra loads are never read
+# Gates held open whose registers would take their own value, or whose extra loads reach no output
 r20-gate-proofs: $(R20_SOURCES_DONE)
 	scripts/r20_gate_proofs --jobs $(R20_GATE_PROOF_JOBS) --out $(R20_GATE_MUTANTS_DIR)/proofs
 

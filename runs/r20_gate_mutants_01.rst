@@ -32,7 +32,7 @@ bench. Before any tie, the patched copy itself must pass every run and its
 level's added bench, or the check cannot run. The script exits 1 for a survivor that
 ``formal/r20_gates/answers.txt`` does not answer, and prints OPEN, exit 0, when
 only survivors listed there as open remain. ``make test-r20-gate-mutants`` (2 min
-4 s) sees the check pass on the FIFO's send gate held open, fail on the norm
+27 s) sees the check pass on the FIFO's send gate held open, fail on the norm
 gate held open with no answers, refuse a copy whose own RTL fails the added
 bench, refuse the frame path proofs when the lane reads ``frame_data`` outside
 the units that they hold, and refuse a missing copy. It also runs each proof on
@@ -447,7 +447,7 @@ Proofs
 
 ``scripts/r20_gate_proofs`` stages each unit from ``build/r20/src`` with every
 clock gate rewritten as its registers' load enable and the RTL's assertions left
-out, and runs SymbiYosys on a harness in ``formal/r20_gates``, three proofs at a
+out, and runs SymbiYosys on a harness in ``formal/r20_gates``, two proofs at a
 time. The single-copy harnesses assert the reset at the first edge and leave
 every input free after it, and are proved by k-induction with Yices (depth 6).
 The three side-by-side harnesses (``framer_byte``, ``transcode_emit`` and
@@ -572,15 +572,17 @@ gate::
 
    * - Target
      - Before
-     - After (three at a time)
+     - After (two at a time)
    * - ``make r20-gate-proofs``
      - 6 s (five proofs)
-     - 37 s (eight proofs, ``keyeq_scale`` 34 s, the frame paths 16 and 18 s)
+     - 41 s (eight proofs, ``keyeq_scale`` 34 s, the frame paths 16 and 18 s)
    * - ``make test-r20-gate-mutants``
      - 1 min 40 s
-     - 2 min 4 s
+     - 2 min 27 s
 
-Each side-by-side harness checks all its agreements as one property. With each
+The times were taken while a release run loaded the machine (load average 7 to
+12), and vary by about 20 s between runs. Each side-by-side harness checks all
+its agreements as one property. With each
 agreement as a property of its own, reachability took 182 s for the key
 equation and 30 s for each frame path.
 
