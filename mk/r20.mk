@@ -66,16 +66,18 @@ r20-lane: $(R20_SOURCES_DONE) $(KIT_UPDATE_FILES)
 r20-views-lane: r20-lane
 	@$(r20_make) views-lane
 
+# The top takes the lane's views and GDS as they stand (make r20-views-lane first). Calling the lane's flow again
+# would write its GDS anew, with a new date inside, which the lane's sign-off run has not judged.
 r20-synth-top: $(R20_SOURCES_DONE) $(KIT_UPDATE_FILES)
 	@$(r20_make) synth-top
 
-r20-place-top: r20-views-lane $(R20_PIN_ORDER_REFERENCE)
+r20-place-top: $(R20_PIN_ORDER_REFERENCE)
 	@$(r20_make) place-top
 
-r20-grt-top: r20-views-lane $(R20_PIN_ORDER_REFERENCE)
+r20-grt-top: $(R20_PIN_ORDER_REFERENCE)
 	@$(r20_make) grt-top
 
-r20-top: r20-views-lane $(R20_PIN_ORDER_REFERENCE)
+r20-top: $(R20_PIN_ORDER_REFERENCE)
 	@$(r20_make) final-top
 
 # ----------------------------------------------------------------------------------------------------------------
