@@ -1,17 +1,20 @@
 Betio-CAP releases
 ==================
 
-Betio-CAP was signed off as release 1.0 on the released ASAP7 kit. Every later
-release is an ECO on the databases of the release before it, made by a script
-that finds its objects by query and locks every other cell, so the outlines,
-pins and places of the SRAMs and lanes stay those of release 1.0. The RTL and
-bench changes of a release are patches under ``eco/``, which make applies to a
-copy of the sources. The released RTL, benches and scripts stay as they are.
+Betio-CAP was signed off as release 1.0 on the released ASAP7 kit. The kit
+update and releases 1.1 and 1.2 are ECOs on the databases of the release before
+them, made by a script that finds its objects by query and locks every other
+cell, so the outlines, pins and places of the SRAMs and lanes stay those of
+release 1.0. Release 2.0 is a new layout of both levels from its RTL on the
+updated kit. The RTL and bench changes of a release are patches under ``eco/``,
+which make applies to a copy of the sources. The released RTL, benches and
+scripts stay as they are.
 
 Unless a table says otherwise, the figures of releases 1.0, the kit update and
 1.1 below come from release run 02, one ``make signoff`` from a clean checkout
 of commit 87397e9 (``runs/release_02.rst``), and release 1.2's from release run
-03 on commit 78e5031 (``runs/release_03.rst``), which rebuilt all four. Timing
+03 on commit 78e5031 (``runs/release_03.rst``), which rebuilt all four, and
+release 2.0's from release run 04 (``runs/release_04.rst``). Timing
 is read as for the README's targets table: setup at SS, hold at FF, on
 sign-off's own extraction.
 
@@ -490,3 +493,203 @@ caught by the benches, and each tied to 1 passes, since the SRAM's own enable
 still selects the access (``runs/r12_function_01.rst``). The benches, coverage
 and mutant draws of release 1.1 give the same figures and survivors on the
 patched copy.
+
+Release 2.0
+-----------
+
+Release 2.0 gates the clocks of registers that are written rarely, and is a new
+layout of both levels from its RTL on the updated kit rather than an ECO
+(specification, "Release 2.0"). Every register group that shares its write
+conditions, is written in under half of the workload's cycles and has at least
+8 flops takes a ``clock_gate`` whose enable covers every condition under which
+release 1.2 writes it, its synchronous reset and any clear included. An event
+counter, for example, is enabled on a step, the counter clear or the core
+reset. The gated registers lose their load multiplexers, no register is added
+or removed, and every port and register holds release 1.2's value in every
+cycle. The RTL changes are the three patches in ``eco/r20``, which
+``make r20-sources`` applies after release 1.2's, and the configurations are
+``betio_lane_r20`` and ``betio_cap_r20``. Release 2.0 contains releases 1.1 and
+1.2, which keep their own run (``make signoff-r12``) with release run 03 as
+their record.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Gates added
+     - Flops behind them
+     - Enable duty on the workload
+     - Saving, predicted and measured (uW)
+   * - Lane, FEC units
+     - 38
+     - 548
+     - 0 to 0.37
+     - 680, 617
+   * - Lane, PCS, frame and record units
+     - 18
+     - 825
+     - 0 to 0.34
+     - 874, 665
+   * - Top
+     - 51
+     - 1,757
+     - 0 to 0.16
+     - 2,129, 1,962
+
+Each gate, its registers, enable, duty and saving are listed in
+``runs/r20_gating_lane_fec_01.rst``, ``runs/r20_gating_lane_pcs_01.rst`` and
+``runs/r20_gating_top_01.rst``, with every ungated register that changes in
+under 5% of cycles and the reason it stays ungated. Registers that load every
+cycle stay ungated however rarely their value changes: the band stages, the
+time-bus copies, the merge's time-bus delay line and the tracker banks' compare
+keys. The prediction is the flops' clock-pin power at the gate's off duty; the
+measurement (``make r20-gate-savings``) compares each gate's flops between the
+two releases' sign-off runs and charges the gate and the buffers below it.
+
+Arrays that release 2.0 writes on one gated clock per word, the Chien lists and
+the merge's landed stamps, are declared packed, in the unpacked arrays' word
+order. As unpacked arrays they read in as memories with one write clock per
+word, which sign-off's RTL reader cannot map to registers.
+
+Both levels are laid out again from synthesis to GDS with the kit update's
+banned cells in every don't-use list, its layer RC at every estimate and its
+extraction rules for every parasitics file (``runs/r20_layout_01.rst``). The
+outlines come from the new netlists by release 1.0's rules, so the lane is
+76.464 x 115.020 um and the top 448.416 x 224.100 um, and the tile is not a
+drop-in replacement for release 1.2. The ports and their order are release
+1.2's, which ``frozen`` checks against release 1.2's DEF. On the narrower top the
+north pins are put back into release 1.2's order, moving 16 of them by at most
+1.23 um. Each clock gate is placed at its registers' centroid before the tree,
+the tree builder sizes it and balances the gated branches with the ungated ones,
+and the scan chains keep each gate's flops together (``runs/r20_flow_gates_01.rst``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Lane 1.2
+     - Lane 2.0
+     - Top 1.2
+     - Top 2.0
+   * - Setup at SS (ps)
+     - +87.1
+     - +104.3
+     - +69.2
+     - +59.5
+   * - Hold at FF (ps)
+     - +9.8
+     - +12.9
+     - +5.8
+     - +3.6
+   * - Flat timing, setup and hold (ps)
+     - 
+     - 
+     - +69.2, +1.1
+     - +59.5, +4.8
+   * - Hold buffers
+     - 830
+     - 793
+     - 645
+     - 248
+   * - Cells after synthesis
+     - 21,203
+     - 20,115
+     - 25,453
+     - 25,486
+   * - Die area (um²)
+     - 9,069.9
+     - 8,794.9
+     - 101,899
+     - 100,490
+   * - Power on the workload (mW)
+     - 17.73
+     - 15.79
+     - 112.70 (tile)
+     - 101.85 (tile)
+   * - IR drop, worst rail (%)
+     - 0.27
+     - 0.23
+     - 0.65
+     - 0.60
+
+Hold buffers fell at both levels, because the chains no longer cross between
+clock gates and the gates sit by their registers. The lane's clock insertion
+rose from 204 to 221 ps at SS with the extra gate level, and the top drives each
+lane's clock pin early by that delay, which it takes from the lane's views.
+Every enable is timed at its gate. The worst enable in the lane has +188.2 ps
+of setup at SS and +58.1 ps of hold at FF, and at the top +75.2 ps of setup (an
+output queue gate of release 1.0) and +7.3 ps of hold (the AXI read address
+gate). The top's worst setup path is an event counter's carry from its low bits
+into bit 31, and its worst hold a lane's PHY input.
+
+Power on the workload at TT, by part, in mW (``make r20-power``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Lane 1.2
+     - Lane 2.0
+     - Top's own 1.2
+     - Top's own 2.0
+   * - SRAM clock pins, leakage and other pins, from the kit's Liberty
+     - 4.090
+     - 4.090
+     - 3.727
+     - 3.736
+   * - SRAM power that the specification states
+     - 5.200
+     - 5.200
+     - 28.000
+     - 28.000
+   * - Clock network
+     - 1.963
+     - 1.598
+     - 3.623
+     - 2.816
+   * - Registers
+     - 4.552
+     - 3.091
+     - 4.841
+     - 2.820
+   * - Other logic
+     - 1.927
+     - 1.816
+     - 1.309
+     - 1.277
+   * - Total
+     - 17.732
+     - 15.794
+     - 41.500
+     - 38.649
+   * - Tile, with four lanes at the configuration's lane power
+     - 
+     - 
+     - 112.700
+     - 101.85
+
+The lane's 15.79 mW is under its bound of 16.2 mW, and the tile, with each lane
+counted at 15.8 mW, is under its 105 mW. Both are estimates, on the kit's SRAM
+models and without glitches.
+
+The release 2.0 RTL is proved equal to release 1.2's at every port and
+register, register by register, at both levels, with each clock gate taken as
+its registers' load enable and the resets and the counter clear free
+(``make r20-rtl-proof``, 25 s, ``runs/r20_rtl_proof_01.rst``). The proof fails,
+naming the register, on copies where a gate's enable drops a write condition or
+a reset or clear term (``make test-r20-rtl-proof``). Each routed netlist is
+proved equal to its own RTL (``make r20-equiv-lane r20-equiv-top``, and
+sign-off's ``equiv`` and ``rtl``). The locked benches pass on the release 2.0
+RTL with release 1.2's figures and in sign-off's gate-level simulation, and
+mutants and coverage keep their bars.
+
+With the multiplexers gone, an enable stuck at 1 can change function (review
+finding C3). ``make r20-gate-mutants`` ties each of the 107 new enables to 1 and
+to 0 in a copy of its own and runs the locked benches and two added benches
+(``tests/r20``) on it (``runs/r20_gate_mutants_01.rst``). Every tie to 0 is
+caught. Of the ties to 1, 60 are caught, 45 are proved harmless, because the
+registers load their own value or the extra load is never read
+(``make r20-gate-proofs``). The Chien list load gates of both banks stay open:
+held open, they change a released list only if two codewords end 192 cycles
+apart or less, which the PHY's limit of 33 words in any 50 cycles appears to
+prevent, but no proof or bench case shows it.

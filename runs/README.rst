@@ -308,6 +308,16 @@ the macros.
      - 0
      - 0
      - 5,729 (top), 3,777 (lane); 1.2 top 5,734, lane 3,781
+   * - `release_04 <release_04.rst>`_
+     - both, releases 1.0, kit update and 2.0
+     - 878934a, rerun steps on f985a84
+     - ``make signoff`` from a clean checkout: 42 of 45 steps PASS in 1 h 41 min, release 2.0's top failing ``levels`` on a lane GDS written anew; after the fix its lane and top sign-offs, flat timing, IR and power PASS
+     - +59.5 (top 2.0), +104.3 (lane 2.0)
+     - 0.0
+     - +3.6 (top 2.0), +12.9 (lane 2.0)
+     - 0
+     - 0
+     - 5,736 (top 2.0), 3,654 (lane 2.0)
    * - `r12_function_01 <r12_function_01.rst>`_
      - both, release 1.2
      - c9ec7cf

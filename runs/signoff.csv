@@ -63,6 +63,22 @@ betio_cap_r12,setup_slack_ns,0.069215
 betio_cap_r12,synth_cells,25441
 betio_cap_r12,timed_endpoints,43879
 betio_cap_r12,wire_length_um,634698
+betio_cap_r20,bench_lookup_cycles,2
+betio_cap_r20,bench_records,2613
+betio_cap_r20,bench_records_lost,0
+betio_cap_r20,cell_area_um2,5735.89
+betio_cap_r20,core_area_um2,98946.2
+betio_cap_r20,die_area_um2,100490
+betio_cap_r20,excepted_endpoints,8
+betio_cap_r20,exceptions,7
+betio_cap_r20,hold_slack_ns,0.003632
+betio_cap_r20,max_delays_ns,0.9412
+betio_cap_r20,period_ns,0.9412
+betio_cap_r20,power_mw,101.849
+betio_cap_r20,setup_slack_ns,0.059517
+betio_cap_r20,synth_cells,25486
+betio_cap_r20,timed_endpoints,43981
+betio_cap_r20,wire_length_um,668674
 betio_lane,bench_cycles_per_codeword,176
 betio_lane,cell_area_um2,3776.67
 betio_lane,core_area_um2,8654.69
