@@ -12,23 +12,29 @@ The design has two levels: the lane partition `betio_lane`, hardened once and pl
 times, and the top `betio_cap` with its own logic and eight tracker SRAMs. Release 1.0 was
 signed off on the released kit. A kit update that bans some cells and raises wire capacitance
 is closed by ECO on copies of both databases. Release 1.1 flags a codeword whose error list
-comes late after a PHY pause, by a functional ECO of the lane. Release 1.2, the current one,
-gates every SRAM clock pin by its port's enable, by an ECO of both levels, and brings the
-tile's power on the workload from 186.6 to 112.7 mW. The detail of each release is in
-[doc/releases.rst](doc/releases.rst).
+comes late after a PHY pause, and release 1.2 gates every SRAM clock pin by its port's enable,
+both by ECO. Release 2.0, the current one, also gates the clocks of registers that are written
+rarely, and is a new layout of both levels from its RTL on the updated kit. It contains
+releases 1.1 and 1.2 and brings the tile's power on the workload to 101.85 mW. The detail of
+each release is in [doc/releases.rst](doc/releases.rst).
 
 ![Routed top level](doc/betio_cap_routed.png)
 
-*Routed tile of release 1.2 (`make r12-picture-top`): the four lanes along the south edge, the
+*Routed tile of release 2.0 (`make r20-picture-top`): the four lanes along the south edge, the
 top's own logic above and east of them, and the eight tracker SRAMs, two for each way, along
 the east half of the north edge.*
 
 ## Releases
 
-The verdicts come from release run 03, one `make signoff` from a clean checkout of commit
-78e5031 that rebuilt every release below in 50 steps and 2 h 20 min on this machine's 15
-cores, with every one of the project's own checks passing (`runs/release_03.rst`). Later
-commits change no step of that run. `runs/signoff.csv` holds the recorded sign-off figures.
+Releases 1.0, the kit update and 2.0 come from release run 04, one `make signoff` from a clean
+checkout of commit 878934a on this machine's 15 cores (`runs/release_04.rst`). Releases 1.0 and
+the kit update passed with every own check, as in the earlier runs. Release 2.0's top sign-off
+failed `levels`, because the top's layout step had written the lane's GDS anew after the lane's
+sign-off. Commit f985a84 mends that step without changing any layout, and the lane's and top's
+sign-offs, flat timing, IR and power were then run again in the same clone and passed. A whole
+release run on f985a84 or later is still owed. Releases 1.1 and 1.2, which release 2.0
+supersedes, come from release run 03 on commit 78e5031 (`runs/release_03.rst`), and
+`make signoff-r12` runs them again. `runs/signoff.csv` holds the recorded sign-off figures.
 
 | release | commit | configurations and verdicts (checks passed) |
 |---|---|---|
@@ -36,64 +42,83 @@ commits change no step of that run. `runs/signoff.csv` holds the recorded sign-o
 | kit update | 7754667 | `betio_lane_eco` SIGNOFF PASS (29), `betio_cap_eco` SIGNOFF PASS (30) |
 | 1.1 | 87397e9 | `betio_lane_r11` SIGNOFF PASS (29), `betio_cap_r11` SIGNOFF PASS (30) |
 | 1.2 | 78e5031 | `betio_lane_r12` SIGNOFF PASS (29), `betio_cap_r12` SIGNOFF PASS (30) |
+| 2.0 | f985a84 | `betio_lane_r20` SIGNOFF PASS (29), `betio_cap_r20` SIGNOFF PASS (30) |
 
 ## Targets
 
-The table gives release 1.2's figures from release run 03, under the kit update's rules at every
-corner. Setup is read at the slow corner (SS, 0.63 V, 100 C) and hold at the fast corner (FF),
+The table gives release 2.0's figures from release run 04 and its rerun steps, under the kit
+update's rules at every corner. Setup is read at the slow corner (SS, 0.63 V, 100 C) and hold at the fast corner (FF),
 with 5% OCV, 30 ps of setup and 8 ps of hold uncertainty (70 and 48 ps between `clk` and
 `axi_clk`), on sign-off's own extraction. Paths through the SRAMs rest on their typical-only
 views with a 10% derate, and power on the kit's SRAM models, which charge a fixed energy on each
 clock edge, so both are estimates. Earlier releases' figures are in
 [doc/releases.rst](doc/releases.rst).
 
-| target (specification) | limit | release 1.2 | source |
+| target (specification) | limit | release 2.0 | source |
 |---|---|---|---|
-| core clock, lane | 941.2 ps at SS | setup +87.1 ps, hold +9.8 ps | sign-off `betio_lane_r12` |
-| core clock, top | 941.2 ps at SS | setup +69.2 ps, hold +5.8 ps | sign-off `betio_cap_r12` |
-| flat timing across the hierarchy | slack at least 0 | setup +69.2 ps (func SS), hold +1.1 ps (func FF, a time-bus input against the flat design's mean clock), every mode and corner met | `make r12-checks-timing` |
-| wire-bound trees | +60 ps | syndrome +140.6, Chien +96.9, tracker compare +158.0 (hit vector) and +190.5 (registered words) ps | `make r12-checks-timing` |
-| power on the workload (TT) | lane 19.5 mW, tile 122 mW | lane 17.73 mW, tile 112.7 mW (estimates) | sign-off `power`, `make r12-power` |
-| SRAM clock arrival against release 1.1 | within 10 ps at SS, inside the inputs' hold window at FF | within 3.9 ps at SS, at most 0.2 ps later at FF | `runs/r12_eco_01.rst` |
-| lane outline | 1.5 tall:wide, 52% utilization, at most 9,100 um² | 77.76 x 116.64 um (9,069.9 um²) | sign-off `goals`, `frozen` |
-| top outline | 2:1, channels at most 12 um, at most 102,000 um² | 451.44 x 225.72 um (101,899 um²), channels 10.8 um | sign-off `goals`, `frozen` |
+| core clock, lane | 941.2 ps at SS | setup +104.3 ps, hold +12.9 ps | sign-off `betio_lane_r20` |
+| core clock, top | 941.2 ps at SS | setup +59.5 ps, hold +3.6 ps | sign-off `betio_cap_r20` |
+| flat timing across the hierarchy | slack at least 0 | setup +59.5 ps (func SS), hold +4.8 ps (func FF), every mode and corner met | `make r20-checks-timing` |
+| wire-bound trees | +60 ps | syndrome +159.7, Chien +104.3, tracker compare +110.8 (hit vector) and +179.8 (registered words) ps | `make r20-checks-timing` |
+| power on the workload (TT) | lane 16.2 mW, tile 105 mW | lane 15.79 mW, tile 101.85 mW (estimates) | sign-off `power`, `make r20-power` |
+| RTL against release 1.2 | every port and register equal, cycle for cycle | proved at both levels, each clock gate as a load enable, resets and clear free | `make r20-rtl-proof` |
+| lane outline | 1.5 tall:wide, 52% utilization, at most 9,100 um² | 76.464 x 115.020 um (8,794.9 um²), 53.5% | sign-off `goals`, `scripts/check_targets` |
+| top outline | 2:1, channels at most 12 um, at most 102,000 um² | 448.416 x 224.100 um (100,490 um²), channels 10.8 um | sign-off `goals`, `scripts/check_targets` |
+| ports and pin order | release 1.2's | kept at both levels | sign-off `frozen` |
 | routing layers | lane M1–M6, top M1–M7 with M8 and M9 for power only | as set, sign-off `routing` passes at both levels | sign-off |
-| SLVT share | at most 25% per level | lane 1.2%, top 9.1% of final cells | `scripts/check_targets` on the release 1.2 DEFs |
-| scan | 4 chains per lane, 4 at the top (one on `axi_clk`), shift at 200 MHz | all 20 chains shift in simulation of both final netlists | `make r12-checks-sim` |
-| static IR drop | 1% lane + 2% top, 3% together | lane 0.27%, top 0.65% (VSS), together 0.92% | sign-off `ir`, `make r12-checks-timing` |
-| no control output unknown after reset | four-state simulation | both final netlists pass | `make r12-checks-sim` |
+| SLVT share | at most 25% per level | lane 1.0%, top 9.4% of final cells | `scripts/check_targets` on the release 2.0 DEFs |
+| scan | 4 chains per lane, 4 at the top (one on `axi_clk`), shift at 200 MHz | chains of 1,249/1,203/1,202/1,156 flops in each lane and 2,627/2,558/2,697/107 at the top, all 20 shifting in simulation of both final netlists | `make r20-checks-sim` |
+| static IR drop | 1% lane + 2% top, 3% together | lane 0.23%, top 0.60% (VDD), together 0.83% | sign-off `ir`, `make r20-checks-timing` |
+| no control output unknown after reset | four-state simulation | both final netlists pass | `make r20-checks-sim` |
 | decoder rate | at most 176 cycles a codeword | 176 | lane bench `burst` |
 | sustained capture | `records` at least 1,000, `records_lost` 0 | 2,613 and 0 | top bench `workload`, case `top_workload_pause` |
 | tracker rate | `lookup_cycles` at most 2.0 | 2.00 | top bench `workload` |
 | mutants | 85% of 30, 70% of 20 in control | lane 30 of 30 and 19 of 20, top 28 of 30 and 18 of 20 | sign-off `mutants` |
-| coverage | 90% of lines and branches | lane 94.9% and 97.9%, top 96.4% and 98.2% | sign-off `coverage` |
-| hold buffers at the top | hundreds | 645, none added since release 1.0 | top layout, ECO counts |
+| coverage | 90% of lines and branches | lane 94.9% and 97.8%, top 96.4% and 98.1% | sign-off `coverage` |
+| hold buffers | hundreds at the top | lane 793 (830 in release 1.2), top 248 (645) | final layouts, `runs/r20_layout_01.rst` |
 
 ## What is closed and what is open
 
 Closed:
 
-* Both levels are routed to GDS and signed off on the released kit, under the kit update, as
-  release 1.1 and as release 1.2, in one run on one commit, with the project's own checks on
-  each set of layouts, each check seen to fail on a broken input. Hand-off views of all four
-  are written by `make handoff` (`doc/integration.rst`).
-* Release 1.2's ECO netlists are proved equal to the patched RTL at both levels, and each gated
-  SRAM wrapper is proved equal to the ungated one with its macro's model, failing when the
-  enables are swapped (`runs/r12_eco_01.rst`, `runs/wrapper_proofs_01.rst`).
-* Release 1.1 leaves a codeword with a late error list uncorrected and flagged.
-* Every tile GDS defines each cell once, and every mutant survivor of the draws at RTL freeze is
-  answered by a proof (`make mutant-proofs`). So is the survivor of the extra lane draw
-  `--seed 3` (`make mutant-proof-seed3`, 14 min, not in CI, `runs/wrapper_proofs_01.rst`).
+* Both levels are routed to GDS and signed off on the released kit, under the kit update and as
+  release 2.0, in one run on one commit, with the project's own checks on each set of layouts,
+  each check seen to fail on a broken input. Releases 1.1 and 1.2 were signed off the same way
+  in release run 03. Hand-off views of every release are written by `make handoff`
+  (`doc/integration.rst`).
+* Release 2.0's RTL is proved equal to release 1.2's at every port and register of both levels,
+  and the proof fails on a gate enable that drops a write, reset or clear term
+  (`runs/r20_rtl_proof_01.rst`). Each release 2.0 netlist is proved equal to its RTL.
+* Each of the 107 gate enables that release 2.0 adds is tied to 0 and to 1 in a copy of its own:
+  every tie to 0 and 60 ties to 1 are caught by the benches, two of them added for this, and 45
+  ties to 1 are proved harmless (`runs/r20_gate_mutants_01.rst`).
+* Release 1.1 leaves a codeword with a late error list uncorrected and flagged, and release 2.0
+  keeps that.
+* Every tile GDS defines each cell once. Every mutant survivor of the draws at RTL freeze and of
+  release 2.0's draws is answered by a proof (`make mutant-proofs r20-mutant-proofs`,
+  `runs/r20_mutant_proofs_01.rst`), and so is the survivor of the extra lane draw `--seed 3`
+  of release 1.2 (`make mutant-proof-seed3`, 14 min, not in CI).
 
 Open:
 
-* The top's setup slack is +69.2 ps, on a tracker bank's registered word into the output queue.
-  Every wire-bound tree keeps more than 60 ps.
-* The top holds 645 hold buffers: band wires from the lanes' record pins, scan links behind one
-  clock gate, the time-bus inputs and the 23 scan-in ports.
-* Power is an estimate on the kit's SRAM models, and leaves out glitches. The rest of each
-  level's power is its logic (8.4 mW a lane, 9.8 mW at the top), three quarters of it registers
-  and clock network.
+* No whole release run has passed on the current step list yet. Release run 04 failed only on
+  release 2.0's top sign-off, whose cause is mended and whose steps passed when run again, and
+  `make signoff-r12`, which holds release run 03's steps, has not been run as a target of its own.
+* The top's setup slack is +59.5 ps, on an event counter's carry from its low bits into bit 31,
+  and its hold slack +3.6 ps, at a lane's PHY input. Both are met, with less margin than release
+  1.2's +69.2 and +5.8 ps.
+* Two ties to 1 of release 2.0's enables, the Chien list load gate of each bank, are neither
+  caught nor proved. An open gate changes a released list only if two codewords end 192 cycles
+  apart or less, which the PHY's word rule appears to rule out (`runs/r20_gate_mutants_01.rst`).
+* Three ties to 1 (the key equation's norm gate, the tracker's clear gate and the merge's flight
+  queue gate) load registers with new values that no reader takes, which a proof shows. The
+  review's rule asks a proof only where the registers keep their own value, so these three are
+  answered more weakly than that rule.
+* Release 2.0's mutant survivors are proved with `test_mode` at 0 only. Two of them (lane 91 and
+  top 105) show at a unit's outputs with `test_mode` high. Sign-off's own mutant prover judged two
+  descrambler mutants equivalent that the lane bench catches in a hand-made copy, so its
+  equivalence verdicts on gated registers are not relied on.
+* Power is an estimate on the kit's SRAM models, and leaves out glitches.
 * Release 1.0 and the kit update can miscorrect a codeword after a PHY pause, so a chip should
   take release 1.1 or later. A pause of about 250 cycles or more restarts the descrambler and
   loses the rest of a codeword (doc/releases.rst, "Late lists in each release").
@@ -110,22 +135,30 @@ The test command is `make ci`, which `.ci/run` calls. It needs the sign-off comm
 (installed on the machine, read `signoff help`), the OpenROAD flow scripts in `$FLOW_HOME`,
 Verilator, Yosys, SymbiYosys with Yices, and Python 3. The synthesis, layout, simulation and
 equivalence tools and the step each runs are listed in [tools/README.rst](tools/README.rst).
-`make ci` passed in a fresh clone with an empty HOME on commit a895dbf, 20 steps in 14 min 20 s,
-four side by side. The longest steps are the three top function checks (11 to 12 min each, most
-of it mutants).
+`make ci` passed in a fresh clone with an empty HOME on commit e280d47, 25 steps in 16 min 15 s,
+four side by side. The longest steps are the top function checks of releases 1.0 and 2.0 (11
+min each, most of it mutants). The top function checks of releases 1.1 and 1.2, which release
+2.0 supersedes, left CI for `make ci-superseded` to keep it within about 20 minutes; with them
+it took 29 min 49 s on f985a84, beside a top sign-off.
 
 | command | what it does |
 |---|---|
-| `make signoff` | the release run: every release's layouts, ECOs, sign-off runs, own checks and hand-off views, as timed steps side by side with one verdict |
-| `make ci` | function checks with coverage and mutants of both levels and releases, the model's self-tests, the mutant and wrapper proofs, lane equivalence, targets, early sign-off and the own checks' tests on broken inputs |
+| `make signoff` | the release run of releases 1.0, the kit update and 2.0: layouts, ECOs, sign-off runs, own checks and hand-off views, as timed steps side by side with one verdict |
+| `make signoff-r12` | the same for releases 1.0, the kit update, 1.1 and 1.2, as release run 03 ran it |
+| `make ci` | function checks with coverage and mutants of both levels and every release (the top's of releases 1.0 and 2.0 only), the model's self-tests, the mutant and wrapper proofs, lane equivalence, targets, early sign-off and the own checks' tests on broken inputs |
 | `make final-lane views-lane final-top` | synthesis, layout and GDS of the lane, its views, and the top on them |
 | `make kit-update eco-lane views-lane-eco eco-top` | the kit update's ECO of each level |
 | `make r11-sources r11-eco-lane r11-views-lane r11-top-gds` | release 1.1's patched copy, lane ECO, views and tile GDS |
 | `make r12-sources r12-eco-lane r12-views-lane r12-eco-top` | release 1.2's patched copy and the ECO of both levels, with the lane's views and the tile GDS |
 | `make r12-equiv-lane r12-equiv-top r12-wrapper-proofs r12-power` | release 1.2's equivalence, wrapper proofs and power by part |
+| `make r20-sources r20-lane r20-views-lane r20-top` | release 2.0's patched copy, and both levels from synthesis to GDS under the updated kit |
+| `make r20-rtl-proof r20-equiv-lane r20-equiv-top r20-power r20-gate-savings` | release 2.0 against release 1.2 at RTL, each netlist against its RTL, power by part and each gate's saving |
+| `make r20-gate-mutants r20-gate-proofs r20-mutant-proofs` | every new gate enable tied to 0 and 1 on the benches (about 30 min), the proofs for the ties and the survivors |
 | `signoff run signoff/NAME.toml` | the whole sign-off of one configuration, named in the releases table |
-| `make r12-checks r12-checks-sim r12-checks-timing` (and the `eco-` and `r11-` forms) | macro places, banned cells, scan, reset, flat timing and IR of one set of layouts |
+| `make r20-checks r20-checks-sim r20-checks-timing` (and the `eco-`, `r11-` and `r12-` forms) | macro places, banned cells, scan, reset, flat timing and IR of one set of layouts |
 | `make handoff` | hand-off views of both levels for each release |
 
 Build results go to `build/`, which may be a link to a cache folder. Nothing under it is
-committed. A stage is redone when the content of its inputs changes, not their dates.
+committed. A layout or synthesis stage is redone when the content of its inputs changes, not
+their dates. The ECO stages of the kit update and releases 1.1 and 1.2 name their scripts as
+inputs by date, so a new checkout redoes them (a few minutes each).
