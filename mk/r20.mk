@@ -1,9 +1,11 @@
 # Release 2.0: register clock gating, a new implementation of both levels on the updated kit
 
-# The patched copy: release 1.2's patches, then release 2.0's, on a copy of rtl/ and tb/
+# The patched copy: release 1.2's patches, then release 2.0's clock gates and its repair, on a copy of rtl/ and tb/
 R20_DIR := build/r20
 R20_SOURCE_DIR := $(R20_DIR)/src
-R20_OWN_PATCHES := $(sort $(wildcard eco/r20/*.patch))
+R20_GATING_PATCHES := $(addprefix eco/r20/,lane_fec_gating.patch lane_pcs_gating.patch top_gating.patch)
+R20_REPAIR_PATCHES := $(wildcard eco/r20/lane_repair.patch eco/r20/top_repair.patch)
+R20_OWN_PATCHES := $(R20_GATING_PATCHES) $(R20_REPAIR_PATCHES)
 R20_PATCHES := $(R12_PATCHES) $(R20_OWN_PATCHES)
 R20_SOURCES_DONE := $(R20_DIR)/sources.done
 
