@@ -29,7 +29,7 @@ gating before its RTL was patched.
        The 1000 record leaves, lane 0's head takes four or more cycles to
        refill, and by then the delayed time bus is past 1020, so the 1020
        record leaves before the 1014 one. Waiting for every lane FIFO to
-       empty instead cuts the merge to 0.2 records a cycle, below the 0.29
+       empty instead cuts the merge to 0.2 records a cycle, below the 0.40
        needed.
      - serious
      - The merge keeps more than one record register per lane, and a lane
@@ -379,7 +379,7 @@ gating before its RTL was patched.
        tracker SRAM's gate on ``write_enable``)
    * - C1
      - Software writes COUNTER_CLEAR while lane 0's frame counter reads 1,000.
-       The clear lasts one cycle, and a frame ends at most once in 13.75
+       The clear lasts one cycle, and a frame ends at most once in 10
        cycles, so a counter whose gate opens on its step alone sees no enable
        in that cycle and keeps 1,000 where release 1.2 reads 0. A core reset
        alone in mid-traffic leaves all 39 counters at their counts in the same

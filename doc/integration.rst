@@ -78,11 +78,15 @@ are spread east of the lanes at 0.288 um. This order follows the PHY's lane
 map, lanes 0 to 3 west to east, least significant bit first. The pin placement
 script fails if a pin is missing, on the wrong edge or out of this order.
 
-The north edge holds, west to east, the AXI4-Lite group with ``axi_clk``,
-``axi_rst_n`` and scan chain 3, each lane's four chains directly above that
-lane, ``scan_en`` and ``test_mode`` over the channel between lanes 1 and 2, the
-group of ``clk``, ``rst_n`` and scan chain 0 in the middle of the edge, and
-chains 1 and 2 over the tracker macros.
+On the north edge each lane's four chains stand directly above that lane's own
+scan pins. The AXI4-Lite group, with ``axi_clk``, ``axi_rst_n`` and scan chain
+3, starts 20 um east of the core's west edge, over lane 0. Lane 0's chains 4
+and 5 lie west of it, and its chains 6 and 7 stand among the group's pins. Scan
+chain 0, ``rst_n``, ``scan_en``, ``clk`` and ``test_mode`` form one group
+centred on ``clk`` at the middle of the die, which is over lane 2 (about
+x = 224 um in release 2.0), and lane 2's chain 15 stands among them. Chains 1
+and 2 stand over the gaps between the tracker macro pairs, east of lane 3's
+chains.
 
 Release 2.0 keeps every signal pin of release 1.2 on its edge, in the same
 order and on M5, and places the pins by the same rules. Because its outline and

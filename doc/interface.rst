@@ -146,9 +146,10 @@ Lanes 0 and 1 are the two directions of link 0, and lanes 2 and 3 those of
 link 1. The PHY must never present more than 33 valid words on one lane in any
 50 consecutive cycles, and the time bus must count up by one every ``clk``
 cycle. Pauses longer than the pattern's 17 cycles are allowed only between
-codewords and under 255 cycles; a longer gap is taken as a loss of lock, and a
-long pause inside a codeword is not supported (see the specification's line
-input).
+codewords and under 255 cycles. A longer gap restarts the descrambler
+(specification, line input), and the lock is kept. A pause inside a codeword
+releases that codeword uncorrected and flagged (specification, late error
+lists).
 
 Record port
 -----------
@@ -356,8 +357,9 @@ and wrap.
      - the tracker is clearing its table after a core reset
    * - 9
      - ``core_in_reset``
-     - the core is in reset. No access is accepted while it is, so a read
-       always returns 0 here; the bit is kept for visibility in simulation
+     - the core is in reset. No access is accepted while it is, so only a
+       read held behind an earlier response into the core reset
+       (specification, resets) can return 1 here
    * - 31:10
      -
      - read as 0
@@ -478,6 +480,10 @@ While either domain is in reset, ``s_axi_awready``, ``s_axi_wready`` and
 ``s_axi_arready`` are low, and while the register domain is in reset
 ``s_axi_bvalid`` and ``s_axi_rvalid`` are low too. The specification gives
 what a reset of each domain alone does to the design behind the ports.
+
+When ``axi_rst_n`` is asserted, ``s_axi_awready``, ``s_axi_wready``,
+``s_axi_arready``, ``s_axi_bvalid`` and ``s_axi_rvalid`` fall on ``axi_clk``
+edge 3, counting the first edge that samples the reset low as edge 1.
 
 Ports of betio_lane
 -------------------

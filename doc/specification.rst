@@ -105,7 +105,8 @@ The lane finds the codeword boundary by trial:
    whose bits have not yet left the gearbox.
 
 Only verdicts of codewords decoded under the present lock count towards a
-loss.
+loss. A frame open at a loss of lock goes on after the next lock, as after a
+descrambler restart.
 
 Decoding
 --------
@@ -239,11 +240,11 @@ receiver restores that nibble from the low nibble:
      - 0xE1
      - 0xFF
 
-Any other low nibble makes the block invalid. A 257-bit block with bit 0 = 0
-and all four flags set is invalid and yields four error blocks. Every block
-the receiver cannot decode pulses ``stat_block_error`` once. A block from an
-uncorrectable codeword is not invalid by itself, but carries the codeword's
-flag instead.
+Any other low nibble makes that control block an error block. A 257-bit block
+with bit 0 = 0 and all four flags set is invalid and yields four error blocks.
+Every block the receiver cannot decode pulses ``stat_block_error`` once. A
+block from an uncorrectable codeword is not invalid by itself, but carries the
+codeword's flag instead.
 
 Frames
 ------
@@ -265,6 +266,8 @@ type.
      - start: byte 1 is the SOF code, bytes 2 to 7 are header bytes 0 to 5
    * - 0x87, 0x99, 0xAA, 0xB4, 0xCC, 0xD2, 0xE1, 0xFF
      - terminate T0 to T7: bytes 1 to k are the last k bytes of the frame
+
+A control block of any other type is an error block.
 
 A frame is the SOF code, a 24-byte header, a payload of 4n bytes (n up to
 528), the 4-byte CRC and the EOF code. After the start block, data blocks carry
@@ -319,13 +322,14 @@ The framer handles the exceptions as follows:
   set.
 * An error block, a start block, an idle or an ordered set inside a frame
   aborts it. The record is built with ``eof_kind`` 2 and ``crc_error`` set.
-* A frame longer than 24 + 2,112 + 4 bytes is closed the same way when the
-  limit is passed, and the rest up to its terminate is ignored.
+* A frame longer than 24 + 2,112 + 4 bytes is closed the same way by the data
+  block that brings the bytes after the SOF code past 2,141, and the rest up
+  to its terminate is ignored.
 * A frame whose content between the SOF and EOF codes is shorter than 28
   bytes (header and CRC) or not a whole number of 32-bit words is built with
   ``crc_error`` set.
-* Ordered sets and terminate blocks outside frames build no record and are not
-  counted; a terminate block there is not an error block.
+* Ordered sets, terminate blocks and data blocks outside frames build no
+  record and are not counted. None of them is an error block.
 
 The CRC is CRC-32 with polynomial 0x04C11DB7, reflected as in IEEE 802.3,
 initial value and final XOR 0xFFFFFFFF, over the header and payload. It is
@@ -347,7 +351,8 @@ block always carries six bytes after the SOF code, the earliest header byte
 that the EOF code can take is byte 5.
 
 A frame is FC-NVMe when its TYPE equals the configured NVMe type (0x28 after
-reset). Its information unit is then taken from R_CTL:
+reset). A TYPE that the frame does not carry counts as 0. Its information unit
+is then taken from R_CTL:
 
 .. list-table::
    :header-rows: 1
@@ -362,7 +367,9 @@ reset). Its information unit is then taken from R_CTL:
      - 3, data or other
 
 Frames of any other TYPE have ``nvme_iu`` 0. ``nvme_opcode`` is payload byte 0
-of a command frame, and 0 otherwise or when the command has no payload.
+of a command frame, and 0 otherwise or when the command has no payload. For a
+command that is aborted or not a whole number of words, it is content byte 24
+when at least 29 content bytes were seen, and 0 otherwise.
 
 Record
 ------
@@ -421,8 +428,9 @@ port word 0 is sent first.
    * - 3
      - 21:12
      - ``frame_words``
-     - header, payload and CRC in 32-bit words (7 + n), or the words seen for
-       a truncated frame, saturating at 1,023
+     - header, payload and CRC in 32-bit words (7 + n), or, for a truncated
+       frame, the content bytes seen divided by 4 and rounded down,
+       saturating at 1,023
    * - 3
      - 22
      - ``crc_error``
@@ -430,7 +438,8 @@ port word 0 is sent first.
    * - 3
      - 23
      - ``fec_uncorrectable``
-     - a 257-bit block of the frame came from an uncorrectable codeword
+     - a 257-bit block of the frame, the one with its terminate or aborting
+       block included, came from an uncorrectable codeword
    * - 3
      - 25:24
      - ``sof_kind``
@@ -450,7 +459,7 @@ port word 0 is sent first.
    * - 3
      - 39:38
      - ``lane``
-     - lane number, 0 from the lane and set by the top
+     - lane number, set by the top
    * - 3
      - 41:40
      - ``track``
@@ -464,6 +473,8 @@ port word 0 is sent first.
      - ``latency``
      - command-to-response time on a closing frame, in time-bus units,
        saturating at 2^21 - 1, set by the top
+
+Bits 63:38 of word 3 are 0 at the lane port.
 
 Timestamp
 ---------
@@ -617,7 +628,9 @@ first, before that write-back lands, so its compare stage takes the entry
 being written in place of the macro word of that way when the sets match.
 This is the only bypass, and it is why a command and its response can hit one
 entry on back-to-back slots. One lookup every two cycles serves four lanes of
-minimum frames (one every 13.75 cycles a lane, 0.29 lookups a cycle).
+minimum frames. Such a frame fills a start block, two data blocks and a T7
+block, and a 200-cycle codeword carries 80 blocks, so each lane can end a frame
+every 10 cycles and the four need 0.40 lookups a cycle.
 
 A frame is trackable when its CRC is good, none of its blocks came from an
 uncorrectable codeword and tracking is enabled. It opens when F_CTL bit 23 is
@@ -1012,7 +1025,9 @@ side: a counter-clear write reaches the counters and a read takes its value
 before they reset. Note that an access accepted while the response of an
 earlier one still waits takes effect only once that response is taken. If the
 master holds ``s_axi_bready`` or ``s_axi_rready`` low into the core reset,
-such a counter-clear write has no effect and such a counter read returns 0.
+such an access acts on the counters as they are when that response is taken.
+During the core reset a counter clear has no effect and a counter read returns
+0, and after it they act on the counts made since.
 
 Hold each reset low for at least 20 cycles of its clock, the length the
 benches use, so that the core stays in reset for at least 12 cycles. A core
