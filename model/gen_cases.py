@@ -15,6 +15,12 @@ CASE_LIMIT_BYTES = 3 * 1024 * 1024
 TOTAL_LIMIT_BYTES = 15 * 1024 * 1024
 TAIL_CODEWORDS = 5
 
+# Releases 1.0 to 1.2 stamp a frame from the ring word that completes its 257b block, drop a record
+# while the write port is busy and restart the descrambler on pauses that the interface allows.
+# Their checks run on cases generated with --released, which reproduces the expectations they were
+# released with from the same inputs.
+RELEASED = False
+
 NVME = fc.NVME_TYPE
 FCP = 0x08
 F_CTL_COMMAND = fc.F_CTL_FIRST_SEQUENCE | fc.F_CTL_END_SEQUENCE | 0x010000
@@ -73,14 +79,20 @@ class LanePlan:
             self._word_cycles = self.pattern.word_cycles(max(2 * word + 1000, 4096))
         return self._word_cycles[word]
 
-    def line_time(self, index):
+    # The schedule places frames by the ring word that completes each 257b block, as the cases were
+    # first laid out, so that their PHY files stay as they are. Expected records take the line time
+    # of the reading that the cases are generated with.
+    def line_time(self, index, released=True):
         codeword, rest = divmod(index, lane.BLOCKS_66_PER_CODEWORD)
-        inside = lane.ring_word_end(pcs.BLOCK_BITS * (rest // 4) + pcs.BLOCK_BITS - 1)
+        inside = lane.line_time_bit(pcs.BLOCK_BITS * (rest // 4) + pcs.BLOCK_BITS - 1, released)
         last_bit = self.offset + lane.CODEWORD_BITS * codeword + inside
         return self.word_cycle(last_bit // lane.WORD_BITS)
 
     def stamp(self, index):
         return self.line_time(index) + index % 4
+
+    def record_stamp(self, index):
+        return self.line_time(index, RELEASED) + index % 4
 
     def index_for_stamp(self, target, minimum, span=400):
         for index in range(minimum, minimum + span):
@@ -253,9 +265,9 @@ class LanePlan:
         eof_known = frame.eof in fc.EOF_KINDS
         iu = fc.nvme_iu(header.r_ctl, header.type)
         record = fc.Record(
-            timestamp=self.stamp(end), d_id=header.d_id, s_id=header.s_id, r_ctl=header.r_ctl,
+            timestamp=self.record_stamp(end), d_id=header.d_id, s_id=header.s_id, r_ctl=header.r_ctl,
             type=header.type, ox_id=header.ox_id, rx_id=header.rx_id, f_ctl=header.f_ctl,
-            seq_id=header.seq_id, duration=min(self.stamp(end) - self.stamp(start), fc.DURATION_MAX),
+            seq_id=header.seq_id, duration=min(self.record_stamp(end) - self.record_stamp(start), fc.DURATION_MAX),
             frame_words=7 + frame.payload_words, crc_error=int(frame.bad_crc or not eof_known),
             sof_kind=fc.SOF_KINDS[frame.sof], eof_kind=fc.EOF_KINDS.get(frame.eof, fc.EOF_ABORT),
             nvme_iu=iu, nvme_opcode=frame.payload[0] if iu == 1 and frame.payload else 0)
@@ -266,9 +278,9 @@ class LanePlan:
         iu = fc.nvme_iu(header.r_ctl, header.type)
         payload = content[fc.HEADER_BYTES:]
         record = fc.Record(
-            timestamp=self.stamp(end), d_id=header.d_id, s_id=header.s_id, r_ctl=header.r_ctl,
+            timestamp=self.record_stamp(end), d_id=header.d_id, s_id=header.s_id, r_ctl=header.r_ctl,
             type=header.type, ox_id=header.ox_id, rx_id=header.rx_id, f_ctl=header.f_ctl,
-            seq_id=header.seq_id, duration=min(self.stamp(end) - self.stamp(start), fc.DURATION_MAX),
+            seq_id=header.seq_id, duration=min(self.record_stamp(end) - self.record_stamp(start), fc.DURATION_MAX),
             frame_words=len(content) // 4, crc_error=1, sof_kind=fc.SOF_KINDS[frame.sof],
             eof_kind=fc.EOF_ABORT, nvme_iu=iu, nvme_opcode=payload[0] if iu == 1 and payload else 0)
         self.expected.append([record, start, end])
@@ -281,17 +293,18 @@ class LanePlan:
         crc_ok = whole and fc.crc32(content[:-fc.CRC_BYTES]) == int.from_bytes(content[-fc.CRC_BYTES:], "little")
         payload = content[fc.HEADER_BYTES:-fc.CRC_BYTES] if len(content) >= fc.HEADER_BYTES + fc.CRC_BYTES else b""
         record = fc.Record(
-            timestamp=self.stamp(end), d_id=header.d_id, s_id=header.s_id, r_ctl=header.r_ctl,
+            timestamp=self.record_stamp(end), d_id=header.d_id, s_id=header.s_id, r_ctl=header.r_ctl,
             type=header.type, ox_id=header.ox_id, rx_id=header.rx_id, f_ctl=header.f_ctl,
-            seq_id=header.seq_id, duration=min(self.stamp(end) - self.stamp(start), fc.DURATION_MAX),
+            seq_id=header.seq_id, duration=min(self.record_stamp(end) - self.record_stamp(start), fc.DURATION_MAX),
             frame_words=len(content) // 4, crc_error=int(not crc_ok or eof not in fc.EOF_KINDS),
             sof_kind=fc.SOF_KINDS[sof], eof_kind=fc.EOF_KINDS.get(eof, fc.EOF_ABORT),
             nvme_iu=iu, nvme_opcode=payload[0] if iu == 1 and payload else 0)
         self.expected.append([record, start, end])
 
     def expect_dropped(self):
-        # the last frame closes while the record before it is still being written
-        self.dropped.add(len(self.expected) - 1)
+        # the last frame closes while the record before it is still being written (releases 1.0 to 1.2)
+        if RELEASED:
+            self.dropped.add(len(self.expected) - 1)
 
     def expected_records(self, corrupted=()):
         # frames listed in corrupted carry payload errors, so only their CRC flag is predicted
@@ -397,6 +410,14 @@ def compare(name, model_records, expected_records):
 
 def codeword_number(plan, info):
     return (info.start_bit - plan.offset) // lane.CODEWORD_BITS
+
+
+def reading_lines():
+    # The lane bench maps a stamp to its 257b block by this line. Cases without it are stamped from
+    # the ring word that completes the block.
+    if RELEASED:
+        return []
+    return [f"{'line time':<28}PMA word with the last bit of the 257b block"]
 
 
 def describe_stats(stats):
@@ -556,7 +577,7 @@ def edge_coverage(traffic):
 def finish_lane_case(name, out, plan, codewords, description, corrupted=(), receiver=None, after_loss=False):
     lines = plan.build(codewords)
     check_lines(name, lines)
-    result = (receiver or lane.LaneReceiver()).run(lines)
+    result = (receiver or lane.LaneReceiver(released=RELEASED)).run(lines)
     compare(name, result.records, plan.expected_records(corrupted))
 
     path = case_dir(out, name)
@@ -576,7 +597,7 @@ def finish_lane_case(name, out, plan, codewords, description, corrupted=(), rece
     decoded = [info for info in result.codewords if info.counted]
     text = [f"{name}", "", description.strip(), "",
             f"phy.hex lines (cycles)      {len(lines)}",
-            f"PHY pattern                 {plan.pattern.describe()}",
+            f"PHY pattern                 {plan.pattern.describe()}", *reading_lines(),
             f"valid words                 {sum(line[0] for line in lines)}",
             f"codewords sent              {codewords} (plus {plan.offset} leading bits)",
             f"failed hunt candidates      {len(result.failed_candidates)}",
@@ -789,7 +810,7 @@ def case_lane_lock(out):
     reference = None
     lines = plan.build(codewords)
     for gap in range(0, 6):
-        result = lane.LaneReceiver(relock_gap=gap).run(lines)
+        result = lane.LaneReceiver(relock_gap=gap, released=RELEASED).run(lines)
         summary = ([record.pack() for record in result.records], result.stats)
         if reference is None:
             reference = summary
@@ -845,7 +866,7 @@ def case_lane_lock_early(out):
     reference = None
     lines = plan.build(codewords)
     for gap in range(0, 6):
-        result = lane.LaneReceiver(relock_gap=gap).run(lines)
+        result = lane.LaneReceiver(relock_gap=gap, released=RELEASED).run(lines)
         summary = ([record.pack() for record in result.records], result.stats)
         if reference is None:
             reference = summary
@@ -1019,7 +1040,8 @@ def case_lane_close(out):
     for codeword in range(plan.first_decoded, codewords - TAIL_CODEWORDS):
         plan.add_errors(codeword, plan.rng.randrange(4))
 
-    description = f"""
+    if RELEASED:
+        description = f"""
 Smooth PHY pattern, offset of {plan.offset} bits. {pairs} pairs of two-block frames (aborted by an idle
 or an ordered set right after the start block, or runts of 8 content bytes ending in a T3 block)
 whose two closing blocks lie in one 257b block, 2 or 3 cycles apart. The second frame closes while
@@ -1027,6 +1049,16 @@ the first one's record is still being written, so its record is dropped and coun
 records_dropped, with no rec_stamp pulse. In three pairs a third two-block frame follows in the
 next 257b block and is recorded. A frame of legal length follows every pair and is recorded.
 Decoded codewords carry 0 to 3 symbol errors.
+"""
+    else:
+        description = f"""
+Smooth PHY pattern, offset of {plan.offset} bits. {pairs} pairs of two-block frames (aborted by an idle
+or an ordered set right after the start block, or runts of 8 content bytes ending in a T3 block)
+whose two closing blocks lie in one 257b block, 2 or 3 cycles apart. The second frame closes while
+the first one's record is still being written, and the FIFO has room, so both records are written,
+each with its rec_stamp pulse, and records_dropped stays 0. In three pairs a third two-block frame
+follows in the next 257b block. A frame of legal length follows every pair. Decoded codewords carry
+0 to 3 symbol errors.
 """
     return finish_lane_case("lane_close", out, plan, codewords, description)
 
@@ -1142,7 +1174,7 @@ def replay_expected(plan, discarded, flagged, corrupted):
         if index in discarded:
             continue
         before = len(framer.records)
-        framer.push(block, plan.stamp(index), index // lane.BLOCKS_66_PER_CODEWORD in flagged)
+        framer.push(block, plan.record_stamp(index), index // lane.BLOCKS_66_PER_CODEWORD in flagged)
         starts += [open_start] * (len(framer.records) - before)
         if framer.in_frame and block.control and block.block_type == pcs.TYPE_START:
             open_start = index
@@ -1151,7 +1183,7 @@ def replay_expected(plan, discarded, flagged, corrupted):
     for record, start in zip(framer.records, starts):
         if start in corrupted:
             record = dataclasses.replace(record, crc_error=1)
-        if written is not None and record.timestamp - written < lane.RECORD_WRITE_CYCLES:
+        if RELEASED and written is not None and record.timestamp - written < lane.RECORD_WRITE_CYCLES:
             continue
         written = record.timestamp
         records.append(record)
@@ -1184,7 +1216,7 @@ def write_verdicts(path, result):
 def finish_pause_case(name, out, plan, codewords, description, events, first_resume=None):
     lines = plan.build(codewords)
     check_lines(name, lines)
-    result = lane.LaneReceiver().run(lines)
+    result = lane.LaneReceiver(released=RELEASED).run(lines)
 
     # timing and data as the transmit side sees them
     first = plan.first_decoded
@@ -1228,7 +1260,7 @@ def finish_pause_case(name, out, plan, codewords, description, events, first_res
     lock_bit, lock_cycle = result.locks[0]
     text = [f"{name}", "", description.strip(), "",
             f"phy.hex lines (cycles)      {len(lines)}",
-            f"PHY pattern                 {plan.pattern.describe()}",
+            f"PHY pattern                 {plan.pattern.describe()}", *reading_lines(),
             f"valid words                 {sum(line[0] for line in lines)}",
             f"codewords sent              {codewords} (plus {plan.offset} leading bits)",
             f"failed hunt candidates      {len(result.failed_candidates)}",
@@ -1413,6 +1445,18 @@ def traffic_start(plans):
     return max(plan.first_decoded for plan in plans) + 2
 
 
+@dataclasses.dataclass
+class Span:
+    lane_a: int
+    stamp_a: int
+    lane_b: int
+    stamp_b: int
+
+
+# latency of the second frame of a pair, counted from the first
+DELTA = "delta"
+
+
 class TopSchedule:
     # places frames on the four lanes in stamp order and keeps the tracker outcome each one should get
     def __init__(self, plans):
@@ -1450,17 +1494,31 @@ class TopSchedule:
         stamp_a = plan_a.stamp(end_a)
         stamp_b = plan_b.stamp(end_b)
         self.now = max(stamp_a, stamp_b)
+        if expect_b is not None and expect_b[2] == DELTA:
+            expect_b = (expect_b[0], expect_b[1], Span(lane_a, stamp_a, lane_b, stamp_b))
         if expect_a is not None:
             self.checks.append((lane_a, stamp_a, expect_a))
         if expect_b is not None:
             self.checks.append((lane_b, stamp_b, expect_b))
         return stamp_a, stamp_b
 
+    def span(self, lane_a, stamp_a, lane_b, stamp_b):
+        # a latency from a frame on lane_a to one on lane_b, both given by their schedule stamps
+        return Span(lane_a, stamp_a, lane_b, stamp_b)
+
     def verify(self, name, records):
+        # Checks name frames by their schedule stamps, and records carry the stamps of the reading.
+        indexes = [{plan.stamp(index): index for index in range(plan.cursor)} for plan in self.plans]
+
+        def record_stamp(lane_index, stamp):
+            return self.plans[lane_index].record_stamp(indexes[lane_index][stamp])
+
         by_key = {(record.lane, record.timestamp): record for record in records}
         for lane_index, stamp, expect in self.checks:
-            record = by_key[(lane_index, stamp)]
+            record = by_key[(lane_index, record_stamp(lane_index, stamp))]
             track, evicted, latency = expect
+            if isinstance(latency, Span):
+                latency = record_stamp(latency.lane_b, latency.stamp_b) - record_stamp(latency.lane_a, latency.stamp_a)
             got = (record.track, record.evicted, record.latency)
             want = (track, evicted, got[2] if latency is None else latency)
             if got != want:
@@ -1475,7 +1533,7 @@ def finish_top_case(name, out, plans, codewords, description, schedule=None, rel
     length = max(len(lines) for lines in lane_lines)
     lane_lines = [lines + [(0, 0)] * (length - len(lines)) for lines in lane_lines]
 
-    result = top.run_top(lane_lines)
+    result = top.run_top(lane_lines, released=RELEASED)
     for index, (plan, lane_result) in enumerate(zip(plans, result.lanes)):
         compare(f"{name} lane {index}", lane_result.records, plan.expected_records())
     if schedule is not None:
@@ -1485,7 +1543,7 @@ def finish_top_case(name, out, plans, codewords, description, schedule=None, rel
     if relock_check:
         reference = ([record.pack() for record in result.records], [lane_result.stats for lane_result in result.lanes])
         for gap in range(0, 6):
-            other = top.run_top(lane_lines, relock_gap=gap)
+            other = top.run_top(lane_lines, relock_gap=gap, released=RELEASED)
             summary = ([record.pack() for record in other.records], [lane_result.stats for lane_result in other.lanes])
             if summary != reference:
                 raise AssertionError(f"{name}: relock gap {gap} changes the records or counts")
@@ -1504,7 +1562,7 @@ def finish_top_case(name, out, plans, codewords, description, schedule=None, rel
                 if b.timestamp == a.timestamp + 1 and a.lane != b.lane)
     text = [name, "", description.strip(), "",
             f"phyN.hex lines (cycles)     {length}",
-            f"codewords sent per lane     {codewords}",
+            f"codewords sent per lane     {codewords}", *reading_lines(),
             f"frames begin in codeword    {traffic_start(plans)}"]
     for index, (plan, lane_result) in enumerate(zip(plans, result.lanes)):
         text.append(f"lane {index}: {plan.pattern.describe()}, offset {plan.offset} bits, "
@@ -1814,24 +1872,24 @@ def case_top_tracker(out):
 
     # send commands and responses back to back, 0, 1, 2 and 7 cycles apart
     for ox_id, delta in ((0x0010, 0), (0x0011, 1), (0x0012, 2), (0x0013, 7)):
-        schedule.pair(0, cmd(ox_id), 1, rsp(ox_id), delta, opened, (3, 0, delta))
+        schedule.pair(0, cmd(ox_id), 1, rsp(ox_id), delta, opened, (3, 0, DELTA))
 
     # continued frames from both sides, then the close
     opened_at = schedule.send(0, cmd(0x0020), opened)
     schedule.send(1, data(0x0020, 1, True), continued)
     schedule.send(0, data(0x0020, 0, False), continued, delay=0)
     closed_at = schedule.send(1, rsp(0x0020), delay=30)
-    schedule.checks.append((1, closed_at, (3, 0, closed_at - opened_at)))
+    schedule.checks.append((1, closed_at, (3, 0, schedule.span(0, opened_at, 1, closed_at))))
 
     # send a response one cycle ahead of its command, then one that closes
     early, late = schedule.pair(1, rsp(0x0030), 0, cmd(0x0030), 1, untracked, opened)
     closed_at = schedule.send(1, rsp(0x0030), delay=50)
-    schedule.checks.append((1, closed_at, (3, 0, closed_at - late)))
+    schedule.checks.append((1, closed_at, (3, 0, schedule.span(0, late, 1, closed_at))))
 
     # on equal stamps lane 0's response leaves before lane 1's command and misses
     _, opened_at = schedule.pair(0, rsp(0x0031, 0), 1, cmd(0x0031, 1), 0, untracked, opened)
     closed_at = schedule.send(0, rsp(0x0031, 0), delay=20)
-    schedule.checks.append((0, closed_at, (3, 0, closed_at - opened_at)))
+    schedule.checks.append((0, closed_at, (3, 0, schedule.span(1, opened_at, 0, closed_at))))
 
     # fill one set and evict its two oldest entries
     set_a = [0x0155 + 0x200 * k for k in range(8)]
@@ -1858,12 +1916,12 @@ def case_top_tracker(out):
     schedule.send(1, rsp(set_a[0]), untracked, delay=3)
     schedule.send(1, rsp(set_a[1]), untracked, delay=3)
     closed_at = schedule.send(1, rsp(set_a[2]), delay=3)
-    schedule.checks.append((1, closed_at, (3, 0, closed_at - stamps[set_a[2]])))
+    schedule.checks.append((1, closed_at, (3, 0, schedule.span(0, stamps[set_a[2]], 1, closed_at))))
 
     # re-open an open exchange so that the latency counts from the re-open
     reopened_at = schedule.send(0, cmd(set_a[3]), opened, delay=40)
     closed_at = schedule.send(1, rsp(set_a[3]), delay=25)
-    schedule.checks.append((1, closed_at, (3, 0, closed_at - reopened_at)))
+    schedule.checks.append((1, closed_at, (3, 0, schedule.span(0, reopened_at, 1, closed_at))))
 
     # evict between equal open stamps, lower way first
     set_b = [0x01AA + 0x200 * k for k in range(6)]
@@ -1875,16 +1933,16 @@ def case_top_tracker(out):
     schedule.send(0, rsp(set_b[1], 0), (3, 0, None), delay=2)
     schedule.send(0, cmd(set_b[5]), opened, delay=2)
     closed_at = schedule.send(1, rsp(set_b[2]), delay=2)
-    schedule.checks.append((1, closed_at, (3, 0, closed_at - stamps[set_b[2]])))
+    schedule.checks.append((1, closed_at, (3, 0, schedule.span(0, stamps[set_b[2]], 1, closed_at))))
 
     # the same exchange identifiers on the other link are another exchange
     link0_at = schedule.send(0, cmd(0x0044), opened, delay=3)
     schedule.send(3, rsp(0x0044, 3), untracked, delay=3)
     link1_at = schedule.send(2, cmd(0x0044, 2), opened, delay=3)
     closed_at = schedule.send(3, rsp(0x0044, 3), delay=3)
-    schedule.checks.append((3, closed_at, (3, 0, closed_at - link1_at)))
+    schedule.checks.append((3, closed_at, (3, 0, schedule.span(2, link1_at, 3, closed_at))))
     closed_at = schedule.send(1, rsp(0x0044), delay=3)
-    schedule.checks.append((1, closed_at, (3, 0, closed_at - link0_at)))
+    schedule.checks.append((1, closed_at, (3, 0, schedule.span(0, link0_at, 1, closed_at))))
 
     # single-frame exchanges, a close by the originator, misses and a CRC error on a response
     schedule.send(0, single(0x0050), (3, 0, 0), delay=3)
@@ -1896,11 +1954,11 @@ def case_top_tracker(out):
     opened_at = schedule.send(0, cmd(0x0070), opened, delay=3)
     schedule.send(1, rsp(0x0070, bad_crc=True), untracked, delay=3)
     closed_at = schedule.send(1, rsp(0x0070), delay=3)
-    schedule.checks.append((1, closed_at, (3, 0, closed_at - opened_at)))
+    schedule.checks.append((1, closed_at, (3, 0, schedule.span(0, opened_at, 1, closed_at))))
 
     # back-to-back pairs on link 1
     for ox_id, delta in ((0x0080, 0), (0x0081, 1)):
-        schedule.pair(2, cmd(ox_id, 2), 3, rsp(ox_id, 3), delta, opened, (3, 0, delta))
+        schedule.pair(2, cmd(ox_id, 2), 3, rsp(ox_id, 3), delta, opened, (3, 0, DELTA))
 
     # A response with a CRC error leaves its entry open, so the next command on the same key hits
     # it, opens it again without an eviction, and the latency counts from that command. In the
@@ -1909,9 +1967,9 @@ def case_top_tracker(out):
     schedule.send(1, rsp(0x0090, bad_crc=True), untracked, delay=3)
     reopened_at = schedule.send(0, cmd(0x0090), opened, delay=3)
     closed_at = schedule.send(1, rsp(0x0090), delay=10)
-    schedule.checks.append((1, closed_at, (3, 0, closed_at - reopened_at)))
+    schedule.checks.append((1, closed_at, (3, 0, schedule.span(0, reopened_at, 1, closed_at))))
     schedule.pair(0, cmd(0x0091), 1, rsp(0x0091, bad_crc=True), 1, opened, untracked)
-    schedule.pair(0, cmd(0x0091), 1, rsp(0x0091), 1, opened, (3, 0, 1))
+    schedule.pair(0, cmd(0x0091), 1, rsp(0x0091), 1, opened, (3, 0, DELTA))
 
     codewords = -(-max(plan.cursor for plan in plans) // lane.BLOCKS_66_PER_CODEWORD) + TAIL_CODEWORDS
 
@@ -2043,7 +2101,7 @@ def case_top_lanes(out):
             expect = (0, 0, 0)
         else:
             opened = stamps.get((name, "open")) or stamps[(name, "evict")]
-            expect = (3, 0, stamp - opened[1])
+            expect = (3, 0, schedule.span(opened[0], opened[1], lane_index, stamp))
         schedule.checks.append((lane_index, stamp, expect))
 
     # symbol errors: 0 to 7 in turn, three uncorrectable idle codewords before each loss, clean
@@ -2111,6 +2169,10 @@ CASES = {
 }
 
 
+# cases that releases 1.0 to 1.2 were never checked on
+MENDED_CASES = ()
+
+
 def directory_size(path):
     return sum(os.path.getsize(os.path.join(path, entry)) for entry in os.listdir(path))
 
@@ -2119,9 +2181,18 @@ def main():
     parser = argparse.ArgumentParser(description="Generate the Betio-CAP bench cases.")
     parser.add_argument("--out", default=os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases"))
     parser.add_argument("--case", action="append", choices=sorted(CASES), help="generate only this case (repeatable)")
+    parser.add_argument("--released", action="store_true",
+                        help="expectations as releases 1.0 to 1.2 were released with, for their cases only")
     arguments = parser.parse_args()
 
+    global RELEASED
+    RELEASED = arguments.released
     names = arguments.case or list(CASES)
+    if RELEASED:
+        newer = [name for name in names if name in MENDED_CASES]
+        if newer:
+            raise SystemExit(f"gen_cases: {', '.join(newer)} test the mended reading and have no released form")
+        names = arguments.case or [name for name in CASES if name not in MENDED_CASES]
     os.makedirs(arguments.out, exist_ok=True)
     total = 0
     for name in names:
@@ -2134,7 +2205,7 @@ def main():
         if size > CASE_LIMIT_BYTES:
             raise SystemExit(f"gen_cases: {name} is {size} bytes, over the {CASE_LIMIT_BYTES} byte limit")
     if not arguments.case:
-        total = sum(directory_size(os.path.join(arguments.out, name)) for name in CASES)
+        total = sum(directory_size(os.path.join(arguments.out, name)) for name in names)
         if total > TOTAL_LIMIT_BYTES:
             raise SystemExit(f"gen_cases: cases total {total} bytes, over the {TOTAL_LIMIT_BYTES} byte limit")
     log(f"gen_cases: done, {len(names)} cases, {total / 1024:.0f} KiB")

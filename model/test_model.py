@@ -332,11 +332,41 @@ def test_line_time():
     stream, bits = encoder.encode(blocks, 5)
     pattern = lane.PhyPattern("burst")
     lines = lane.phy_lines(stream, bits, pattern)
-    record = lane.LaneReceiver().run(lines).records[0]
     cycles = pattern.word_cycles(1000)
-    end_bit = 2 * lane.CODEWORD_BITS + lane.ring_word_end(2 * pcs.BLOCK_BITS - 1)
+    record = lane.LaneReceiver().run(lines).records[0]
+    end_bit = 2 * lane.CODEWORD_BITS + 2 * pcs.BLOCK_BITS - 1
     assert record.timestamp == cycles[end_bit // 40] + 3
     assert record.duration == 3
+    released = lane.LaneReceiver(released=True).run(lines).records[0]
+    end_bit = 2 * lane.CODEWORD_BITS + lane.ring_word_end(2 * pcs.BLOCK_BITS - 1)
+    assert released.timestamp == cycles[end_bit // 40] + 3
+
+
+def burst_gap(cycles, word):
+    # word is the last of a burst
+    return cycles[word + 1] - cycles[word] == 18
+
+
+def test_line_time_before_burst_idle():
+    # Codeword 3 starts on the 27th valid word of a burst, so its first 257b block ends in word 6, the
+    # burst's last, and the ring word that completes the block ends in word 7, 18 cycles later. A
+    # frame starts in the last 257b block of codeword 2 and is aborted by an idle in block 0 of 3.
+    rng = random.Random(14)
+    start_word = 3 * 132
+    phase = next(phase for phase in range(lane.PATTERN_PERIOD)
+                 if burst_gap(lane.PhyPattern("burst", phase=phase).word_cycles(start_word + 8), start_word + 6))
+    pattern = lane.PhyPattern("burst", phase=phase)
+    cycles = pattern.word_cycles(8 * 132)
+    frame = fc.Frame(fc.Header(r_ctl=0x06, type=0x28), b"")
+    blocks = [pcs.idle_block()] * (3 * lane.BLOCKS_66_PER_CODEWORD - 2) + frame.blocks()[:2] + [pcs.idle_block()]
+    lines = lane.phy_lines(*lane.LineEncoder(0, rng.getrandbits(58) | 1).encode(blocks, 6), pattern)
+    start_stamp = cycles[(2 * lane.CODEWORD_BITS + 20 * pcs.BLOCK_BITS - 1) // 40] + 2
+    mended = lane.LaneReceiver().run(lines).records
+    released = lane.LaneReceiver(released=True).run(lines).records
+    assert len(mended) == len(released) == 1 and mended[0].eof_kind == fc.EOF_ABORT
+    assert mended[0].timestamp == cycles[start_word + 6]
+    assert mended[0].duration == cycles[start_word + 6] - start_stamp
+    assert released[0].timestamp == cycles[start_word + 6] + 18
 
 
 # late error lists and long pauses
@@ -576,15 +606,37 @@ def test_tracker_reopen_after_bad_response():
 
 
 def test_record_write_port():
-    # a frame that closes within four cycles of the last written record is dropped and counted
+    # Every frame yields a record, also one that closes while the record before it is written.
+    # Releases 1.0 to 1.2 drop it and count it.
     import gen_cases
     with tempfile.TemporaryDirectory() as folder:
         summary = gen_cases.case_lane_close(folder)
-        assert summary["stats"]["records_dropped"] == 21
-        assert summary["stats"]["frames"] == summary["records"] + 21
         records = [fc.Record.unpack(value) for value in read_hex(os.path.join(folder, "lane_close", "records.hex"))]
+        gen_cases.RELEASED = True
+        try:
+            released = gen_cases.case_lane_close(folder)
+        finally:
+            gen_cases.RELEASED = False
+    assert summary["stats"]["records_dropped"] == 0 and summary["stats"]["frames"] == summary["records"] == 66
     stamps = [record.timestamp for record in records]
-    assert all(later - earlier >= lane.RECORD_WRITE_CYCLES for earlier, later in zip(stamps, stamps[1:]))
+    assert min(later - earlier for earlier, later in zip(stamps, stamps[1:])) == 2
+    assert released["stats"]["records_dropped"] == 21 and released["records"] == 45
+    assert released["stats"]["frames"] == summary["stats"]["frames"]
+
+
+def test_pause_between_codewords_keeps_stream():
+    # A pause under 255 cycles after the last PMA word of codeword 6 keeps the descrambler's stream,
+    # so a frame in the first 257b block of codeword 7 is recorded. Releases 1.0 to 1.2 count the
+    # gap from the last message word and restart from 250 cycles on the smooth pattern.
+    rng = random.Random(27)
+    blocks = frame_in_codeword(7, 0, 0, rng)
+    for cycles in (250, 252, 254, 300):
+        lines = paused_lines(blocks, 12, [pause_before_word(7 * 132, cycles)])
+        mended = lane.LaneReceiver().run(lines)
+        released = lane.LaneReceiver(released=True).run(lines)
+        assert len(mended.records) == (1 if cycles < 255 else 0), cycles
+        assert len(released.records) == 0, cycles
+        assert not codeword_info(mended, 7).late
 
 
 def test_tracker_eviction():

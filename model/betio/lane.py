@@ -29,7 +29,13 @@ MESSAGE_RING_WORDS = -(-MESSAGE_BITS // RING_WORD_BITS)
 WRITE_LAG = 2
 LIST_DELAY = 228
 READ_DELAY = 433
+
+# Cycles without a word after which the descrambler takes the stream for restarted. Releases 1.0 to
+# 1.2 count from the last message word. The mended lane counts from the last word of any kind, and
+# its limit lies above the largest gap that a pause under 255 cycles between codewords leaves in
+# the word stream: 254 cycles low, then one valid word and the burst pattern's 17 idle cycles.
 RESTART_GAP = 255
+RESTART_GAP_ANY_WORD = 261
 
 
 class PhyPattern:
@@ -93,12 +99,16 @@ class PausedPattern(PhyPattern):
 
 
 def ring_word_end(bit):
-    """Last bit of the six-symbol ring word that holds codeword bit `bit`.
-
-    The lane measures a block's line time from the ring word that completes
-    it, because the ring stores one lag per word.
-    """
+    """Last bit of the six-symbol ring word that holds codeword bit `bit`."""
     return (bit // RING_WORD_BITS) * RING_WORD_BITS + RING_WORD_BITS - 1
+
+
+def line_time_bit(bit, released=False):
+    """Codeword bit whose PMA word gives the line time of a 257b block that ends on bit `bit`.
+
+    Releases 1.0 to 1.2 take the PMA word that completes the block's six-symbol ring word.
+    """
+    return ring_word_end(bit) if released else bit
 
 
 class RingTiming:
@@ -130,10 +140,12 @@ def list_is_late(writes):
 
 
 class DescramblerGate:
-    # Which message words the descrambler takes. After RESTART_GAP cycles without a message word it
-    # takes the stream for restarted, waits for the first word of a codeword and drops the first
-    # 257b block from there.
-    def __init__(self):
+    # Which message words the descrambler takes. After a gap in the word stream longer than its
+    # limit it takes the stream for restarted, waits for the first word of a codeword and drops the
+    # first 257b block from there.
+    def __init__(self, released=False):
+        self.released = released
+        self.limit = RESTART_GAP if released else RESTART_GAP_ANY_WORD
         self.synced = False
         self.last_write = None
 
@@ -141,16 +153,17 @@ class DescramblerGate:
         """Return (taken, fresh): a flag per message word, and whether word 0 restarts the stream."""
         taken = []
         fresh = False
-        for k in range(MESSAGE_RING_WORDS):
+        for k in range(MESSAGE_RING_WORDS if self.released else RING_WORDS):
             write = writes[k]
             gap = None if self.last_write is None else write - self.last_write - 1
-            if gap is not None and gap > RESTART_GAP:
+            if gap is not None and gap > self.limit:
                 self.synced = False
-            taken.append(self.synced or k == 0)
+            if k < MESSAGE_RING_WORDS:
+                taken.append(self.synced or k == 0)
             if k == 0:
                 fresh = not self.synced
                 self.synced = True
-            elif gap == RESTART_GAP:
+            elif gap == self.limit:
                 self.synced = False
             self.last_write = write
         return taken, fresh
@@ -268,9 +281,10 @@ class LaneReceiver:
     # third uncorrectable codeword's list is still decoded and released, and the hunt starts on the
     # codeword after them. relock_gap, when given, instead skips that many whole codewords without
     # releasing them, as a check that a case does not depend on where the hunt starts.
-    def __init__(self, nvme_type=fc.NVME_TYPE, relock_gap=None):
+    def __init__(self, nvme_type=fc.NVME_TYPE, relock_gap=None, released=False):
         self.nvme_type = nvme_type
         self.relock_gap = relock_gap
+        self.released = released
 
     def run(self, lines):
         word_cycles = []
@@ -290,7 +304,7 @@ class LaneReceiver:
         segment = -1
         loss_cycle = None
         timing = RingTiming(word_cycles)
-        gate = DescramblerGate()
+        gate = DescramblerGate(self.released)
         descrambler = pcs.Descrambler()
 
         while position + CODEWORD_BITS <= total_bits:
@@ -343,7 +357,8 @@ class LaneReceiver:
                 plain = descrambler.descramble((message >> (pcs.BLOCK_BITS * n)) & pcs.BLOCK_MASK)
                 if fresh and n == 0:
                     continue
-                line_time = word_cycles[(position + ring_word_end(pcs.BLOCK_BITS * n + pcs.BLOCK_BITS - 1)) // WORD_BITS]
+                block_end = line_time_bit(pcs.BLOCK_BITS * n + pcs.BLOCK_BITS - 1, self.released)
+                line_time = word_cycles[(position + block_end) // WORD_BITS]
                 for j, block in enumerate(pcs.detranscode(plain)):
                     before = len(framer.records)
                     framer.push(block, line_time + j, flagged)
@@ -377,13 +392,14 @@ class LaneReceiver:
         stats["crc_errors"] = sum(record.crc_error for record in framer.records)
         stats["block_errors"] = framer.block_errors
 
-        # A frame that closes while the previous record is still being written is dropped. Two
-        # closes that near each other lie in one 257b block, where stamps differ as closes do.
+        # Releases 1.0 to 1.2 drop a frame that closes while the previous record is still being
+        # written. Two closes that near each other lie in one 257b block, where stamps differ as
+        # closes do.
         segments = result.record_segments
         result.record_segments = []
         written = None
         for record, segment in zip(framer.records, segments):
-            if written is not None and record.timestamp - written < RECORD_WRITE_CYCLES:
+            if self.released and written is not None and record.timestamp - written < RECORD_WRITE_CYCLES:
                 result.dropped.append(record)
                 continue
             written = record.timestamp
