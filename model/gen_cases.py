@@ -6,6 +6,7 @@ import dataclasses
 import os
 import random
 import sys
+import textwrap
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
@@ -1435,6 +1436,142 @@ every released codeword, records_after.hex the records after the relock.
     return finish_pause_case("lane_pause_long", out, plan, codewords, description, events, first_resume=resume)
 
 
+
+# stamps on 257b blocks completed just before a burst's idle cycles
+def burst_edge_phase(lead, word):
+    # phase of the burst pattern on which PMA word `word` is the 27th valid word of a burst
+    for phase in range(lane.PATTERN_PERIOD):
+        cycles = lane.PhyPattern("burst", phase, lead).word_cycles(word + 8)
+        if cycles[word + 6] - cycles[word] == 6 and cycles[word + 7] - cycles[word + 6] == 18:
+            return phase
+    raise AssertionError(f"no burst phase puts word {word} 27th in its burst")
+
+
+def late_blocks(plan, codeword):
+    # 66b indexes of the 257b blocks whose ring word ends in the next burst
+    first = codeword * lane.BLOCKS_66_PER_CODEWORD
+    return [first + 4 * n for n in range(lane.BLOCKS_PER_CODEWORD)
+            if plan.line_time(first + 4 * n) - plan.line_time(first + 4 * n, released=False) > lane.PATTERN_PERIOD
+            - lane.PATTERN_VALID]
+
+
+def edge_frame(rng, kind, s_id, d_id):
+    # a frame that ends in its last block: minimum, with a few payload words, or a runt of one block
+    hdr = header(rng, rng.choice((0x01, 0x06, 0x07)), s_id=s_id, d_id=d_id, f_ctl=fc.F_CTL_END_SEQUENCE)
+    if kind == 0:
+        return fc.Frame(hdr, b"", sof=rng.choice(EDGE_SOFS))
+    return fc.Frame(hdr, payload(rng, rng.randrange(1, 7)), sof=rng.choice(EDGE_SOFS), eof=rng.choice(EDGE_EOFS))
+
+
+def case_lane_stamp_burst(out):
+    rng = random.Random(1616)
+    lead = 3
+    phase = burst_edge_phase(lead, 132 * 4)
+    plan = LanePlan(offset=0, pattern=lane.PhyPattern("burst", phase, lead), seed=16016, garbage=True)
+    first = plan.first_decoded
+    plan.pad_to_codeword(first + 1)
+    s_id, d_id = 0x0E0500, 0x0F0600
+    blocks = lane.BLOCKS_66_PER_CODEWORD
+
+    # In every codeword a frame ends in block j of the 257b block that the burst's last word
+    # completes, j in turn, by a terminate block or an idle that aborts it. Where j leaves room, the
+    # next frame starts in the same 257b block, so that its duration counts from there.
+    last = first + 41
+    edges = []
+    for codeword in range(first + 2, last):
+        late = late_blocks(plan, codeword)
+        if late != [codeword * blocks]:
+            raise AssertionError(f"lane_stamp_burst: codeword {codeword} has late blocks {late}")
+        j = (codeword - first) % 4
+        end = codeword * blocks + j
+        kind = (codeword - first) // 4 % 3
+        if kind == 2:
+            frame = edge_frame(rng, 0, s_id, d_id)
+            random_traffic(plan, rng, end - 1 - 4, max_words=6)
+            plan.pad_to(end - 1)
+            plan.add_aborted(frame, 1, pcs.idle_block() if codeword % 2 else pcs.ordered_set_block(0xBC95B5))
+        else:
+            frame = edge_frame(rng, kind, s_id, d_id)
+            random_traffic(plan, rng, end - len(frame.blocks()) + 1 - 4, max_words=6)
+            plan.add_frame_ending_at(frame, end)
+        edges.append(end)
+        if j < 3:
+            plan.pad_to(end + 1)
+            plan.add_frame(fc.Frame(header(rng, 0x01, s_id=s_id, d_id=d_id, f_ctl=fc.F_CTL_END_SEQUENCE),
+                                    payload(rng, rng.choice((0, 1, 3, 8, 20))), sof=0x36))
+    random_traffic(plan, rng, last * blocks, max_words=6)
+    codewords = last + TAIL_CODEWORDS
+    for codeword in range(first, last):
+        plan.add_errors(codeword, plan.rng.randrange(4))
+
+    description = f"""
+Burst PHY pattern (33 valid words back to back, then 17 cycles with valid low) with random data on
+the invalid cycles, offset 0. Every codeword starts on the 27th valid word of a burst, so its first
+257b block ends in PMA word 6, the burst's last, while the six-symbol word that holds the block's
+last bit ends in word 7, presented 18 cycles later. In each of codewords {first + 2} to {last - 1} a frame
+ends in that 257b block, in block j = 0 to 3 in turn: a minimum frame, a frame of 1 to 6 payload
+words or an abort by an idle or ordered set after the start block. Where j is below 3, the next
+frame starts in the same 257b block. Every stamp and duration follows the PMA word with the last bit
+of the 257b block. Random frames fill the rest. Decoded codewords carry 0 to 3 symbol errors.
+"""
+    return finish_lane_case("lane_stamp_burst", out, plan, codewords, description)
+
+
+# pauses under 255 cycles between codewords
+PAUSE_GAPS = (250, 252, 254)
+
+
+def case_lane_pause_gap(out):
+    rng = random.Random(1818)
+    offset, kind, lead = 0, "smooth", 2
+
+    # the pattern's own idle cycle follows the last word of every codeword
+    phase = next(phase for phase in range(lane.PATTERN_PERIOD)
+                 if not lane.PhyPattern(kind, phase, lead).valid(
+                     lane.PhyPattern(kind, phase, lead).word_cycles(6 * 132)[-1] + 1))
+    first = 2 * offset + 2
+    events = [PauseEvent("between", length) for length in PAUSE_GAPS]
+    for index, event in enumerate(events):
+        event.codeword = first + 4 + 8 * index
+    last = events[-1].codeword + 8
+    pattern, cycles = lay_out_pauses(kind, phase, lead, offset, events, last + TAIL_CODEWORDS)
+    plan = LanePlan(offset, pattern, seed=18018)
+    plan.pad_to_codeword(first + 1)
+    s_id, d_id = 0x0E0700, 0x0F0800
+
+    # random frames, a frame that ends in the last 257b block before each pause, and a minimum
+    # frame in the first 257b block after it
+    blocks = lane.BLOCKS_66_PER_CODEWORD
+    for event in events:
+        start = event.codeword * blocks
+        before = fc.Frame(header(rng, 0x01, s_id=s_id, d_id=d_id, f_ctl=fc.F_CTL_END_SEQUENCE), payload(rng, 2))
+        random_traffic(plan, rng, start - 4 - len(before.blocks()))
+        plan.add_frame_ending_at(before, start - 2)
+        plan.pad_to(start)
+        plan.add_frame(fc.Frame(header(rng, 0x06, s_id=s_id, d_id=d_id, f_ctl=F_CTL_COMMAND), b""))
+    random_traffic(plan, rng, last * blocks)
+    codewords = last + TAIL_CODEWORDS
+    for codeword in range(first, last):
+        plan.add_errors(codeword, plan.rng.randrange(4))
+
+    lows = [cycles[event.word] - cycles[event.word - 1] - 1 for event in events]
+    pauses = ", ".join(f"{event.length} cycles after codeword {event.codeword - 1} ({low} low in all)"
+                       for event, low in zip(events, lows))
+    description = f"""
+Smooth PHY pattern, offset of {offset} bits, phase {phase}, so the pattern's own idle cycle follows the last
+PMA word of every codeword. Pauses between codewords, which the interface allows under 255 cycles,
+hold phy_valid low after the last PMA word of a codeword: {pauses}. Each pause keeps the
+descrambler's stream, so a minimum frame that lies wholly in the first 257b block of the next
+codeword has its record, as does a frame that ends in the last 257b block before the pause. Random
+frames fill the rest. Decoded codewords carry 0 to 3 symbol errors.
+"""
+    description = textwrap.fill(" ".join(description.split()), 100)
+    summary = finish_lane_case("lane_pause_gap", out, plan, codewords, description)
+    if summary["stats"]["cw_uncorrectable"]:
+        raise AssertionError("lane_pause_gap: a pause makes a codeword late")
+    return summary
+
+
 # top cases
 def top_plans(specs, seed):
     return [LanePlan(offset, pattern, seed + index, garbage) for index, (offset, pattern, garbage) in enumerate(specs)]
@@ -2149,6 +2286,100 @@ counts, and the generator checks {len(schedule.checks)} tracker outcomes.
     return finish_top_case("top_lanes", out, plans, codewords, description, schedule, relock_check=True)
 
 
+def case_top_stamp_order(out):
+    rng = random.Random(1919)
+    lead = 2
+    plans = top_plans([(0, lane.PhyPattern("burst", burst_edge_phase(lead, 132 * 4), lead), True),
+                       (2, lane.PhyPattern("smooth", phase=11, lead=lead), False),
+                       (1, lane.PhyPattern("smooth", phase=37, lead=lead), False),
+                       (3, lane.PhyPattern("smooth", phase=24, lead=lead), False)], 19100)
+    start = traffic_start(plans)
+    for plan in plans:
+        plan.pad_to_codeword(start)
+    burst = plans[0]
+    blocks = lane.BLOCKS_66_PER_CODEWORD
+
+    def small_frame(lane_index):
+        hdr = header(rng, rng.choice((0x01, 0x05, 0x22)), s_id=rng.choice(HOSTS[lane_index]),
+                     d_id=rng.choice(HOSTS[lane_index ^ 1]), f_ctl=0)
+        return fc.Frame(hdr, payload(rng, rng.choice((0, 0, 1, 2))))
+
+    # Lane 0 ends a frame in block j of a 257b block that the last PMA word of a burst completes,
+    # and another lane ends one on the line 1 cycle later, or 0, 2 or 3 cycles later.
+    pairs = []
+    codeword = start + 1
+    for turn in range(36):
+        partner_index = (2, 1, 3)[turn % 3]
+        delta = (1, 1, 0, 1, 2, 1, 3, 1, 1)[turn % 9]
+        partner = plans[partner_index]
+        frame = small_frame(0)
+        other = small_frame(partner_index)
+        while True:
+            found = None
+            for j in range(4):
+                end = codeword * blocks + j
+                if burst.cursor > end - len(frame.blocks()) - 1:
+                    continue
+                target = burst.record_stamp(end) + delta
+                minimum = partner.earliest_end(other, 1)
+                for index in range(minimum, minimum + 400):
+                    if partner.record_stamp(index) == target:
+                        found = end, index
+                        break
+                    if partner.record_stamp(index) > target:
+                        break
+                if found:
+                    break
+            if found:
+                break
+            codeword += 1
+        end, other_end = found
+        if late_blocks(burst, codeword) != [codeword * blocks]:
+            raise AssertionError(f"top_stamp_order: codeword {codeword} of lane 0 has other late blocks")
+        burst.add_frame_ending_at(frame, end)
+        partner.add_frame_ending_at(other, other_end)
+        pairs.append((burst.record_stamp(end), partner_index, partner.record_stamp(other_end)))
+        codeword += 1
+
+    # light traffic on the lanes between the pairs
+    last = codeword + 1
+    for index, plan in enumerate(plans):
+        while True:
+            frame = small_frame(index)
+            gap = rng.choice((2, 3, 5, 8))
+            if plan.earliest_end(frame, gap) >= last * blocks:
+                break
+            plan.idle(gap)
+            plan.add_frame(frame)
+    codewords = last + TAIL_CODEWORDS + 1
+    for plan in plans:
+        for codeword_index in range(plan.first_decoded, last):
+            plan.add_errors(codeword_index, plan.rng.randrange(4))
+
+    description = f"""
+Lane 0 runs the burst pattern with random data on invalid cycles, every codeword starting on the
+27th valid word of a burst, so that the first 257b block of every codeword ends in the burst's last
+PMA word and its six-symbol word in the first word of the next burst, 18 cycles later. Lanes 1 to 3
+run smooth patterns of other phases. In {len(pairs)} pairs lane 0 ends a frame in block j of such a 257b
+block, and lane 2, 1 or 3 in turn ends one 1 cycle later on the line (in some pairs 0, 2 or 3
+cycles later). Each record of lane 0 must leave before its partner's, and equal stamps leave in
+lane order. Every frame is untracked. Light traffic fills the lanes, and decoded codewords carry
+0 to 3 symbol errors.
+"""
+    summary = finish_top_case("top_stamp_order", out, plans, codewords, description)
+    records = [fc.Record.unpack(value) for value in read_hex(os.path.join(summary["path"], "records.hex"))]
+    order = {(record.lane, record.timestamp): position for position, record in enumerate(records)}
+    for stamp, partner_index, other_stamp in pairs:
+        if order[(0, stamp)] > order[(partner_index, other_stamp)]:
+            raise AssertionError(f"top_stamp_order: lane 0 at {stamp} leaves after lane {partner_index} at {other_stamp}")
+    return summary
+
+
+def read_hex(path):
+    with open(path) as handle:
+        return [int(line, 16) for line in handle if line.strip()]
+
+
 CASES = {
     "lane_basic": case_lane_basic,
     "lane_burst": case_lane_burst,
@@ -2166,11 +2397,14 @@ CASES = {
     "top_tracker": case_top_tracker,
     "top_overflow": case_top_overflow,
     "top_lanes": case_top_lanes,
+    "lane_stamp_burst": case_lane_stamp_burst,
+    "lane_pause_gap": case_lane_pause_gap,
+    "top_stamp_order": case_top_stamp_order,
 }
 
 
 # cases that releases 1.0 to 1.2 were never checked on
-MENDED_CASES = ()
+MENDED_CASES = ("lane_stamp_burst", "lane_pause_gap", "top_stamp_order")
 
 
 def directory_size(path):
@@ -2189,9 +2423,9 @@ def main():
     RELEASED = arguments.released
     names = arguments.case or list(CASES)
     if RELEASED:
-        newer = [name for name in names if name in MENDED_CASES]
+        newer = [name for name in arguments.case or () if name in MENDED_CASES]
         if newer:
-            raise SystemExit(f"gen_cases: {', '.join(newer)} test the mended reading and have no released form")
+            raise SystemExit(f"gen_cases: no released form of {', '.join(newer)}, which only the mended lane passes")
         names = arguments.case or [name for name in CASES if name not in MENDED_CASES]
     os.makedirs(arguments.out, exist_ok=True)
     total = 0
