@@ -54,21 +54,21 @@
       "tb"
     ],
     "data": [
-      "tests/cases"
+      "build/cases_released"
     ],
     "plusargs": [
-      "+test=workload",
-      "+test=order",
-      "+test=tracker",
-      "+test=backpressure",
-      "+test=core_reset",
-      "+test=axi_reset",
-      "+test=axi",
-      "+test=filter",
-      "+test=lanes +crossing=46",
-      "+test=lanes +crossing=47",
-      "+test=overflow",
-      "+test=core_reset_axi"
+      "+test=workload +cases=build/cases_released",
+      "+test=order +cases=build/cases_released",
+      "+test=tracker +cases=build/cases_released",
+      "+test=backpressure +cases=build/cases_released",
+      "+test=core_reset +cases=build/cases_released",
+      "+test=axi_reset +cases=build/cases_released",
+      "+test=axi +cases=build/cases_released",
+      "+test=filter +cases=build/cases_released",
+      "+test=lanes +crossing=46 +cases=build/cases_released",
+      "+test=lanes +crossing=47 +cases=build/cases_released",
+      "+test=overflow +cases=build/cases_released",
+      "+test=core_reset_axi +cases=build/cases_released"
     ]
   },
   "spec": null,

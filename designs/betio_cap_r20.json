@@ -60,7 +60,7 @@
       "+test=workload +case=top_workload_pause",
       "+test=order",
       "+test=tracker",
-      "+test=backpressure",
+      "+test=backpressure +case=top_stamp_order",
       "+test=core_reset",
       "+test=axi_reset",
       "+test=axi",

@@ -43,21 +43,21 @@
       "build/r12/src/tb"
     ],
     "data": [
-      "tests/cases"
+      "build/cases_released"
     ],
     "plusargs": [
-      "+test=workload",
-      "+test=basic",
-      "+test=burst",
-      "+test=lock",
-      "+test=lock +case=lane_lock_early",
-      "+test=reset",
-      "+test=blocks",
-      "+test=overflow",
-      "+test=short",
-      "+test=close",
-      "+test=pause +case=lane_pause",
-      "+test=pause +case=lane_pause_long"
+      "+test=workload +cases=build/cases_released",
+      "+test=basic +cases=build/cases_released",
+      "+test=burst +cases=build/cases_released",
+      "+test=lock +cases=build/cases_released",
+      "+test=lock +case=lane_lock_early +cases=build/cases_released",
+      "+test=reset +cases=build/cases_released",
+      "+test=blocks +cases=build/cases_released",
+      "+test=overflow +cases=build/cases_released",
+      "+test=short +cases=build/cases_released",
+      "+test=close +cases=build/cases_released",
+      "+test=pause +case=lane_pause +cases=build/cases_released",
+      "+test=pause +case=lane_pause_long +cases=build/cases_released"
     ]
   },
   "spec": null,

@@ -48,14 +48,14 @@
     "plusargs": [
       "+test=workload",
       "+test=basic",
-      "+test=burst",
+      "+test=burst +then=lane_stamp_burst",
       "+test=lock",
       "+test=lock +case=lane_lock_early",
       "+test=reset",
       "+test=blocks",
       "+test=overflow",
       "+test=short",
-      "+test=close",
+      "+test=close +then=lane_pause_gap",
       "+test=pause +case=lane_pause",
       "+test=pause +case=lane_pause_long"
     ]
