@@ -1233,7 +1233,7 @@ def finish_pause_case(name, out, plan, codewords, description, events, first_res
     blocks = lane.BLOCKS_66_PER_CODEWORD
     discarded = set(range(first * blocks + 4))
     for event in events:
-        if event.length >= lane.RESTART_GAP:
+        if event.length >= (lane.RESTART_GAP if RELEASED else lane.RESTART_GAP_ANY_WORD):
             for block in range(event.codeword * blocks, (event.codeword + 1) * blocks, 4):
                 if plan.line_time(block) >= event.start:
                     discarded |= set(range(block, block + 4))
@@ -1412,14 +1412,22 @@ def case_lane_pause_long(out):
         plan.add_errors(codeword, 8, plan.rng.sample(range(rs.K, rs.N), 8))
         plan.uncorrectable.add(codeword)
 
-    description = f"""
-Burst PHY pattern (phase {phase}) with random data on invalid cycles, offset of {offset} bits. Pauses of
-300 and 2,000 cycles at the start, in the middle and at the end of a codeword, each {EVENT_CODEWORDS}
-codewords after the one before. Each makes its codeword's list late, and each leaves the descrambler
+    if RELEASED:
+        restarts = f"""Each makes its codeword's list late, and each leaves the descrambler
 without a message word for more than 255 cycles, so it takes the stream for restarted: the
 257b blocks of the codeword whose last ring word comes after the pause and the first 257b block of
 the next codeword are discarded. A 60-word frame crosses every pause. A frame cut by the restart
-goes on with the blocks after the discarded ones. Then a pause of 20 cycles between two codewords:
+goes on with the blocks after the discarded ones."""
+    else:
+        restarts = f"""Each makes its codeword's list late. The 2,000-cycle pauses leave the
+descrambler without a word for more than {lane.RESTART_GAP_ANY_WORD} cycles, so it takes the stream for restarted:
+the 257b blocks of the codeword whose last ring word comes after the pause and the first 257b
+block of the next codeword are discarded. The 300-cycle pauses keep the stream. A 60-word frame
+crosses every pause. A frame cut by a restart goes on with the blocks after the discarded ones."""
+    description = f"""
+Burst PHY pattern (phase {phase}) with random data on invalid cycles, offset of {offset} bits. Pauses of
+300 and 2,000 cycles at the start, in the middle and at the end of a codeword, each {EVENT_CODEWORDS}
+codewords after the one before. {restarts} Then a pause of 20 cycles between two codewords:
 the gearbox empties, and the burst that resumes writes the next codeword's first ring word at once
 but its last one behind a queue, so that codeword's list is late although no pause lies inside it.
 Last, codewords {loss.codeword - 3} to {loss.codeword - 1} are uncorrectable (8 parity errors). The third of them
@@ -1433,6 +1441,8 @@ anywhere, which must be corrected exactly. Late codewords beyond the paused ones
 resumes without its queue, are listed below. verdicts.hex gives the counter pulse expected for
 every released codeword, records_after.hex the records after the relock.
 """
+    if not RELEASED:
+        description = textwrap.fill(" ".join(description.split()), 100)
     return finish_pause_case("lane_pause_long", out, plan, codewords, description, events, first_resume=resume)
 
 

@@ -494,8 +494,9 @@ def test_descrambler_restart():
     blocks += [pcs.idle_block()] * (7 * lane.BLOCKS_66_PER_CODEWORD + 2 - len(blocks))
     blocks += fc.Frame(fc.Header(r_ctl=0x06, type=0x28, ox_id=0x0777), rng.randbytes(80), eof=0x46).blocks()
     start = 6 * 132 + 60
-    for cycles, restarts in ((200, False), (300, True)):
-        result = lane.LaneReceiver().run(paused_lines(blocks, 12, [pause_before_word(start, cycles)]))
+    for cycles, restarts, released in ((200, False, False), (300, False, False), (400, True, False),
+                                       (300, True, True)):
+        result = lane.LaneReceiver(released=released).run(paused_lines(blocks, 12, [pause_before_word(start, cycles)]))
         info = codeword_info(result, 6)
         assert info.late
         if not restarts:
@@ -626,15 +627,16 @@ def test_record_write_port():
 
 def test_pause_between_codewords_keeps_stream():
     # A pause under 255 cycles after the last PMA word of codeword 6 keeps the descrambler's stream,
-    # so a frame in the first 257b block of codeword 7 is recorded. Releases 1.0 to 1.2 count the
-    # gap from the last message word and restart from 250 cycles on the smooth pattern.
+    # so a frame in the first 257b block of codeword 7 is recorded, and only a gap of more than 320
+    # cycles restarts it. Releases 1.0 to 1.2 count the gap from the last message word and restart
+    # from 250 cycles on the smooth pattern.
     rng = random.Random(27)
     blocks = frame_in_codeword(7, 0, 0, rng)
-    for cycles in (250, 252, 254, 300):
+    for cycles in (250, 252, 254, 300, 330):
         lines = paused_lines(blocks, 12, [pause_before_word(7 * 132, cycles)])
         mended = lane.LaneReceiver().run(lines)
         released = lane.LaneReceiver(released=True).run(lines)
-        assert len(mended.records) == (1 if cycles < 255 else 0), cycles
+        assert len(mended.records) == (1 if cycles < 320 else 0), cycles
         assert len(released.records) == 0, cycles
         assert not codeword_info(mended, 7).late
 

@@ -32,10 +32,11 @@ READ_DELAY = 433
 
 # Cycles without a word after which the descrambler takes the stream for restarted. Releases 1.0 to
 # 1.2 count from the last message word. The mended lane counts from the last word of any kind, and
-# its limit lies above the largest gap that a pause under 255 cycles between codewords leaves in
-# the word stream: 254 cycles low, then one valid word and the burst pattern's 17 idle cycles.
+# its limit lies well above the largest gap that a pause under 255 cycles between codewords leaves
+# in the word stream, 261 cycles (254 cycles low, then one valid word and the burst pattern's 17
+# idle cycles).
 RESTART_GAP = 255
-RESTART_GAP_ANY_WORD = 261
+RESTART_GAP_ANY_WORD = 320
 
 
 class PhyPattern:
