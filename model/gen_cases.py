@@ -1466,7 +1466,7 @@ def late_blocks(plan, codeword):
 
 
 def edge_frame(rng, kind, s_id, d_id):
-    # a frame that ends in its last block: minimum, with a few payload words, or a runt of one block
+    # a minimum frame, or one of 1 to 6 payload words
     hdr = header(rng, rng.choice((0x01, 0x06, 0x07)), s_id=s_id, d_id=d_id, f_ctl=fc.F_CTL_END_SEQUENCE)
     if kind == 0:
         return fc.Frame(hdr, b"", sof=rng.choice(EDGE_SOFS))
