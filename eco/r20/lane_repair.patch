@@ -460,7 +460,7 @@ diff -ru a/rtl/lane/rec_builder.sv b/rtl/lane/rec_builder.sv
      output logic        word_valid,
      output logic [1:0]  word_index,
      output logic [63:0] word_data,
-@@ -36,30 +37,45 @@
+@@ -36,30 +37,37 @@
  
      localparam logic [12:0] AGE_LIMIT = 13'h1FFF;
  
@@ -508,24 +508,16 @@ diff -ru a/rtl/lane/rec_builder.sv b/rtl/lane/rec_builder.sv
 +    logic [1:0]  write_step;
 +    logic        write_done;
 +
-+    logic [63:0] word_ids [HOLD];
-+    logic [63:0] word_exchange [HOLD];
-+    logic [63:0] timestamp [HOLD];
-+    logic [11:0] duration [HOLD];
-+    logic [9:0]  words [HOLD];
-+    logic        uncorrectable [HOLD];
-+    logic [1:0]  closing_sof_kind [HOLD];
-+    logic [1:0]  eof_kind [HOLD];
-+    logic [1:0]  iu [HOLD];
-+    logic [7:0]  opcode [HOLD];
-+    logic        kept_first [HOLD];
-+    logic        kept_second [HOLD];
-+    logic        kept_crc_error [HOLD];
-+    logic [63:0] word_status [HOLD];
++    logic [63:0] slot_ids [HOLD];
++    logic [63:0] slot_exchange [HOLD];
++    logic [63:0] slot_timestamp [HOLD];
++    logic [63:0] slot_status [HOLD];
++    logic        close_before;
++    logic        lone_start;
  
      // Time the open frame from its start block
      always_ff @(posedge clk) begin
-@@ -77,11 +93,12 @@
+@@ -77,11 +85,12 @@
          end
      end
  
@@ -542,7 +534,7 @@ diff -ru a/rtl/lane/rec_builder.sv b/rtl/lane/rec_builder.sv
  
      always_ff @(posedge clk) begin
          if (!rst_n) begin
-@@ -89,66 +106,139 @@
+@@ -89,66 +98,186 @@
              stat_rec_drop <= 1'b0;
          end else begin
              rec_stamp <= accept;
@@ -604,9 +596,22 @@ diff -ru a/rtl/lane/rec_builder.sv b/rtl/lane/rec_builder.sv
 +
 +    // Keep each slot's fields from the close on
 +    for (genvar h = 0; h < HOLD; h++) begin : g_slot
-+        logic close_clk;
-+        logic exchange_clk;
-+        logic check_clk;
++        logic        close_clk;
++        logic        exchange_clk;
++        logic        check_clk;
++        logic [63:0] word_ids;
++        logic [63:0] word_exchange;
++        logic [63:0] timestamp;
++        logic [11:0] duration;
++        logic [9:0]  words;
++        logic        uncorrectable;
++        logic [1:0]  closing_sof_kind;
++        logic [1:0]  eof_kind;
++        logic [1:0]  iu;
++        logic [7:0]  opcode;
++        logic        kept_first;
++        logic        kept_second;
++        logic        kept_crc_error;
 +
 +        clock_gate u_close_gate (
 +            .clk       (clk),
@@ -616,17 +621,17 @@ diff -ru a/rtl/lane/rec_builder.sv b/rtl/lane/rec_builder.sv
 +        );
 +
 +        always_ff @(posedge close_clk) begin
-+            word_ids[h] <= {fc_type, r_ctl, s_id, d_id};
-+            timestamp[h] <= time_bus - {59'd0, frame_lag};
-+            duration[h] <= (span[13:12] != 2'b00) ? 12'hFFF : span[11:0];
-+            words[h] <= frame_words;
-+            uncorrectable[h] <= frame_uncorrectable;
-+            closing_sof_kind[h] <= sof_kind;
-+            eof_kind[h] <= frame_eof_kind;
-+            iu[h] <= nvme_iu;
-+            opcode[h] <= nvme_opcode;
-+            kept_first[h] <= seen_first;
-+            kept_second[h] <= seen_second;
++            word_ids <= {fc_type, r_ctl, s_id, d_id};
++            timestamp <= time_bus - {59'd0, frame_lag};
++            duration <= (span[13:12] != 2'b00) ? 12'hFFF : span[11:0];
++            words <= frame_words;
++            uncorrectable <= frame_uncorrectable;
++            closing_sof_kind <= sof_kind;
++            eof_kind <= frame_eof_kind;
++            iu <= nvme_iu;
++            opcode <= nvme_opcode;
++            kept_first <= seen_first;
++            kept_second <= seen_second;
 +        end
 +
 +        clock_gate u_exchange_gate (
@@ -637,10 +642,10 @@ diff -ru a/rtl/lane/rec_builder.sv b/rtl/lane/rec_builder.sv
 +        );
 +
 +        always_ff @(posedge exchange_clk) begin
-+            word_exchange[h] <= {kept_first[h] ? seq_id : 8'h00,
-+                                 kept_first[h] ? f_ctl : 24'h000000,
-+                                 kept_second[h] ? rx_id : 16'h0000,
-+                                 kept_second[h] ? ox_id : 16'h0000};
++            word_exchange <= {kept_first ? seq_id : 8'h00,
++                              kept_first ? f_ctl : 24'h000000,
++                              kept_second ? rx_id : 16'h0000,
++                              kept_second ? ox_id : 16'h0000};
 +        end
 +
 +        clock_gate u_check_gate (
@@ -651,11 +656,14 @@ diff -ru a/rtl/lane/rec_builder.sv b/rtl/lane/rec_builder.sv
 +        );
 +
 +        always_ff @(posedge check_clk) begin
-+            kept_crc_error[h] <= crc_error;
++            kept_crc_error <= crc_error;
 +        end
 +
-+        assign word_status[h] = {26'd0, opcode[h], iu[h], eof_kind[h], closing_sof_kind[h], uncorrectable[h],
-+                                 kept_crc_error[h], words[h], duration[h]};
++        assign slot_ids[h] = word_ids;
++        assign slot_exchange[h] = word_exchange;
++        assign slot_timestamp[h] = timestamp;
++        assign slot_status[h] = {26'd0, opcode, iu, eof_kind, closing_sof_kind, uncorrectable, kept_crc_error,
++                                 words, duration};
 +
 +        // Mark the slot full from its close to its last word
 +        always_ff @(posedge clk) begin
@@ -679,7 +687,8 @@ diff -ru a/rtl/lane/rec_builder.sv b/rtl/lane/rec_builder.sv
 +    // after its close. Its exchange word and CRC result land in the slot just in time.
 +    assign writing = slot_full[write_slot];
 +    assign write_done = writing && (write_step == 2'd3);
-+
+ 
+-    assign word_valid = accept || (sequence_step != 2'd0);
 +    always_ff @(posedge clk) begin
 +        if (!rst_n) begin
 +            write_slot <= 1'b0;
@@ -691,8 +700,7 @@ diff -ru a/rtl/lane/rec_builder.sv b/rtl/lane/rec_builder.sv
 +            end
 +        end
 +    end
- 
--    assign word_valid = accept || (sequence_step != 2'd0);
++
 +    assign word_valid = writing;
  
      always_comb begin
@@ -705,30 +713,59 @@ diff -ru a/rtl/lane/rec_builder.sv b/rtl/lane/rec_builder.sv
 -        end else if (sequence_step == 2'd2) begin
 -            word_index = 2'd0;
 -            word_data = timestamp;
--        end else begin
--            word_index = 2'd3;
--            word_data = word_status;
--        end
 +        case (write_step)
 +            2'd0: begin
 +                word_index = 2'd1;
-+                word_data = word_ids[write_slot];
++                word_data = slot_ids[write_slot];
 +            end
 +            2'd1: begin
 +                word_index = 2'd2;
-+                word_data = word_exchange[write_slot];
++                word_data = slot_exchange[write_slot];
 +            end
 +            2'd2: begin
 +                word_index = 2'd0;
-+                word_data = timestamp[write_slot];
++                word_data = slot_timestamp[write_slot];
 +            end
 +            default: begin
 +                word_index = 2'd3;
-+                word_data = word_status[write_slot];
++                word_data = slot_status[write_slot];
 +            end
 +        endcase
++    end
++
++    // Arm the checks once a reset has written this mark, since netlist-level runs start from random values
++    localparam logic [15:0] CHECK_MARK = 16'hA5C3;
++
++    logic [15:0] check_mark;
++
++    always_ff @(posedge clk) begin
++        if (!rst_n) begin
++            check_mark <= CHECK_MARK;
++        end
++    end
++
++    // Note a frame of a lone start block, which closes on the cycle after the frame before it, until
++    // both slots are empty again
++    always_ff @(posedge clk) begin
++        if (!rst_n) begin
++            close_before <= 1'b0;
++            lone_start <= 1'b0;
+         end else begin
+-            word_index = 2'd3;
+-            word_data = word_status;
++            close_before <= frame_close;
++            if (frame_close && close_before) begin
++                lone_start <= 1'b1;
++            end else if (slot_full == '0) begin
++                lone_start <= 1'b0;
++            end
+         end
      end
  
++    // A record with room in the FIFO finds a slot free unless a lone start block came first
++    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || check_mark !== CHECK_MARK) !(frame_close && cfg_enable && fifo_room && !slot_free) || lone_start || close_before)
++        else $error("rec_builder: record refused with the FIFO not full and no lone start block before it");
++
  endmodule
 diff -ru a/rtl/lane/rec_fifo.sv b/rtl/lane/rec_fifo.sv
 --- a/rtl/lane/rec_fifo.sv
@@ -818,7 +855,7 @@ diff -ru a/rtl/lane/rs_buffer.sv b/rtl/lane/rs_buffer.sv
      logic [7:0]  write_address;
      logic [7:0]  read_address;
      logic        read_upper;
-@@ -46,11 +53,49 @@
+@@ -46,11 +53,53 @@
          .gated_clk (write_clk)
      );
  
@@ -844,6 +881,8 @@ diff -ru a/rtl/lane/rs_buffer.sv b/rtl/lane/rs_buffer.sv
 +    logic [7:0]      end_clk;
 +
 +    for (genvar g = 0; g < ENDS / 8; g++) begin : g_ends
++        logic [7:0] high;
++
 +        clock_gate u_end_gate (
 +            .clk       (clk),
 +            .enable    (write_strobe & sw_block_end & (end_write[5:3] == 3'(g))),
@@ -854,10 +893,12 @@ diff -ru a/rtl/lane/rs_buffer.sv b/rtl/lane/rs_buffer.sv
 +        always_ff @(posedge end_clk[g]) begin
 +            for (int i = 0; i < 8; i++) begin
 +                if (end_write[2:0] == 3'(i)) begin
-+                    end_high[8 * g + i] <= sw_lag[4];
++                    high[i] <= sw_lag[4];
 +                end
 +            end
 +        end
++
++        assign end_high[8 * g +: 8] = high;
 +    end
 +
 +    always_ff @(posedge clk) begin
@@ -868,7 +909,7 @@ diff -ru a/rtl/lane/rs_buffer.sv b/rtl/lane/rs_buffer.sv
          end
      end
  
-@@ -60,7 +105,7 @@
+@@ -60,7 +109,7 @@
          .test_mode     (test_mode),
          .write_enable  (write_strobe & ~write_address[7]),
          .write_address (write_address[6:0]),
@@ -877,7 +918,7 @@ diff -ru a/rtl/lane/rs_buffer.sv b/rtl/lane/rs_buffer.sv
          .read_enable   (read_enable & ~read_address[7]),
          .read_address  (read_address[6:0]),
          .read_data     (lower_data)
-@@ -71,7 +116,7 @@
+@@ -71,7 +120,7 @@
          .test_mode     (test_mode),
          .write_enable  (write_strobe & write_address[7]),
          .write_address (write_address[6:0]),
@@ -886,7 +927,7 @@ diff -ru a/rtl/lane/rs_buffer.sv b/rtl/lane/rs_buffer.sv
          .read_enable   (read_enable & read_address[7]),
          .read_address  (read_address[6:0]),
          .read_data     (upper_data)
-@@ -89,15 +134,21 @@
+@@ -89,15 +138,21 @@
          if (!rst_n) begin
              read_address <= '0;
              read_upper <= 1'b0;
@@ -909,7 +950,7 @@ diff -ru a/rtl/lane/rs_buffer.sv b/rtl/lane/rs_buffer.sv
  
      // Arm the checks once a reset has written this mark, since netlist-level runs start from random values
      localparam logic [15:0] CHECK_MARK = 16'hA5C3;
-@@ -117,4 +168,10 @@
+@@ -117,4 +172,10 @@
      assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || check_mark !== CHECK_MARK) !(read_enable && occupancy == '0))
          else $error("rs_buffer: read from an empty ring");
  
