@@ -216,24 +216,44 @@ include mk/power.mk
 include mk/signoff.mk
 
 # ----------------------------------------------------------------------------------------------------------------
-# Continuous integration: the function checks of both levels, the model's self-tests, the lane flow through
-# placement with its equivalence, views and targets, and the early sign-off runs of both levels. Each step
-# reports its time, and `make --keep-going ci` runs every step that does not wait on a failed one. The lane's flow
-# comes first because the top's flow and the simulation checks wait on it.
+# Continuous integration: the function checks of both levels, the model's self-tests and the proofs, the flow of
+# both levels through placement with targets and early sign-off for releases 2.0 and 1.0, release 2.0's lane
+# equivalence, and the own checks' tests on broken inputs. Each step reports its time, and
+# `make --keep-going ci` runs every step that does not wait on a failed one.
 
 CI_DIR := build/ci
 
 # The benches and the mutants check run on every landing, and coverage has joined them since the RTL froze.
 CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
-CI_STEPS := ci-function-top-r20 ci-flow-lane ci-function-top ci-function-lane ci-function-lane-r11 \
-	ci-function-lane-r12 ci-function-lane-r20 ci-flow-lane-r20 ci-early-lane-r20 ci-r20-proofs ci-r20-gate-proofs ci-r20-mutant-proofs ci-wrapper-proofs ci-model ci-mutant-proofs ci-equiv-lane ci-targets-lane ci-check-tests \
-	ci-views-lane ci-early-lane ci-flow-top ci-targets-top ci-early-top ci-check-sim ci-timing-checks
-.PHONY: ci ci-steps ci-superseded check-tools $(CI_STEPS) ci-function-top-r11 ci-function-top-r12
+# The layout steps and the other steps run in two makes side by side, which share the job slots. A make starts a
+# step whose prerequisite has just ended only after it has started every other step that is ready, so in one
+# make the top's layouts waited for every function check to start. The patched copies and the kit update are
+# built first, once.
+CI_LAYOUT_STEPS := ci-flow-lane ci-flow-lane-r20 ci-flow-top ci-flow-top-r20 ci-early-top-r20 ci-targets-top-r20 \
+	ci-early-lane-r20 ci-equiv-lane ci-targets-lane ci-early-lane ci-early-top ci-targets-top ci-check-tests \
+	ci-check-sim
+CI_OTHER_STEPS := ci-function-top-r20 ci-function-top ci-function-lane-r20 ci-function-lane ci-r20-gate-proofs \
+	ci-r20-proofs ci-mutant-proofs ci-r20-mutant-proofs ci-model ci-wrapper-proofs ci-timing-checks
+CI_STEPS := $(CI_LAYOUT_STEPS) $(CI_OTHER_STEPS)
 
-# The top function checks of releases 1.1 and 1.2, which release 2.0 supersedes and whose changes its own top
-# function check covers. They take 12 minutes each, which CI has no room for.
-ci-superseded: ci-function-top-r11 ci-function-top-r12
+CI_SOURCES := $(R12_SOURCES_DONE) $(R20_SOURCES_DONE) $(KIT_UPDATE_FILES)
+
+# In a CI run, the checks of placed layouts wait until the release 2.0 top is placed, because each top flow waits
+# on the one before it and a check that was ready first would take its job slot. A failed flow therefore leaves
+# them unrun.
+CI_PLACED_CHECKS := ci-early-lane-r20 ci-equiv-lane ci-targets-lane ci-early-lane ci-early-top ci-targets-top \
+	ci-check-tests ci-check-sim
+CI_HOLD_CHECKS ?=
+$(CI_PLACED_CHECKS): | $(CI_HOLD_CHECKS)
+
+.PHONY: ci ci-steps ci-layout-steps ci-other-steps ci-superseded check-tools $(CI_STEPS) ci-function-lane-r11 \
+	ci-function-top-r11 ci-function-lane-r12 ci-function-top-r12
+
+# The function checks of releases 1.1 and 1.2, which release 2.0 supersedes. Release 2.0's copy holds both
+# changes and release 1.1's late-list cases, so its own function checks cover them, and these would take CI past
+# its 20 minutes.
+ci-superseded: ci-function-lane-r11 ci-function-top-r11 ci-function-lane-r12 ci-function-top-r12
 
 # Steps run side by side, so each writes its own log and shows its end only when it fails.
 empty :=
@@ -244,7 +264,13 @@ ci_step = start=$$(date +%s); mkdir -p $(CI_DIR)/logs; echo "CI step $(1): start
 	else echo "CI step $(1): FAILED after $$(( $$(date +%s) - start )) s, log $(call ci_log,$(1))"; \
 	tail -20 $(call ci_log,$(1)) | sed 's/^/  /'; exit 1; fi
 
-ci: $(CI_STEPS)
+ci: ci-layout-steps ci-other-steps
+
+ci-layout-steps: $(CI_SOURCES)
+	@$(MAKE) --no-print-directory CI_HOLD_CHECKS=ci-flow-top-r20 $(CI_LAYOUT_STEPS)
+
+ci-other-steps: $(CI_SOURCES)
+	@$(MAKE) --no-print-directory $(CI_OTHER_STEPS)
 
 # The synthesis, layout and equivalence programs that the tools layer names
 check-tools:
@@ -274,19 +300,45 @@ ci-function-lane-r12: $(R12_SOURCES_DONE) $(KIT_UPDATE_FILES)
 ci-function-top-r12: $(R12_SOURCES_DONE) $(KIT_UPDATE_FILES)
 	@$(call ci_step,top function release 1.2,signoff run signoff/betio_cap_r12.toml -j $(THREADS) --only $(CI_FUNCTION_CHECKS) --out $(CI_DIR)/function_cap_r12)
 
-# Release 2.0's patched copy with the register clock gates, its placed lane under the updated kit with early
-# sign-off, and the proofs of its RTL against release 1.2's
+# Release 2.0's patched copy with the register clock gates
 ci-function-lane-r20: $(R20_SOURCES_DONE) $(KIT_UPDATE_FILES)
 	@$(call ci_step,lane function release 2.0,signoff run signoff/betio_lane_r20.toml -j $(THREADS) --only $(CI_FUNCTION_CHECKS) --out $(CI_DIR)/function_lane_r20)
 
 ci-function-top-r20: $(R20_SOURCES_DONE) $(KIT_UPDATE_FILES)
 	@$(call ci_step,top function release 2.0,signoff run signoff/betio_cap_r20.toml -j $(THREADS) --only $(CI_FUNCTION_CHECKS) --out $(CI_DIR)/function_cap_r20)
 
+# Release 2.0's lane placed under the updated kit, with its early sign-off, equivalence and targets
 ci-flow-lane-r20: $(R20_SOURCES_DONE) $(KIT_UPDATE_FILES)
 	@$(call ci_step,lane flow release 2.0,$(MAKE) --no-print-directory r20-place-lane)
 
 ci-early-lane-r20: ci-flow-lane-r20
 	@$(call ci_step,lane early sign-off release 2.0,signoff run signoff/betio_lane_r20.toml -j $(THREADS) --early $(R20_LANE_RESULTS)/3_place.def --out $(CI_DIR)/early_lane_r20)
+
+ci-equiv-lane: ci-flow-lane-r20
+	@$(call ci_step,lane equivalence release 2.0,$(r20_make) equiv-lane)
+
+ci-targets-lane: ci-flow-lane-r20
+	@$(call ci_step,lane targets release 2.0,scripts/check_targets lane $(R20_LANE_RESULTS)/3_place.def && $(r20_make) test-pin-order)
+
+# The release 2.0 top is placed on the lane's views from placement, in a folder of its own so that the release's
+# own top layout never continues from it. Its north pins keep release 1.2's order, and CI builds no release 1.2
+# top, so it takes the order from the release 1.0 top that CI places. The kit update and releases 1.1 and 1.2
+# keep release 1.0's pins, and their sign-offs' frozen checks judge that. The frozen check of release 2.0 against
+# release 1.2's routed DEF runs only in the release run, because early sign-off does not judge it.
+R20_LANE_PLACED_VIEWS_DIR := $(R20_LANE_DIR)/views_placed
+CI_R20_CAP_DIR := $(R20_FLOW)/betio_cap_ci
+CI_R20_CAP_DEF := $(CI_R20_CAP_DIR)/results/asap7/betio_cap/base/3_place.def
+
+ci-flow-top-r20: private R20_PIN_ORDER_REFERENCE = $(TOP_DIR)/results/asap7/betio_cap/base/3_place.def
+ci-flow-top-r20: ci-flow-lane-r20 ci-flow-top
+	@$(call ci_step,top flow release 2.0,$(r20_make) views-lane-placed && \
+		$(r20_make) TOP_DIR=$(CI_R20_CAP_DIR) LANE_VIEWS=$(CURDIR)/$(R20_LANE_PLACED_VIEWS_DIR) place-top)
+
+ci-targets-top-r20: ci-flow-top-r20
+	@$(call ci_step,top targets release 2.0,scripts/check_targets cap --set LANE_VIEWS=$(CURDIR)/$(R20_LANE_PLACED_VIEWS_DIR) $(CI_R20_CAP_DEF))
+
+ci-early-top-r20: ci-flow-top-r20
+	@$(call ci_step,top early sign-off release 2.0,signoff run signoff/betio_cap_r20.toml -j $(THREADS) -D lane_views=$(R20_LANE_PLACED_VIEWS_DIR) --early $(CI_R20_CAP_DEF) --out $(CI_DIR)/early_cap_r20)
 
 ci-r20-proofs: $(R20_SOURCES_DONE) $(R12_SOURCES_DONE)
 	@$(call ci_step,release 2.0 RTL proofs,$(MAKE) --no-print-directory r20-rtl-proof test-r20-rtl-proof)
@@ -309,17 +361,8 @@ ci-mutant-proofs:
 ci-flow-lane:
 	@$(call ci_step,lane flow,$(MAKE) --no-print-directory place-lane)
 
-ci-equiv-lane: ci-flow-lane
-	@$(call ci_step,lane equivalence,$(MAKE) --no-print-directory equiv-lane)
-
-ci-targets-lane: ci-flow-lane
-	@$(call ci_step,lane targets,scripts/check_targets lane $(LANE_RESULTS)/3_place.def && $(MAKE) --no-print-directory test-pin-order)
-
 ci-check-tests: ci-flow-lane ci-flow-top
 	@$(call ci_step,targets check on broken inputs,python3 tests/checks/check_targets_test.py --lane $(LANE_RESULTS)/3_place.def --cap $(TOP_RESULTS)/3_place.def --set LANE_VIEWS=$(CI_LANE_VIEWS) --out $(CI_DIR)/checks)
-
-ci-views-lane: ci-flow-lane
-	@$(call ci_step,lane views,$(MAKE) --no-print-directory views-lane-placed)
 
 ci-early-lane: ci-flow-lane
 	@$(call ci_step,lane early sign-off,signoff run signoff/betio_lane.toml -j $(THREADS) --early $(LANE_RESULTS)/3_place.def --out $(CI_DIR)/early_lane)
@@ -327,8 +370,9 @@ ci-early-lane: ci-flow-lane
 # CI routes neither level, so the top is placed with the lane's views from placement.
 CI_LANE_VIEWS := $(CURDIR)/$(LANE_PLACED_VIEWS_DIR)
 
-ci-flow-top: ci-views-lane
-	@$(call ci_step,top flow,$(MAKE) --no-print-directory LANE_VIEWS=$(CI_LANE_VIEWS) place-top)
+ci-flow-top: ci-flow-lane
+	@$(call ci_step,top flow,$(MAKE) --no-print-directory views-lane-placed && \
+		$(MAKE) --no-print-directory LANE_VIEWS=$(CI_LANE_VIEWS) place-top)
 
 ci-targets-top: ci-flow-top
 	@$(call ci_step,top targets,scripts/check_targets cap --set LANE_VIEWS=$(CI_LANE_VIEWS) $(TOP_RESULTS)/3_place.def)
