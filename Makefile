@@ -165,7 +165,7 @@ test-checks: $(LANE_RESULTS)/3_place.def
 early-lane: place-lane
 	signoff run signoff/betio_lane.toml -j $(THREADS) --early $(LANE_RESULTS)/3_place.def --out $(BUILD)/early_lane
 
-design-lane:
+design-lane: $(CASES_RELEASED_DONE)
 	signoff run signoff/betio_lane.toml -j $(THREADS) --only lock,design --out $(BUILD)/so_lane
 
 clean-lane:
@@ -279,25 +279,25 @@ check-tools:
 ci-steps:
 	@echo $(CI_STEPS)
 
-ci-function-lane:
+ci-function-lane: $(CASES_RELEASED_DONE)
 	@$(call ci_step,lane function,signoff run signoff/betio_lane.toml -j $(THREADS) --only $(CI_FUNCTION_CHECKS) --out $(CI_DIR)/function_lane)
 
-ci-function-top:
+ci-function-top: $(CASES_RELEASED_DONE)
 	@$(call ci_step,top function,signoff run signoff/betio_cap.toml -j $(THREADS) --only $(CI_FUNCTION_CHECKS) --out $(CI_DIR)/function_cap)
 
 # Release 1.1's patched copy of the RTL and benches, with the late-list cases. Its configurations name the kit
 # update's extraction rules, which sign-off wants to find even for the function checks.
-ci-function-lane-r11: $(R11_SOURCES_DONE) $(KIT_UPDATE_FILES)
+ci-function-lane-r11: $(CASES_RELEASED_DONE) $(R11_SOURCES_DONE) $(KIT_UPDATE_FILES)
 	@$(call ci_step,lane function release 1.1,signoff run signoff/betio_lane_r11.toml -j $(THREADS) --only $(CI_FUNCTION_CHECKS) --out $(CI_DIR)/function_lane_r11)
 
-ci-function-top-r11: $(R11_SOURCES_DONE) $(KIT_UPDATE_FILES)
+ci-function-top-r11: $(CASES_RELEASED_DONE) $(R11_SOURCES_DONE) $(KIT_UPDATE_FILES)
 	@$(call ci_step,top function release 1.1,signoff run signoff/betio_cap_r11.toml -j $(THREADS) --only $(CI_FUNCTION_CHECKS) --out $(CI_DIR)/function_cap_r11)
 
 # Release 1.2's patched copy, with the SRAM clock gates, and the proofs of the gated wrappers against the ungated
-ci-function-lane-r12: $(R12_SOURCES_DONE) $(KIT_UPDATE_FILES)
+ci-function-lane-r12: $(CASES_RELEASED_DONE) $(R12_SOURCES_DONE) $(KIT_UPDATE_FILES)
 	@$(call ci_step,lane function release 1.2,signoff run signoff/betio_lane_r12.toml -j $(THREADS) --only $(CI_FUNCTION_CHECKS) --out $(CI_DIR)/function_lane_r12)
 
-ci-function-top-r12: $(R12_SOURCES_DONE) $(KIT_UPDATE_FILES)
+ci-function-top-r12: $(CASES_RELEASED_DONE) $(R12_SOURCES_DONE) $(KIT_UPDATE_FILES)
 	@$(call ci_step,top function release 1.2,signoff run signoff/betio_cap_r12.toml -j $(THREADS) --only $(CI_FUNCTION_CHECKS) --out $(CI_DIR)/function_cap_r12)
 
 # Release 2.0's patched copy with the register clock gates

@@ -56,12 +56,12 @@ reset-xcheck-top-netlist:
 		--out $(CHECKS_SIM_DIR)/reset_cap_netlist
 
 # The top bench's core_reset_axi run with a checker bound to the core reset, which the bench itself cannot see
-axi-reset-check:
+axi-reset-check: $(CASES_RELEASED_DONE)
 	scripts/axi_reset_check --out $(CHECKS_SIM_DIR)/axi_reset
 
 # Both checks on broken copies: chains cut or crossed in netlists, a reset removed from the RTL or cut in the lane's
 # netlist. The top's cases run on the placed top, which CI builds.
-test-checks-sim:
+test-checks-sim: $(CASES_RELEASED_DONE)
 	@$(call scan_netlist,$(LANE_RESULTS)/$(LANE_SCAN_STAGE).odb,$(LANE_SCAN_NETLIST))
 	@$(call scan_netlist,$(TOP_RESULTS)/3_place.odb,$(CHECKS_NETLIST_DIR)/betio_cap_3_place.v)
 	python3 tests/checks/scan_flush_test.py --lane-netlist $(LANE_SCAN_NETLIST) \

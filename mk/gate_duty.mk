@@ -16,5 +16,5 @@ gate-duty: $(GATE_DUTY_NEEDS)
 		--out $(GATE_DUTY_DIR)/$(GATE_DUTY_LEVEL)
 
 # The probe on release 1.2's lane, with one gate held open and one held shut
-test-gate-duty: $(R12_SOURCES_DONE)
+test-gate-duty: $(CASES_RELEASED_DONE) $(R12_SOURCES_DONE)
 	python3 tests/checks/gate_duty_test.py --source-root $(R12_SOURCE_DIR) --out $(GATE_DUTY_TEST_DIR)

@@ -8,11 +8,11 @@ R11_RELEASED_COPIED := $(sort $(wildcard rtl/*/*.sv tb/*.sv))
 .PHONY: r11-cases r11-cases-released
 
 # Every new case must pass on the patched copy
-r11-cases: r11-sources
+r11-cases: r11-sources $(CASES_RELEASED_DONE)
 	scripts/r11_cases --source-root $(R11_SOURCE_DIR) --expect pass --out $(R11_TESTS_DIR)/patched
 
 # The released RTL with only the bench patches applied, on which every new case must fail
-r11-cases-released:
+r11-cases-released: $(CASES_RELEASED_DONE)
 	@test -n "$(R11_BENCH_PATCHES)" || { echo "No bench patches in eco/r11"; exit 1; }
 	@echo "Released RTL with the bench patches in $(R11_RELEASED_SOURCE_DIR)"
 	@rm -rf $(R11_RELEASED_SOURCE_DIR)

@@ -79,7 +79,7 @@ r12-power:
 
 # Each SRAM clock gate's enable tied to 0 and to 1 in a copy, on the level's benches: every tie to 0 must be
 # caught and every tie to 1 pass (about 30 minutes at four threads)
-r12-gate-mutants: $(R12_SOURCES_DONE)
+r12-gate-mutants: $(CASES_RELEASED_DONE) $(R12_SOURCES_DONE)
 	scripts/r12_gate_mutants --out $(R12_DIR)/gate_mutants --jobs $(THREADS)
 
 # The ECOs of both levels, their views, equivalence and the tile's GDS

@@ -11,7 +11,7 @@ CAP_SIGNOFF_JOBS ?= 10
 ECO_THREADS ?= 4
 SIGNOFF_RECORD ?= --record
 
-RELEASED_STEPS := lane-layout lane-views top-layout lane-signoff top-signoff reset-lane reset-top axi-reset \
+RELEASED_STEPS := cases-released lane-layout lane-views top-layout lane-signoff top-signoff reset-lane reset-top axi-reset \
 	layout-sims targets-lane targets-top flat-timing cap-margin-lane cap-margin-top ir-total gds-merge-tests handoff-released
 ECO_STEPS := kit-update eco-lane eco-lane-equiv eco-lane-signoff eco-top eco-top-signoff eco-checks eco-layout-sims \
 	eco-timing handoff-updated
@@ -61,13 +61,17 @@ step-top-layout: step-lane-views
 	@$(call step,top-layout,$(sub_make) THREADS=$(LAYOUT_THREADS) final-top)
 
 # Sign-off of each level; the top's levels check reads the lane's run
-step-lane-signoff: step-lane-layout
+step-lane-signoff: step-lane-layout step-cases-released
 	@$(call step,lane-signoff,signoff run signoff/betio_lane.toml -j $(LANE_SIGNOFF_JOBS) $(SIGNOFF_RECORD) \
 		--out $(LANE_SIGNOFF_DIR))
 
-step-top-signoff: step-top-layout step-lane-signoff
+step-top-signoff: step-top-layout step-lane-signoff step-cases-released
 	@$(call step,top-signoff,signoff run signoff/betio_cap.toml -j $(CAP_SIGNOFF_JOBS) $(SIGNOFF_RECORD) \
 		--out $(CAP_SIGNOFF_DIR))
+
+# The expectations that releases 1.0 to 1.2 were released with, which their bench runs read
+step-cases-released:
+	@$(call step,cases-released,$(sub_make) cases-released)
 
 # Simulations of the RTL
 step-reset-lane:
@@ -76,7 +80,7 @@ step-reset-lane:
 step-reset-top:
 	@$(call step,reset-top,$(sub_make) reset-xcheck-top)
 
-step-axi-reset:
+step-axi-reset: step-cases-released
 	@$(call step,axi-reset,$(sub_make) axi-reset-check)
 
 # Scan shift and four-state reset simulations of both levels' final netlists, one after another since they share
@@ -125,14 +129,14 @@ step-eco-lane: step-lane-layout step-kit-update
 step-eco-lane-equiv: step-eco-lane
 	@$(call step,eco-lane-equiv,$(sub_make) THREADS=$(ECO_THREADS) equiv-lane-eco)
 
-step-eco-lane-signoff: step-eco-lane step-lane-signoff
+step-eco-lane-signoff: step-eco-lane step-lane-signoff step-cases-released
 	@$(call step,eco-lane-signoff,signoff run signoff/betio_lane_eco.toml -j $(LANE_SIGNOFF_JOBS) $(SIGNOFF_RECORD) \
 		--out $(ECO_LANE_SIGNOFF_DIR))
 
 step-eco-top: step-top-layout step-eco-lane
 	@$(call step,eco-top,$(sub_make) THREADS=$(ECO_THREADS) eco-top)
 
-step-eco-top-signoff: step-eco-top step-eco-lane-signoff step-top-signoff
+step-eco-top-signoff: step-eco-top step-eco-lane-signoff step-top-signoff step-cases-released
 	@$(call step,eco-top-signoff,signoff run signoff/betio_cap_eco.toml -j $(CAP_SIGNOFF_JOBS) $(SIGNOFF_RECORD) \
 		--out $(ECO_CAP_SIGNOFF_DIR))
 
@@ -157,7 +161,7 @@ step-handoff-updated: step-eco-top
 step-r11-sources:
 	@$(call step,r11-sources,$(sub_make) r11-sources r11-synth-lane)
 
-step-r11-cases: step-r11-sources
+step-r11-cases: step-r11-sources step-cases-released
 	@$(call step,r11-cases,$(sub_make) r11-cases-released r11-cases)
 
 step-r11-eco-lane: step-eco-lane step-r11-sources
@@ -169,11 +173,11 @@ step-r11-equiv-lane: step-r11-eco-lane
 step-r11-top-gds: step-r11-eco-lane step-eco-top
 	@$(call step,r11-top-gds,$(sub_make) r11-top-gds)
 
-step-r11-lane-signoff: step-r11-eco-lane step-eco-lane-signoff
+step-r11-lane-signoff: step-r11-eco-lane step-eco-lane-signoff step-cases-released
 	@$(call step,r11-lane-signoff,signoff run signoff/betio_lane_r11.toml \
 		-j $(LANE_SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(R11_LANE_SIGNOFF_DIR))
 
-step-r11-top-signoff: step-r11-top-gds step-r11-lane-signoff step-eco-top-signoff
+step-r11-top-signoff: step-r11-top-gds step-r11-lane-signoff step-eco-top-signoff step-cases-released
 	@$(call step,r11-top-signoff,signoff run signoff/betio_cap_r11.toml \
 		-j $(CAP_SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(R11_CAP_SIGNOFF_DIR))
 
@@ -205,11 +209,11 @@ step-r12-eco-top: step-r12-eco-lane step-eco-top
 step-r12-equiv-top: step-r12-eco-top
 	@$(call step,r12-equiv-top,$(sub_make) THREADS=$(ECO_THREADS) r12-equiv-top)
 
-step-r12-lane-signoff: step-r12-eco-lane step-r11-lane-signoff
+step-r12-lane-signoff: step-r12-eco-lane step-r11-lane-signoff step-cases-released
 	@$(call step,r12-lane-signoff,signoff run signoff/betio_lane_r12.toml \
 		-j $(LANE_SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(R12_LANE_SIGNOFF_DIR))
 
-step-r12-top-signoff: step-r12-eco-top step-r12-lane-signoff step-r11-top-signoff
+step-r12-top-signoff: step-r12-eco-top step-r12-lane-signoff step-r11-top-signoff step-cases-released
 	@$(call step,r12-top-signoff,signoff run signoff/betio_cap_r12.toml \
 		-j $(CAP_SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(R12_CAP_SIGNOFF_DIR))
 
