@@ -1,7 +1,6 @@
 // Sources of the top unit testbenches, from the repository root
 rtl/common/clock_gate.sv
 rtl/common/reset_sync.sv
-rtl/common/sync_2ff.sv
 rtl/common/sram_1p_256x128.sv
 sim/macros/fakeram_256x128.v
 tests/unit/top/ICGx1_ASAP7_75t_R.sv
