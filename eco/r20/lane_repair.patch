@@ -122,23 +122,30 @@ diff -ru a/rtl/lane/betio_lane.sv b/rtl/lane/betio_lane.sv
      logic [63:0]  frame_data;
      logic         capture_first;
      logic         capture_second;
-@@ -362,6 +368,7 @@
+@@ -362,8 +368,11 @@
  
      // Records
      logic         fifo_room;
 +    logic         record_reserve;
      logic         word_valid;
      logic [1:0]   word_index;
++    logic [1:0]   word_record;
++    logic         word_last;
      logic [63:0]  word_data;
-@@ -393,6 +400,7 @@
+ 
+     rec_builder u_builder (
+@@ -393,24 +402,30 @@
          .nvme_opcode         (nvme_opcode),
          .crc_error           (crc_error),
          .fifo_room           (fifo_room),
 +        .record_reserve      (record_reserve),
          .word_valid          (word_valid),
          .word_index          (word_index),
++        .word_record         (word_record),
++        .word_last           (word_last),
          .word_data           (word_data),
-@@ -401,16 +409,17 @@
+         .rec_stamp           (rec_stamp),
+         .stat_rec_drop       (stat_rec_drop)
      );
  
      rec_fifo u_fifo (
@@ -157,6 +164,8 @@ diff -ru a/rtl/lane/betio_lane.sv b/rtl/lane/betio_lane.sv
 +        .test_mode      (test_mode),
 +        .word_valid     (word_valid),
 +        .word_index     (word_index),
++        .word_record    (word_record),
++        .word_last      (word_last),
 +        .word_data      (word_data),
 +        .record_reserve (record_reserve),
 +        .fifo_room      (fifo_room),
@@ -452,22 +461,30 @@ diff -ru a/rtl/lane/rec_builder.sv b/rtl/lane/rec_builder.sv
      input  logic [7:0]  r_ctl,
      input  logic [23:0] d_id,
      input  logic [23:0] s_id,
-@@ -27,6 +27,7 @@
+@@ -27,8 +27,11 @@
      input  logic [7:0]  nvme_opcode,
      input  logic        crc_error,
      input  logic        fifo_room,
 +    output logic        record_reserve,
      output logic        word_valid,
      output logic [1:0]  word_index,
++    output logic [1:0]  word_record,
++    output logic        word_last,
      output logic [63:0] word_data,
-@@ -36,30 +37,37 @@
+     output logic        rec_stamp,
+     output logic        stat_rec_drop
+@@ -36,30 +39,63 @@
  
      localparam logic [12:0] AGE_LIMIT = 13'h1FFF;
  
-+    // Two records are held while the write port, one word a cycle, takes four cycles a record.
-+    // Closes come at most twice in one 257b block's four 66b blocks unless a frame is a lone start
-+    // block, and 257b blocks are at least eight cycles apart, so a record always finds a slot free.
-+    localparam int HOLD = 2;
++    // Word 1 leaves on the close and word 2 on the next cycle, from the header fields. The status and
++    // timestamp words wait for the free cycles between, status first once the CRC result is in. Closes
++    // at least two cycles apart (at most two in a 257b block's four 66b blocks, blocks at least eight
++    // cycles apart) never have more than three records in the builder, nor more than two without their
++    // status word. Only frames of a lone start block close on consecutive cycles, and a run of them can
++    // outpace the write port.
++    localparam logic [1:0] RECORDS = 2'd3;
++    localparam logic [1:0] STATUSES = 2'd2;
 +
      logic [12:0] age;
      logic [1:0]  sof_kind;
@@ -487,37 +504,54 @@ diff -ru a/rtl/lane/rec_builder.sv b/rtl/lane/rec_builder.sv
 -    logic [1:0]  eof_kind;
 -    logic [1:0]  iu;
 -    logic [7:0]  opcode;
--    logic        kept_first;
--    logic        kept_second;
++    logic        entry_free;
++    logic        exchange_live;
++    logic        exchange_defer;
+     logic        kept_first;
+     logic        kept_second;
 -
--    logic [63:0] word_ids;
--    logic [63:0] word_exchange;
--    logic [63:0] word_status;
--    logic        accept_clk;
-+    logic        slot_free;
-+    logic        fill_slot;
-+    logic        exchange_slot;
+     logic [63:0] word_ids;
+     logic [63:0] word_exchange;
++    logic [63:0] held_exchange;
++    logic        hold_clk;
++
++    logic [1:0]  count;
++    logic [2:0]  head;
++    logic [2:0]  tail;
++    logic [2:0]  newest;
++    logic [1:0]  status_count;
++    logic        status_head;
++    logic        status_tail;
 +    logic        check_slot;
-+    logic        exchange_due;
 +    logic [2:0]  check_due;
-+    logic [1:0]  check_slots;
 +
-+    logic [HOLD-1:0] slot_full;
-+    logic        write_slot;
-+    logic        writing;
-+    logic [1:0]  write_step;
-+    logic        write_done;
++    logic        head_exchange_due;
++    logic        head_exchange_held;
++    logic        head_stamp_done;
++    logic        head_status_done;
++    logic        head_checked;
++    logic        head_crc;
++    logic        write_exchange;
++    logic        write_status;
++    logic        write_stamp;
++    logic [5:0]  head_stamp_low;
++    logic [63:0] stamp;
++    logic [36:0] head_status;
+     logic [63:0] word_status;
+-    logic        accept_clk;
 +
-+    logic [63:0] slot_ids [HOLD];
-+    logic [63:0] slot_exchange [HOLD];
-+    logic [63:0] slot_timestamp [HOLD];
-+    logic [63:0] slot_status [HOLD];
-+    logic        close_before;
-+    logic        lone_start;
++    logic [5:0]  record_stamp_low [3];
++    logic [2:0]  exchange_due;
++    logic [2:0]  exchange_held;
++    logic [2:0]  stamp_done;
++    logic [2:0]  status_done;
++    logic [36:0] waiting_status [2];
++    logic [1:0]  waiting_crc_error;
++    logic [1:0]  checked;
  
      // Time the open frame from its start block
      always_ff @(posedge clk) begin
-@@ -77,11 +85,12 @@
+@@ -77,78 +113,241 @@
          end
      end
  
@@ -527,30 +561,57 @@ diff -ru a/rtl/lane/rec_builder.sv b/rtl/lane/rec_builder.sv
 -    // Accept a record only when the write port is free and a slot is left
 -    assign ready = fifo_room && (sequence_step == 2'd0);
 -    assign accept = frame_close && cfg_enable && ready;
-+    // Take a record while the FIFO has room for it and a slot is free
-+    assign slot_free = !slot_full[fill_slot];
-+    assign accept = frame_close && cfg_enable && fifo_room && slot_free;
++    // Take a record while the FIFO has room for it and the builder has room for its fields
++    assign entry_free = (count != RECORDS) && (status_count != STATUSES);
++    assign accept = frame_close && cfg_enable && fifo_room && entry_free;
 +    assign record_reserve = accept;
  
      always_ff @(posedge clk) begin
          if (!rst_n) begin
-@@ -89,66 +98,186 @@
+             rec_stamp <= 1'b0;
              stat_rec_drop <= 1'b0;
++            exchange_live <= 1'b0;
++            check_due <= '0;
          end else begin
              rec_stamp <= accept;
 -            stat_rec_drop <= frame_close && cfg_enable && !ready;
-+            stat_rec_drop <= frame_close && cfg_enable && !(fifo_room && slot_free);
++            stat_rec_drop <= frame_close && cfg_enable && !(fifo_room && entry_free);
++            exchange_live <= accept;
++            check_due <= {check_due[1:0], accept};
          end
      end
  
 -    // Keep the fields that the next frame can overwrite before they are written
 -    clock_gate u_accept_gate (
--        .clk       (clk),
++    // Keep the block flags of the last record for its exchange word, whose fields the next frame's
++    // blocks overwrite from the second cycle after the close
++    always_ff @(posedge clk) begin
++        if (accept) begin
++            kept_first <= seen_first;
++            kept_second <= seen_second;
++        end
++    end
++
++    assign word_ids = {fc_type, r_ctl, s_id, d_id};
++    assign word_exchange = {kept_first ? seq_id : 8'h00,
++                            kept_first ? f_ctl : 24'h000000,
++                            kept_second ? rx_id : 16'h0000,
++                            kept_second ? ox_id : 16'h0000};
++
++    // Hold the exchange word of a record whose next close takes its cycle. A record closed on the cycle
++    // after another is a lone start block with an empty exchange word, so only the first record of such
++    // a run has fields to hold.
++    assign exchange_defer = accept && exchange_live;
++
++    clock_gate u_hold_gate (
+         .clk       (clk),
 -        .enable    (accept),
--        .test_mode (test_mode),
++        .enable    (exchange_defer && (kept_first || kept_second)),
+         .test_mode (test_mode),
 -        .gated_clk (accept_clk)
--    );
--
++        .gated_clk (hold_clk)
+     );
+ 
 -    always_ff @(posedge accept_clk) begin
 -        timestamp <= time_bus - {60'd0, frame_lag};
 -        duration <= (span[13:12] != 2'b00) ? 12'hFFF : span[11:0];
@@ -562,117 +623,38 @@ diff -ru a/rtl/lane/rec_builder.sv b/rtl/lane/rec_builder.sv
 -        opcode <= nvme_opcode;
 -        kept_first <= seen_first;
 -        kept_second <= seen_second;
-+    // Follow each taken record through the cycles in which its exchange word and its CRC result
-+    // are ready: the next frame's blocks overwrite the header fields from the second cycle after
-+    // the close, and the CRC result is valid on the third cycle only
-+    always_ff @(posedge clk) begin
-+        if (!rst_n) begin
-+            fill_slot <= 1'b0;
-+            exchange_due <= 1'b0;
-+            check_due <= '0;
-+        end else begin
-+            if (accept) begin
-+                fill_slot <= !fill_slot;
-+            end
-+            exchange_due <= accept;
-+            check_due <= {check_due[1:0], accept};
-+        end
++    always_ff @(posedge hold_clk) begin
++        held_exchange <= word_exchange;
      end
  
 -    // Write word 1 at once and word 2 next, because the next frame's start and first data block can
 -    // overwrite their header fields in those two cycles. Word 3 goes last, when the CRC result is in.
++    // Step the record and status pointers
      always_ff @(posedge clk) begin
--        if (!rst_n) begin
+         if (!rst_n) begin
 -            sequence_step <= '0;
 -        end else if (accept) begin
 -            sequence_step <= 2'd1;
 -        end else if (sequence_step != 2'd0) begin
 -            sequence_step <= sequence_step + 2'd1;
-+        exchange_slot <= fill_slot;
-+        check_slots <= {check_slots[0], exchange_slot};
-+    end
-+
-+    assign check_slot = check_slots[1];
-+
-+    // Keep each slot's fields from the close on
-+    for (genvar h = 0; h < HOLD; h++) begin : g_slot
-+        logic        close_clk;
-+        logic        exchange_clk;
-+        logic        check_clk;
-+        logic [63:0] word_ids;
-+        logic [63:0] word_exchange;
-+        logic [63:0] timestamp;
-+        logic [11:0] duration;
-+        logic [9:0]  words;
-+        logic        uncorrectable;
-+        logic [1:0]  closing_sof_kind;
-+        logic [1:0]  eof_kind;
-+        logic [1:0]  iu;
-+        logic [7:0]  opcode;
-+        logic        kept_first;
-+        logic        kept_second;
-+        logic        kept_crc_error;
-+
-+        clock_gate u_close_gate (
-+            .clk       (clk),
-+            .enable    (accept && (fill_slot == 1'(h))),
-+            .test_mode (test_mode),
-+            .gated_clk (close_clk)
-+        );
-+
-+        always_ff @(posedge close_clk) begin
-+            word_ids <= {fc_type, r_ctl, s_id, d_id};
-+            timestamp <= time_bus - {59'd0, frame_lag};
-+            duration <= (span[13:12] != 2'b00) ? 12'hFFF : span[11:0];
-+            words <= frame_words;
-+            uncorrectable <= frame_uncorrectable;
-+            closing_sof_kind <= sof_kind;
-+            eof_kind <= frame_eof_kind;
-+            iu <= nvme_iu;
-+            opcode <= nvme_opcode;
-+            kept_first <= seen_first;
-+            kept_second <= seen_second;
-+        end
-+
-+        clock_gate u_exchange_gate (
-+            .clk       (clk),
-+            .enable    (exchange_due && (exchange_slot == 1'(h))),
-+            .test_mode (test_mode),
-+            .gated_clk (exchange_clk)
-+        );
-+
-+        always_ff @(posedge exchange_clk) begin
-+            word_exchange <= {kept_first ? seq_id : 8'h00,
-+                              kept_first ? f_ctl : 24'h000000,
-+                              kept_second ? rx_id : 16'h0000,
-+                              kept_second ? ox_id : 16'h0000};
-+        end
-+
-+        clock_gate u_check_gate (
-+            .clk       (clk),
-+            .enable    (check_due[2] && (check_slot == 1'(h))),
-+            .test_mode (test_mode),
-+            .gated_clk (check_clk)
-+        );
-+
-+        always_ff @(posedge check_clk) begin
-+            kept_crc_error <= crc_error;
-+        end
-+
-+        assign slot_ids[h] = word_ids;
-+        assign slot_exchange[h] = word_exchange;
-+        assign slot_timestamp[h] = timestamp;
-+        assign slot_status[h] = {26'd0, opcode, iu, eof_kind, closing_sof_kind, uncorrectable, kept_crc_error,
-+                                 words, duration};
-+
-+        // Mark the slot full from its close to its last word
-+        always_ff @(posedge clk) begin
-+            if (!rst_n) begin
-+                slot_full[h] <= 1'b0;
-+            end else if (accept && (fill_slot == 1'(h))) begin
-+                slot_full[h] <= 1'b1;
-+            end else if (write_done && (write_slot == 1'(h))) begin
-+                slot_full[h] <= 1'b0;
++            count <= '0;
++            head <= 3'b001;
++            tail <= 3'b001;
++            status_count <= '0;
++            status_head <= 1'b0;
++            status_tail <= 1'b0;
++        end else begin
++            count <= count + {1'b0, accept} - {1'b0, word_last};
++            if (accept) begin
++                tail <= {tail[1:0], tail[2]};
++                status_tail <= !status_tail;
++            end
++            if (word_last) begin
++                head <= {head[1:0], head[2]};
++            end
++            status_count <= status_count + {1'b0, accept} - {1'b0, write_status};
++            if (write_status) begin
++                status_head <= !status_head;
 +            end
          end
      end
@@ -683,28 +665,131 @@ diff -ru a/rtl/lane/rec_builder.sv b/rtl/lane/rec_builder.sv
 -                            kept_second ? rx_id : 16'h0000,
 -                            kept_second ? ox_id : 16'h0000};
 -    assign word_status = {26'd0, opcode, iu, eof_kind, closing_sof_kind, uncorrectable, crc_error, words, duration};
-+    // Write the oldest held record, words 1, 2, 0 and 3 on four cycles in a row, from the cycle
-+    // after its close. Its exchange word and CRC result land in the slot just in time.
-+    assign writing = slot_full[write_slot];
-+    assign write_done = writing && (write_step == 2'd3);
++    assign newest = {tail[0], tail[2:1]};
++
++    // The record closed three cycles ago sits behind those closed since
++    assign check_slot = status_tail ^ !(check_due[0] ^ check_due[1]);
++
++    // Keep each record's timestamp bits and what it still has to write
++    for (genvar r = 0; r < 3; r++) begin : g_record
++        logic       record_clk;
++        logic [5:0] stamp_low;
++
++        clock_gate u_close_gate (
++            .clk       (clk),
++            .enable    (accept && tail[r]),
++            .test_mode (test_mode),
++            .gated_clk (record_clk)
++        );
  
 -    assign word_valid = accept || (sequence_step != 2'd0);
-+    always_ff @(posedge clk) begin
-+        if (!rst_n) begin
-+            write_slot <= 1'b0;
-+            write_step <= '0;
-+        end else if (writing) begin
-+            write_step <= write_step + 2'd1;
-+            if (write_step == 2'd3) begin
-+                write_slot <= !write_slot;
++        always_ff @(posedge record_clk) begin
++            stamp_low <= time_bus[5:0] - {1'b0, frame_lag};
++        end
++
++        assign record_stamp_low[r] = stamp_low;
++
++        always_ff @(posedge clk) begin
++            if (!rst_n) begin
++                exchange_due[r] <= 1'b0;
++                exchange_held[r] <= 1'b0;
++                stamp_done[r] <= 1'b0;
++                status_done[r] <= 1'b0;
++            end else if (accept && tail[r]) begin
++                exchange_due[r] <= 1'b0;
++                exchange_held[r] <= 1'b0;
++                stamp_done[r] <= 1'b0;
++                status_done[r] <= 1'b0;
++            end else begin
++                if (exchange_defer && newest[r]) begin
++                    exchange_due[r] <= 1'b1;
++                    exchange_held[r] <= kept_first || kept_second;
++                end else if (write_exchange && head[r]) begin
++                    exchange_due[r] <= 1'b0;
++                end
++                if (write_stamp && head[r]) begin
++                    stamp_done[r] <= 1'b1;
++                end
++                if (write_status && head[r]) begin
++                    status_done[r] <= 1'b1;
++                end
 +            end
 +        end
 +    end
 +
-+    assign word_valid = writing;
++    // Keep each waiting status word's fields and its CRC result
++    for (genvar s = 0; s < 2; s++) begin : g_status
++        logic        status_clk;
++        logic        check_clk;
++        logic [36:0] status;
++        logic        kept_crc_error;
++
++        clock_gate u_close_gate (
++            .clk       (clk),
++            .enable    (accept && (status_tail == 1'(s))),
++            .test_mode (test_mode),
++            .gated_clk (status_clk)
++        );
++
++        always_ff @(posedge status_clk) begin
++            status <= {nvme_opcode, nvme_iu, frame_eof_kind, sof_kind, frame_uncorrectable, frame_words,
++                       (span[13:12] != 2'b00) ? 12'hFFF : span[11:0]};
++        end
++
++        clock_gate u_check_gate (
++            .clk       (clk),
++            .enable    (check_due[2] && (check_slot == 1'(s))),
++            .test_mode (test_mode),
++            .gated_clk (check_clk)
++        );
++
++        always_ff @(posedge check_clk) begin
++            kept_crc_error <= crc_error;
++        end
++
++        assign waiting_status[s] = status;
++        assign waiting_crc_error[s] = kept_crc_error;
++
++        always_ff @(posedge clk) begin
++            if (!rst_n) begin
++                checked[s] <= 1'b0;
++            end else if (accept && (status_tail == 1'(s))) begin
++                checked[s] <= 1'b0;
++            end else if (check_due[2] && (check_slot == 1'(s))) begin
++                checked[s] <= 1'b1;
++            end
++        end
++    end
++
++    // Fill the free cycles with the oldest record's words: word 2 if it waited, word 3 once the CRC result
++    // is in, and word 0. The CRC result is valid on the third cycle after the close only.
++    assign head_exchange_due = (exchange_due & head) != 3'd0;
++    assign head_exchange_held = (exchange_held & head) != 3'd0;
++    assign head_stamp_done = (stamp_done & head) != 3'd0;
++    assign head_status_done = (status_done & head) != 3'd0;
++    assign head_stamp_low = ({6{head[0]}} & record_stamp_low[0]) | ({6{head[1]}} & record_stamp_low[1])
++                          | ({6{head[2]}} & record_stamp_low[2]);
++
++    assign head_checked = checked[status_head] || (check_due[2] && (check_slot == status_head));
++    assign head_crc = checked[status_head] ? waiting_crc_error[status_head] : crc_error;
++    assign head_status = waiting_status[status_head];
++
++    assign write_exchange = !accept && !exchange_live && (count != 2'd0) && head_exchange_due;
++    assign write_status = !accept && !exchange_live && (count != 2'd0) && !head_exchange_due && !head_status_done
++                          && head_checked;
++    assign write_stamp = !accept && !exchange_live && (count != 2'd0) && !head_exchange_due && !head_stamp_done
++                         && !(!head_status_done && head_checked);
++    assign word_last = (write_status && head_stamp_done) || (write_stamp && head_status_done);
++
++    // Rebuild the timestamp from its low bits, which the time bus passed less than 64 cycles ago
++    assign stamp = {time_bus[63:6] - {57'd0, time_bus[5:0] < head_stamp_low}, head_stamp_low};
++    assign word_status = {26'd0, head_status[36:22], head_crc, head_status[21:0]};
++
++    // Place each word in its record's slot, counted from the oldest record still being written
++    assign word_valid = accept || exchange_live || write_exchange || write_status || write_stamp;
  
      always_comb begin
--        if (accept) begin
+         if (accept) begin
 -            word_index = 2'd1;
 -            word_data = word_ids;
 -        end else if (sequence_step == 2'd1) begin
@@ -713,72 +798,60 @@ diff -ru a/rtl/lane/rec_builder.sv b/rtl/lane/rec_builder.sv
 -        end else if (sequence_step == 2'd2) begin
 -            word_index = 2'd0;
 -            word_data = timestamp;
-+        case (write_step)
-+            2'd0: begin
-+                word_index = 2'd1;
-+                word_data = slot_ids[write_slot];
-+            end
-+            2'd1: begin
-+                word_index = 2'd2;
-+                word_data = slot_exchange[write_slot];
-+            end
-+            2'd2: begin
-+                word_index = 2'd0;
-+                word_data = slot_timestamp[write_slot];
-+            end
-+            default: begin
-+                word_index = 2'd3;
-+                word_data = slot_status[write_slot];
-+            end
-+        endcase
-+    end
-+
-+    // Arm the checks once a reset has written this mark, since netlist-level runs start from random values
-+    localparam logic [15:0] CHECK_MARK = 16'hA5C3;
-+
-+    logic [15:0] check_mark;
-+
-+    always_ff @(posedge clk) begin
-+        if (!rst_n) begin
-+            check_mark <= CHECK_MARK;
-+        end
-+    end
-+
-+    // Note a frame of a lone start block, which closes on the cycle after the frame before it, until
-+    // both slots are empty again
-+    always_ff @(posedge clk) begin
-+        if (!rst_n) begin
-+            close_before <= 1'b0;
-+            lone_start <= 1'b0;
++            word_record = count;
++        end else if (exchange_live) begin
++            word_record = count - 2'd1;
          end else begin
 -            word_index = 2'd3;
 -            word_data = word_status;
-+            close_before <= frame_close;
-+            if (frame_close && close_before) begin
-+                lone_start <= 1'b1;
-+            end else if (slot_full == '0) begin
-+                lone_start <= 1'b0;
-+            end
++            word_record = 2'd0;
++        end
++    end
++
++    assign word_index = {(exchange_live && !accept) || write_exchange || write_status, accept || write_status};
++
++    // A word 2 that waited without header fields is zero
++    assign word_data = ({64{accept}} & word_ids)
++                     | ({64{exchange_live && !accept}} & word_exchange)
++                     | ({64{write_exchange && head_exchange_held}} & held_exchange)
++                     | ({64{write_status}} & word_status)
++                     | ({64{write_stamp}} & stamp);
++
++    // Note two closes on consecutive cycles since the builder was last empty
++    logic crowded;
++
++    always_ff @(posedge clk) begin
++        if (!rst_n) begin
++            crowded <= 1'b0;
++        end else if (frame_close && exchange_live) begin
++            crowded <= 1'b1;
++        end else if (count == 2'd0) begin
++            crowded <= 1'b0;
          end
      end
  
-+    // A record with room in the FIFO finds a slot free unless a lone start block came first
-+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || check_mark !== CHECK_MARK) !(frame_close && cfg_enable && fifo_room && !slot_free) || lone_start || close_before)
-+        else $error("rec_builder: record refused with the FIFO not full and no lone start block before it");
++    // Never hold two exchange words, and refuse a record for want of room only in a crowded run
++    assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
++                     !(exchange_defer && (kept_first || kept_second) && ((exchange_due & exchange_held) != 3'd0)));
++    assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
++                     !(frame_close && cfg_enable && fifo_room && !entry_free && !crowded && !exchange_live));
 +
  endmodule
 diff -ru a/rtl/lane/rec_fifo.sv b/rtl/lane/rec_fifo.sv
 --- a/rtl/lane/rec_fifo.sv
 +++ b/rtl/lane/rec_fifo.sv
-@@ -7,6 +7,7 @@
+@@ -6,7 +6,10 @@
+     input  logic        test_mode,
      input  logic        word_valid,
      input  logic [1:0]  word_index,
++    input  logic [1:0]  word_record,
++    input  logic        word_last,
      input  logic [63:0] word_data,
 +    input  logic        record_reserve,
      output logic        fifo_room,
      input  logic        rec_credit,
      output logic        rec_valid,
-@@ -21,6 +22,8 @@
+@@ -21,6 +24,8 @@
      logic        read_last;
      logic [4:0]  held;
      logic [4:0]  held_next;
@@ -787,7 +860,19 @@ diff -ru a/rtl/lane/rec_fifo.sv b/rtl/lane/rec_fifo.sv
      logic        stored;
  
      logic [3:0]  credits;
-@@ -54,16 +57,28 @@
+@@ -31,8 +36,9 @@
+     logic [63:0] read_data;
+     logic        send_clk;
+ 
+-    // Write the record words into their slot
+-    assign write_last = word_valid && (word_index == 2'd3);
++    // Write the record words into their slot, counted from the oldest record still being written.
++    // Records finish in order.
++    assign write_last = word_valid && word_last;
+ 
+     always_ff @(posedge clk) begin
+         if (!rst_n) begin
+@@ -54,16 +60,28 @@
          end
      end
  
@@ -817,7 +902,16 @@ diff -ru a/rtl/lane/rec_fifo.sv b/rtl/lane/rec_fifo.sv
          end
      end
  
-@@ -143,7 +158,7 @@
+@@ -102,7 +120,7 @@
+         .clk           (clk),
+         .test_mode     (test_mode),
+         .write_enable  (word_valid),
+-        .write_address ({write_record, word_index}),
++        .write_address ({write_record + {2'd0, word_record}, word_index}),
+         .write_data    (word_data),
+         .read_enable   (issue),
+         .read_address  (read_word),
+@@ -143,7 +161,7 @@
      end
  
      // Never write over an unsent record, never send without a credit
@@ -850,7 +944,7 @@ diff -ru a/rtl/lane/rs_buffer.sv b/rtl/lane/rs_buffer.sv
 +    // The macros hold four bits of the lag beside the word. The fifth, needed only by the words in
 +    // which a 257b block ends, waits in flops: the ring holds at most 225 words, and no 225 words
 +    // in a row hold more than 52 block ends.
-+    localparam int ENDS = 64;
++    localparam int ENDS = 56;
 +
      logic [7:0]  write_address;
      logic [7:0]  read_address;
@@ -861,7 +955,7 @@ diff -ru a/rtl/lane/rs_buffer.sv b/rtl/lane/rs_buffer.sv
  
 +    logic [5:0]  end_write;
 +    logic [5:0]  end_read;
-+    logic [6:0]  ends_held;
++    logic [5:0]  ends_held;
 +    logic        high_bit;
 +
      always_ff @(posedge write_clk) begin
@@ -871,14 +965,14 @@ diff -ru a/rtl/lane/rs_buffer.sv b/rtl/lane/rs_buffer.sv
          end else begin
              write_address <= write_address + 8'd1;
 +            if (sw_block_end) begin
-+                end_write <= end_write + 6'd1;
++                end_write <= (end_write == 6'(ENDS - 1)) ? '0 : end_write + 6'd1;
 +            end
 +        end
 +    end
 +
-+    // Keep the high lag bit of each block end in eight groups of eight flops
-+    logic [ENDS-1:0] end_high;
-+    logic [7:0]      end_clk;
++    // Keep the high lag bit of each block end in seven groups of eight flops
++    logic [63:0]     end_high;
++    logic [6:0]      end_clk;
 +
 +    for (genvar g = 0; g < ENDS / 8; g++) begin : g_ends
 +        logic [7:0] high;
@@ -901,11 +995,11 @@ diff -ru a/rtl/lane/rs_buffer.sv b/rtl/lane/rs_buffer.sv
 +        assign end_high[8 * g +: 8] = high;
 +    end
 +
-+    always_ff @(posedge clk) begin
-+        if (!rst_n) begin
-+            ends_held <= '0;
-+        end else begin
-+            ends_held <= ends_held + {6'd0, write_strobe & sw_block_end} - {6'd0, read_enable & read_block_end};
++    assign end_high[63:ENDS] = '0;
++    always_comb begin
++        ends_held = end_write - end_read;
++        if (end_write < end_read) begin
++            ends_held = end_write + 6'(ENDS) - end_read;
          end
      end
  
@@ -938,7 +1032,7 @@ diff -ru a/rtl/lane/rs_buffer.sv b/rtl/lane/rs_buffer.sv
              read_upper <= read_address[7];
 +            high_bit <= read_block_end & end_high[end_read];
 +            if (read_block_end) begin
-+                end_read <= end_read + 6'd1;
++                end_read <= (end_read == 6'(ENDS - 1)) ? '0 : end_read + 6'd1;
 +            end
          end
      end
@@ -954,7 +1048,7 @@ diff -ru a/rtl/lane/rs_buffer.sv b/rtl/lane/rs_buffer.sv
      assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || check_mark !== CHECK_MARK) !(read_enable && occupancy == '0))
          else $error("rs_buffer: read from an empty ring");
  
-+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || check_mark !== CHECK_MARK) ends_held + {6'd0, write_strobe & sw_block_end} <= 7'(ENDS))
++    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || check_mark !== CHECK_MARK) {1'b0, ends_held} + {6'd0, write_strobe & sw_block_end} < 7'(ENDS))
 +        else $error("rs_buffer: block end bits overflow");
 +
 +    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || check_mark !== CHECK_MARK) !(read_enable && read_block_end && ends_held == '0))
