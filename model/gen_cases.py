@@ -1582,6 +1582,184 @@ frames fill the rest. Decoded codewords carry 0 to 3 symbol errors.
     return summary
 
 
+# lone start blocks that close on the cycle after the frame they abort, and burst edges at moving phases
+class StitchedPattern(lane.PhyPattern):
+    # The smooth pattern up to the first pause, then the burst pattern in its own time. During a pause
+    # valid is held low while the burst pattern goes on, so the next codeword starts at another place
+    # in its burst.
+    def __init__(self, lead):
+        super().__init__("burst", 0, lead)
+        self.smooth = lane.PhyPattern("smooth", 0, lead)
+        self.pauses = []
+
+    def valid(self, cycle):
+        for start, cycles in self.pauses:
+            if cycle < start:
+                break
+            if cycle < start + cycles:
+                return False
+        if not self.pauses or cycle < self.pauses[0][0]:
+            return self.smooth.valid(cycle)
+        return super().valid(cycle)
+
+    def burst_place(self, cycle):
+        return (cycle - self.lead) % lane.PATTERN_PERIOD
+
+    def describe(self):
+        return (f"smooth pattern up to cycle {self.pauses[0][0]}, then the burst pattern, paused "
+                f"{len(self.pauses)} times between codewords")
+
+
+def stitch_pauses(pattern, switch, places, first_pause=60):
+    # Before codeword `switch` and each one after it, hold valid low long enough that the codeword's
+    # first PMA word is the burst's valid word places[n]
+    words = lane.CODEWORD_BITS // lane.WORD_BITS
+    cycle, word = 0, 0
+    for index, place in enumerate(places):
+        last = (switch + index) * words - 1
+        while True:
+            if pattern.valid(cycle):
+                if word == last:
+                    break
+                word += 1
+            cycle += 1
+        start = cycle + 1
+        minimum = first_pause if index == 0 else 1
+        for length in range(minimum, minimum + lane.PATTERN_PERIOD):
+            resume = start + length
+            while pattern.burst_place(resume) >= lane.PATTERN_VALID:
+                resume += 1
+            if pattern.burst_place(resume) == place:
+                break
+        else:
+            raise AssertionError(f"no pause puts codeword {switch + index} on burst word {place}")
+        pattern.pauses.append((start, length))
+        cycle, word = start, last + 1
+
+
+def add_lone_pair(plan, rng, group, position, kept, kind, s_id, d_id):
+    # A frame with `kept` blocks, aborted by the start block of a frame that the next block ends
+    # (an idle, an ordered set or a T0 after a 5-byte content), so the two close on consecutive cycles
+    frame = fc.Frame(header(rng, rng.choice((0x01, 0x06, 0x07)), s_id=s_id, d_id=d_id,
+                            f_ctl=rng.choice((fc.F_CTL_END_SEQUENCE, F_CTL_COMMAND, F_CTL_DATA_RESPONDER))),
+                     payload(rng, 4), sof=rng.choice(EDGE_SOFS))
+    lone = 4 * group + position
+    plan.pad_to(lone - kept)
+    sof = rng.choice(EDGE_SOFS)
+    if kind == "runt":
+        content = header(rng, rng.choice((0x01, 0x06)), s_id=s_id, d_id=d_id).to_bytes()[:5]
+        eof = rng.choice(EDGE_EOFS)
+        plan.add_aborted(frame, kept, pcs.control_block(pcs.TYPE_START, bytes([sof]) + content + bytes([eof])))
+        plan.blocks.append(pcs.control_block(pcs.TYPE_TERMINATE[0]))
+        plan._expect_content(sof, content, eof, lone, lone + 1)
+    else:
+        second = fc.Frame(header(rng, 0x06, s_id=s_id, d_id=d_id), b"", sof=sof)
+        plan.add_aborted(frame, kept, second.blocks()[0])
+        plan.blocks.append(pcs.ordered_set_block(0xBC95B5) if kind == "ordered set" else pcs.idle_block())
+        plan._expect_abort(second, second.body()[:6], lone, lone + 1)
+
+    # a two-block frame closes in the next 257b block, and a minimum frame behind it
+    plan.pad_to(lone + 2 + (position == 0))
+    closer = fc.Frame(header(rng, 0x07, s_id=s_id, d_id=d_id, f_ctl=fc.F_CTL_END_SEQUENCE), payload(rng, 2),
+                      sof=rng.choice(EDGE_SOFS))
+    plan.add_aborted(closer, 1, pcs.idle_block())
+    plan.add_frame(fc.Frame(header(rng, 0x01, s_id=s_id, d_id=d_id, f_ctl=fc.F_CTL_END_SEQUENCE), b"", sof=0x36))
+
+
+# Burst word on which each burst codeword starts. These places end a 257b block (14, 3, 8, 7 and 17) in
+# the burst's last word with its six-symbol word completed in the next burst. Places from 20 on do too,
+# but after a pause they stretch the codeword's writes over 205 cycles, which makes its list late.
+BURST_PLACES = (2, 7, 8, 14, 16, 8, 2, 16, 7, 14, 16, 14, 2, 8, 7, 14, 7, 16, 2, 8, 7, 2, 14, 8, 16)
+
+
+def case_lane_close_burst(out):
+    rng = random.Random(2020)
+    lead = 2
+    pattern = StitchedPattern(lead)
+    first = 2
+    switch = first + 15
+    last = switch + len(BURST_PLACES)
+    stitch_pauses(pattern, switch, BURST_PLACES)
+    plan = LanePlan(offset=0, pattern=pattern, seed=20020, garbage=True)
+    plan.pad_to_codeword(first + 1)
+    s_id, d_id = 0x0E0900, 0x0F0A00
+    groups = lane.BLOCKS_PER_CODEWORD
+    blocks = lane.BLOCKS_66_PER_CODEWORD
+    kinds = ("idle", "runt", "ordered set")
+    pairs = 0
+
+    # Smooth part: two lone pairs a codeword, at every place and kept length in turn
+    for codeword in range(first + 1, switch):
+        for half in range(2):
+            group = codeword * groups + 3 + 9 * half + rng.randrange(4)
+            kept = 2 + pairs // 3 % 4
+            random_traffic(plan, rng, 4 * group - kept - 8)
+            add_lone_pair(plan, rng, group, pairs % 3, kept, kinds[pairs % 3], s_id, d_id)
+            pairs += 1
+
+    # Burst part: a frame ends in every 257b block that the burst's last word completes, at j in
+    # turn, and a lone pair sits between two of them where there is room
+    edges = 0
+    for codeword in range(switch, last):
+        late = late_blocks(plan, codeword)
+        if not late:
+            raise AssertionError(f"lane_close_burst: codeword {codeword} has no late block")
+        events = [("edge", index) for index in late]
+        for before, after in zip(late + [(codeword + 1) * blocks], late[1:] + [(codeword + 1) * blocks + 8]):
+            if after - before >= 40:
+                events.append(("pair", (before + after) // 8))
+                break
+        for event, index in sorted(events, key=lambda item: item[1] if item[0] == "edge" else 4 * item[1]):
+            if event == "pair":
+                kept = 2 + pairs // 3 % 4
+                random_traffic(plan, rng, 4 * index - kept - 8, max_words=6)
+                add_lone_pair(plan, rng, index, pairs % 3, kept, kinds[pairs % 3], s_id, d_id)
+                pairs += 1
+                continue
+            j = edges % 4
+            end = index + j
+            kind = edges // 4 % 3
+            frame = edge_frame(rng, 0 if kind == 2 else kind, s_id, d_id)
+            length = 2 if kind == 2 else len(frame.blocks())
+            random_traffic(plan, rng, end - length + 1 - 4, max_words=6)
+            if kind == 2:
+                plan.pad_to(end - 1)
+                plan.add_aborted(frame, 1, pcs.idle_block() if edges % 2 else pcs.ordered_set_block(0xBC95B5))
+            else:
+                plan.add_frame_ending_at(frame, end)
+            edges += 1
+            if j < 3:
+                plan.pad_to(end + 1)
+                plan.add_frame(fc.Frame(header(rng, 0x01, s_id=s_id, d_id=d_id, f_ctl=fc.F_CTL_END_SEQUENCE),
+                                        payload(rng, rng.choice((0, 1, 3))), sof=0x36))
+    random_traffic(plan, rng, last * blocks, max_words=6)
+    codewords = last + TAIL_CODEWORDS
+    for codeword in range(first, last):
+        plan.add_errors(codeword, plan.rng.randrange(4))
+
+    lengths = [cycles for _, cycles in pattern.pauses]
+    description = f"""
+Smooth PHY pattern, offset 0, up to codeword {switch}, then the burst pattern (33 valid words back to
+back, then 17 cycles with valid low) with random data on the invalid cycles. Before codeword {switch} and
+every codeword after it, valid stays low between codewords for {min(lengths)} to {max(lengths)} cycles while the burst
+pattern goes on, so each of codewords {switch} to {last - 1} starts on another valid word of its burst.
+The five places used, five times each, end a 257b block (block 3, 7, 8, 14 or 17 of the codeword) in
+the burst's last word, with its six-symbol word completed in the next burst. {pairs} frames are aborted by the start block of a frame that the next
+block ends (an idle, an ordered set, or a T0 after a 5-byte content), so the two close on consecutive
+cycles. The aborted frame keeps 2 to 5 blocks, its start block lies at place 0, 1 or 2 of its 257b
+block, and a two-block frame and a minimum frame close in the 257b blocks behind each pair. In the
+burst part {edges} frames end in 257b blocks that a burst's last word completes, in block j = 0 to 3 in
+turn, and where j is below 3 the next frame starts in the same 257b block. Every record is written,
+with nothing counted as dropped. Random frames fill the rest. Decoded codewords carry 0 to 3 symbol
+errors.
+"""
+    description = textwrap.fill(" ".join(description.split()), 100)
+    summary = finish_lane_case("lane_close_burst", out, plan, codewords, description)
+    if summary["stats"]["cw_uncorrectable"]:
+        raise AssertionError("lane_close_burst: a pause makes a codeword late")
+    return summary
+
+
 # top cases
 def top_plans(specs, seed):
     return [LanePlan(offset, pattern, seed + index, garbage) for index, (offset, pattern, garbage) in enumerate(specs)]
@@ -2410,11 +2588,12 @@ CASES = {
     "lane_stamp_burst": case_lane_stamp_burst,
     "lane_pause_gap": case_lane_pause_gap,
     "top_stamp_order": case_top_stamp_order,
+    "lane_close_burst": case_lane_close_burst,
 }
 
 
 # cases that releases 1.0 to 1.2 were never checked on
-MENDED_CASES = ("lane_stamp_burst", "lane_pause_gap", "top_stamp_order")
+MENDED_CASES = ("lane_stamp_burst", "lane_pause_gap", "top_stamp_order", "lane_close_burst")
 
 
 def directory_size(path):

@@ -641,6 +641,40 @@ def test_pause_between_codewords_keeps_stream():
         assert not codeword_info(mended, 7).late
 
 
+
+def test_stitched_burst_places():
+    # Pauses between codewords, with the burst pattern running on, put each codeword on its own burst
+    # word, keep 33 valid words in any 50 cycles and valid low under 255 cycles, and make no list late
+    import gen_cases
+    places = (2, 16, 7, 14, 8)
+    pattern = gen_cases.StitchedPattern(2)
+    gen_cases.stitch_pauses(pattern, 4, places)
+    cycles = pattern.word_cycles(12 * 132)
+    for index, place in enumerate(places):
+        assert pattern.burst_place(cycles[(4 + index) * 132]) == place
+    valid = [pattern.valid(cycle) for cycle in range(cycles[-1] + 1)]
+    assert all(sum(valid[start:start + 50]) <= 33 for start in range(len(valid) - 50))
+    assert max(later - earlier - 1 for earlier, later in zip(cycles, cycles[1:])) < 255
+    lines = lane.phy_lines(*lane.LineEncoder(0, 5).encode([pcs.idle_block()] * 12 * 80, 12), pattern)
+    result = lane.LaneReceiver().run(lines)
+    assert result.stats["cw_uncorrectable"] == 0 and not any(info.late for info in result.codewords)
+
+
+def test_lone_start_block_closes():
+    # A start block aborts the open frame and the next block ends its own frame, so two records close
+    # on consecutive blocks, the second with the start block's six bytes alone
+    rng = random.Random(31)
+    frame = fc.Frame(fc.Header(r_ctl=0x06, type=0x28, f_ctl=0x290000, seq_id=7, ox_id=0x1234, rx_id=0x5678),
+                     rng.randbytes(16))
+    lone = fc.Frame(fc.Header(r_ctl=0x01, d_id=0x0A0B0C, type=0x28), b"", sof=0x36)
+    framer = fc.Framer()
+    for stamp, block in enumerate(frame.blocks()[:3] + lone.blocks()[:1] + [pcs.idle_block()]):
+        framer.push(block, stamp)
+    first, second = framer.records
+    assert (first.timestamp, first.eof_kind, first.ox_id, first.seq_id) == (3, fc.EOF_ABORT, 0x1234, 7)
+    assert (second.timestamp, second.duration, second.eof_kind, second.d_id) == (4, 1, fc.EOF_ABORT, 0x0A0B0C)
+    assert second.ox_id == 0 and second.frame_words == 1
+
 def test_tracker_eviction():
     table = tracker.Tracker()
     key = tracker.exchange_key(frame_record(0, OPEN, ox_id=0x005))
@@ -676,7 +710,7 @@ def test_cases_match_generator():
         raise AssertionError(f"{CASES} is missing; run gen_cases.py --out tests/cases")
     with tempfile.TemporaryDirectory() as folder:
         for name in ("lane_burst", "lane_blocks", "lane_short", "lane_close", "lane_pause", "lane_pause_long",
-                     "lane_stamp_burst", "lane_pause_gap", "top_tracker"):
+                     "lane_stamp_burst", "lane_pause_gap", "lane_close_burst", "top_tracker"):
             gen_cases.CASES[name](folder)
             committed = os.path.join(CASES, name)
             generated = os.path.join(folder, name)
