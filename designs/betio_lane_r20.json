@@ -47,7 +47,7 @@
     ],
     "plusargs": [
       "+test=workload",
-      "+test=basic",
+      "+test=basic +then=lane_close_burst",
       "+test=burst +then=lane_stamp_burst",
       "+test=lock",
       "+test=lock +case=lane_lock_early",
