@@ -347,7 +347,8 @@ ci-r20-gate-proofs: $(R20_SOURCES_DONE) $(R12_SOURCES_DONE)
 	@$(call ci_step,release 2.0 gate proofs,$(MAKE) --no-print-directory r20-gate-proofs test-r20-gate-mutants)
 
 ci-r20-mutant-proofs: $(R20_SOURCES_DONE)
-	@$(call ci_step,release 2.0 mutant proofs,$(MAKE) --no-print-directory r20-mutant-proofs test-r20-mutant-proofs)
+	@$(call ci_step,release 2.0 mutant proofs,$(MAKE) --no-print-directory r20-mutant-proofs test-r20-mutant-proofs \
+		r20-builder-bench test-r20-builder-bench)
 
 ci-wrapper-proofs: $(R12_SOURCES_DONE)
 	@$(call ci_step,SRAM wrapper proofs,$(MAKE) --no-print-directory r12-wrapper-proofs test-r12-wrapper-proofs)

@@ -77,3 +77,43 @@ test-r20-mutant-proofs: $(R20_SOURCES_DONE)
 	@echo "Edge by edge on the plain clock in $(R20_MUTANT_PROOF_DIR)/header_plain"
 	$(call stage_falling_capture,$(R20_MUTANT_PROOF_DIR)/header_plain,plain)
 	$(call run_falling_capture,$(R20_MUTANT_PROOF_DIR)/header_plain,FAIL)
+
+# ----------------------------------------------------------------------------------------------------------------
+# The record builder and FIFO bench of the repair, which reaches the third held record that the lane cases never
+# fill, and so answers the lane draw's survivor 1 (the FIFO slot offset's high bit stuck at 0)
+R20_BUILDER_BENCH_DIR := $(R20_DIR)/builder_bench
+R20_BUILDER_BENCH_TESTS := pairs lone stall
+R20_BUILDER_BENCH_FILES = $(shell cat tests/unit/lane_back/rec_builder_r20.f)
+
+# Build the bench in $(1) from the files $(2) and run every test, each of which must end in BENCH PASS ($(3) = pass)
+# or one of which must end in BENCH FAIL ($(3) = fail)
+define run_builder_bench
+	@rm -rf $(1) && mkdir -p $(1)
+	@verilator --binary --timing --assert -j 4 -Wno-fatal -Wno-lint -Wno-style --top-module rec_builder_r20_tb \
+		--Mdir $(1)/obj $(2) > $(1)/build.log 2>&1 || { tail -20 $(1)/build.log; echo "The builder bench did not build"; exit 1; }
+	@failed=0; for test in $(R20_BUILDER_BENCH_TESTS); do \
+		$(1)/obj/Vrec_builder_r20_tb +test=$$test +seed=1 > $(1)/$$test.log 2>&1; \
+		verdict=$$(grep -m 1 -o "BENCH [A-Z]*" $(1)/$$test.log); \
+		echo "  $$test: $${verdict:-no verdict}"; \
+		case "$$verdict" in "BENCH PASS") ;; "BENCH FAIL") failed=$$((failed + 1)) ;; \
+			*) echo "The builder bench test $$test ended without a verdict ($(1)/$$test.log)"; exit 1 ;; esac; \
+	done; \
+	if [ "$(3)" = pass ] && [ $$failed != 0 ]; then echo "The builder bench failed $$failed tests"; exit 1; fi; \
+	if [ "$(3)" = fail ] && [ $$failed = 0 ]; then echo "The builder bench passed the broken copy"; exit 1; fi
+endef
+
+.PHONY: r20-builder-bench test-r20-builder-bench
+
+r20-builder-bench: $(R20_SOURCES_DONE)
+	@echo "Record builder and FIFO bench on $(R20_SOURCE_DIR)"
+	$(call run_builder_bench,$(R20_BUILDER_BENCH_DIR)/release,$(R20_BUILDER_BENCH_FILES),pass)
+
+# The same bench on a copy with survivor 1's fault, which it must catch
+test-r20-builder-bench: $(R20_SOURCES_DONE)
+	@echo "Record builder and FIFO bench on a copy with the FIFO slot offset's high bit stuck at 0"
+	@mkdir -p $(R20_BUILDER_BENCH_DIR)
+	@sed 's/{write_record + {2.d0, word_record}, word_index}/{write_record + {3'"'"'d0, word_record[0]}, word_index}/' \
+		$(R20_SOURCE_DIR)/rtl/lane/rec_fifo.sv > $(R20_BUILDER_BENCH_DIR)/rec_fifo_slot_bit.sv
+	@! cmp -s $(R20_SOURCE_DIR)/rtl/lane/rec_fifo.sv $(R20_BUILDER_BENCH_DIR)/rec_fifo_slot_bit.sv || \
+		{ echo "The slot offset was not found in rec_fifo.sv"; exit 1; }
+	$(call run_builder_bench,$(R20_BUILDER_BENCH_DIR)/slot_bit,$(subst $(R20_SOURCE_DIR)/rtl/lane/rec_fifo.sv,$(R20_BUILDER_BENCH_DIR)/rec_fifo_slot_bit.sv,$(R20_BUILDER_BENCH_FILES)),fail)
