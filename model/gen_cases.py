@@ -1666,6 +1666,22 @@ def add_lone_pair(plan, rng, group, position, kept, kind, s_id, d_id):
     plan.add_frame(fc.Frame(header(rng, 0x01, s_id=s_id, d_id=d_id, f_ctl=fc.F_CTL_END_SEQUENCE), b"", sof=0x36))
 
 
+def add_late_check(plan, rng, group, s_id, d_id):
+    # A good frame ends at place 0 of a 257b block and a three-block frame closes at place 3, so the
+    # good frame's status word waits two cycles past its CRC result while the next frame's CRC runs
+    good = fc.Frame(header(rng, 0x01, s_id=s_id, d_id=d_id, f_ctl=fc.F_CTL_END_SEQUENCE),
+                    payload(rng, rng.choice((0, 1, 3))), sof=rng.choice(EDGE_SOFS), eof=rng.choice(EDGE_EOFS))
+    plan.add_frame_ending_at(good, 4 * group)
+    if rng.randrange(2):
+        frame = fc.Frame(header(rng, 0x06, s_id=s_id, d_id=d_id), payload(rng, 2), sof=rng.choice(EDGE_SOFS))
+        plan.add_aborted(frame, 2, pcs.idle_block())
+    else:
+        content = header(rng, 0x07, s_id=s_id, d_id=d_id).to_bytes()[:13 + rng.randrange(8)]
+        plan.add_content_frame(rng.choice(EDGE_SOFS), content, rng.choice(EDGE_EOFS), spacing=3)
+    if plan.expected[-1][2] != 4 * group + 3:
+        raise AssertionError(f"the frame after block {4 * group} closes at {plan.expected[-1][2]}")
+
+
 # Burst word on which each burst codeword starts. These places end a 257b block (14, 3, 8, 7 and 17) in
 # the burst's last word with its six-symbol word completed in the next burst. Places from 20 on do too,
 # but after a pause they stretch the codeword's writes over 205 cycles, which makes its list late.
@@ -1688,17 +1704,25 @@ def case_lane_close_burst(out):
     kinds = ("idle", "runt", "ordered set")
     pairs = 0
 
-    # Smooth part: two lone pairs a codeword, at every place and kept length in turn
+    # Smooth part: two lone pairs a codeword, at every place and kept length in turn, and a good frame
+    # with a frame closing three cycles after it between them
+    checks = 0
     for codeword in range(first + 1, switch):
-        for half in range(2):
-            group = codeword * groups + 3 + 9 * half + rng.randrange(4)
+        for offset in (3, 9, 15):
+            group = codeword * groups + offset + rng.randrange(2)
+            if offset == 9:
+                random_traffic(plan, rng, 4 * group - 12)
+                add_late_check(plan, rng, group, s_id, d_id)
+                checks += 1
+                continue
             kept = 2 + pairs // 3 % 4
             random_traffic(plan, rng, 4 * group - kept - 8)
             add_lone_pair(plan, rng, group, pairs % 3, kept, kinds[pairs % 3], s_id, d_id)
             pairs += 1
 
     # Burst part: a frame ends in every 257b block that the burst's last word completes, at j in
-    # turn, and a lone pair sits between two of them where there is room
+    # turn, and a lone pair or a good frame with a close three cycles behind it sits between two of
+    # them where there is room
     edges = 0
     for codeword in range(switch, last):
         late = late_blocks(plan, codeword)
@@ -1710,6 +1734,11 @@ def case_lane_close_burst(out):
                 events.append(("pair", (before + after) // 8))
                 break
         for event, index in sorted(events, key=lambda item: item[1] if item[0] == "edge" else 4 * item[1]):
+            if event == "pair" and codeword % 2:
+                random_traffic(plan, rng, 4 * index - 12, max_words=6)
+                add_late_check(plan, rng, index, s_id, d_id)
+                checks += 1
+                continue
             if event == "pair":
                 kept = 2 + pairs // 3 % 4
                 random_traffic(plan, rng, 4 * index - kept - 8, max_words=6)
@@ -1747,7 +1776,9 @@ The five places used, five times each, end a 257b block (block 3, 7, 8, 14 or 17
 the burst's last word, with its six-symbol word completed in the next burst. {pairs} frames are aborted by the start block of a frame that the next
 block ends (an idle, an ordered set, or a T0 after a 5-byte content), so the two close on consecutive
 cycles. The aborted frame keeps 2 to 5 blocks, its start block lies at place 0, 1 or 2 of its 257b
-block, and a two-block frame and a minimum frame close in the 257b blocks behind each pair. In the
+block, and a two-block frame and a minimum frame close in the 257b blocks behind each pair. In {checks}
+places a frame of legal length ends at place 0 of a 257b block and a frame of three blocks (a runt or
+an abort) closes at place 3, so the first one's status word waits while the next CRC runs. In the
 burst part {edges} frames end in 257b blocks that a burst's last word completes, in block j = 0 to 3 in
 turn, and where j is below 3 the next frame starts in the same 257b block. Every record is written,
 with nothing counted as dropped. Random frames fill the rest. Decoded codewords carry 0 to 3 symbol
