@@ -551,7 +551,7 @@ diff -ru a/rtl/lane/rec_builder.sv b/rtl/lane/rec_builder.sv
  
      // Time the open frame from its start block
      always_ff @(posedge clk) begin
-@@ -77,78 +113,241 @@
+@@ -77,78 +113,252 @@
          end
      end
  
@@ -669,7 +669,8 @@ diff -ru a/rtl/lane/rec_builder.sv b/rtl/lane/rec_builder.sv
 +
 +    // The record closed three cycles ago sits behind those closed since
 +    assign check_slot = status_tail ^ !(check_due[0] ^ check_due[1]);
-+
+ 
+-    assign word_valid = accept || (sequence_step != 2'd0);
 +    // Keep each record's timestamp bits and what it still has to write
 +    for (genvar r = 0; r < 3; r++) begin : g_record
 +        logic       record_clk;
@@ -681,8 +682,7 @@ diff -ru a/rtl/lane/rec_builder.sv b/rtl/lane/rec_builder.sv
 +            .test_mode (test_mode),
 +            .gated_clk (record_clk)
 +        );
- 
--    assign word_valid = accept || (sequence_step != 2'd0);
++
 +        always_ff @(posedge record_clk) begin
 +            stamp_low <= time_bus[5:0] - {1'b0, frame_lag};
 +        end
@@ -827,13 +827,24 @@ diff -ru a/rtl/lane/rec_builder.sv b/rtl/lane/rec_builder.sv
 +            crowded <= 1'b1;
 +        end else if (count == 2'd0) begin
 +            crowded <= 1'b0;
++        end
++    end
++
++    // Arm the checks once a reset has written this mark, since netlist-level runs start from random values
++    localparam logic [15:0] CHECK_MARK = 16'hA5C3;
++
++    logic [15:0] check_mark;
++
++    always_ff @(posedge clk) begin
++        if (!rst_n) begin
++            check_mark <= CHECK_MARK;
          end
      end
  
 +    // Never hold two exchange words, and refuse a record for want of room only in a crowded run
-+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
++    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || check_mark !== CHECK_MARK)
 +                     !(exchange_defer && (kept_first || kept_second) && ((exchange_due & exchange_held) != 3'd0)));
-+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
++    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || check_mark !== CHECK_MARK)
 +                     !(frame_close && cfg_enable && fifo_room && !entry_free && !crowded && !exchange_live));
 +
  endmodule
