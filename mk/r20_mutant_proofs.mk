@@ -48,15 +48,15 @@ define run_falling_capture
 	fi
 endef
 
-# The zero-delay proofs, then the inverted clock of survivor 12 taken edge by edge (70 to 80 s)
+# The zero-delay proofs, then the inverted clock of survivor 13 taken edge by edge (70 to 80 s)
 r20-mutant-proofs: $(R20_SOURCES_DONE)
 	scripts/mutant_proof --out $(R20_MUTANT_PROOF_DIR) --r20-sources $(R20_SOURCE_DIR) $(R20_MUTANT_PROOFS)
-	@echo "Survivor 12 edge by edge in $(R20_MUTANT_PROOF_DIR)/header_falling"
+	@echo "Survivor 13 edge by edge in $(R20_MUTANT_PROOF_DIR)/header_falling"
 	$(call stage_falling_capture,$(R20_MUTANT_PROOF_DIR)/header_falling,inverted)
 	$(call run_falling_capture,$(R20_MUTANT_PROOF_DIR)/header_falling,PASS)
 
 # The variants, which every proof must find different, a wrapper whose read gate takes the write enable,
-# which the script must refuse, survivor 12's proof told of too few readers, which must stop, and the
+# which the script must refuse, survivor 13's proof told of too few readers, which must stop, and the
 # edge-by-edge proof on a copy whose second gate keeps the plain clock, which must fail (about 55 s)
 test-r20-mutant-proofs: $(R20_SOURCES_DONE)
 	scripts/mutant_proof --out $(R20_MUTANT_PROOF_DIR) --r20-sources $(R20_SOURCE_DIR) $(R20_MUTANT_VARIANTS)
@@ -68,7 +68,7 @@ test-r20-mutant-proofs: $(R20_SOURCES_DONE)
 	fi
 	@grep "is not the gate's enable" $(R20_MUTANT_PROOF_DIR)/swapped_gate.log || \
 		{ cat $(R20_MUTANT_PROOF_DIR)/swapped_gate.log; echo "The script stopped for another reason"; exit 1; }
-	@echo "Survivor 12's lane proof with the builder left out of the fields' readers"
+	@echo "Survivor 13's lane proof with the builder left out of the fields' readers"
 	@if scripts/mutant_proof --out $(R20_MUTANT_PROOF_DIR) --r20-sources $(R20_SOURCE_DIR) r20_header_readers_narrow; then \
 		echo "The proof passed with a reader outside the files named"; exit 1; \
 	fi
@@ -80,22 +80,23 @@ test-r20-mutant-proofs: $(R20_SOURCES_DONE)
 
 # ----------------------------------------------------------------------------------------------------------------
 # The record builder and FIFO bench of the repair, which reaches the third held record that the lane cases never
-# fill, and so answers the lane draw's survivor 1 (the FIFO slot offset's high bit stuck at 0)
+# fill, and so answers the lane draw's survivor 1 (the FIFO slot offset's high bit stuck at 0), and the top
+# draw's survivor 90 (the CRC slots' flags cleared on every cycle out of reset)
 R20_BUILDER_BENCH_DIR := $(R20_DIR)/builder_bench
 R20_BUILDER_BENCH_TESTS := pairs lone stall
 R20_BUILDER_BENCH_FILES = $(shell cat tests/unit/lane_back/rec_builder_r20.f)
 
 # Build the bench in $(1) from the files $(2) and run every test, each of which must end in BENCH PASS ($(3) = pass)
-# or one of which must end in BENCH FAIL ($(3) = fail)
+# or one of which must end in BENCH FAIL or a failed assertion ($(3) = fail)
 define run_builder_bench
 	@rm -rf $(1) && mkdir -p $(1)
 	@verilator --binary --timing --assert -j 4 -Wno-fatal -Wno-lint -Wno-style --top-module rec_builder_r20_tb \
 		--Mdir $(1)/obj $(2) > $(1)/build.log 2>&1 || { tail -20 $(1)/build.log; echo "The builder bench did not build"; exit 1; }
 	@failed=0; for test in $(R20_BUILDER_BENCH_TESTS); do \
 		$(1)/obj/Vrec_builder_r20_tb +test=$$test +seed=1 > $(1)/$$test.log 2>&1; \
-		verdict=$$(grep -m 1 -o "BENCH [A-Z]*" $(1)/$$test.log); \
+		verdict=$$(grep -m 1 -o "BENCH [A-Z]*\|Assertion failed" $(1)/$$test.log); \
 		echo "  $$test: $${verdict:-no verdict}"; \
-		case "$$verdict" in "BENCH PASS") ;; "BENCH FAIL") failed=$$((failed + 1)) ;; \
+		case "$$verdict" in "BENCH PASS") ;; "BENCH FAIL"|"Assertion failed") failed=$$((failed + 1)) ;; \
 			*) echo "The builder bench test $$test ended without a verdict ($(1)/$$test.log)"; exit 1 ;; esac; \
 	done; \
 	if [ "$(3)" = pass ] && [ $$failed != 0 ]; then echo "The builder bench failed $$failed tests"; exit 1; fi; \
@@ -117,3 +118,9 @@ test-r20-builder-bench: $(R20_SOURCES_DONE)
 	@! cmp -s $(R20_SOURCE_DIR)/rtl/lane/rec_fifo.sv $(R20_BUILDER_BENCH_DIR)/rec_fifo_slot_bit.sv || \
 		{ echo "The slot offset was not found in rec_fifo.sv"; exit 1; }
 	$(call run_builder_bench,$(R20_BUILDER_BENCH_DIR)/slot_bit,$(subst $(R20_SOURCE_DIR)/rtl/lane/rec_fifo.sv,$(R20_BUILDER_BENCH_DIR)/rec_fifo_slot_bit.sv,$(R20_BUILDER_BENCH_FILES)),fail)
+	@echo "Record builder and FIFO bench on a copy whose CRC slot flags take the reset branch out of reset"
+	@awk '/if \(!rst_n\) begin/ { held = $$0; getline; if ($$0 ~ /checked\[s\] <= 1.b0;/) { sub(/!rst_n/, "rst_n", held) } print held; print; next } { print }' \
+		$(R20_SOURCE_DIR)/rtl/lane/rec_builder.sv > $(R20_BUILDER_BENCH_DIR)/rec_builder_checked_reset.sv
+	@[ $$(diff $(R20_SOURCE_DIR)/rtl/lane/rec_builder.sv $(R20_BUILDER_BENCH_DIR)/rec_builder_checked_reset.sv | grep -c '^>') = 1 ] || \
+		{ echo "The CRC slot flags' reset was not found once in rec_builder.sv"; exit 1; }
+	$(call run_builder_bench,$(R20_BUILDER_BENCH_DIR)/checked_reset,$(subst $(R20_SOURCE_DIR)/rtl/lane/rec_builder.sv,$(R20_BUILDER_BENCH_DIR)/rec_builder_checked_reset.sv,$(R20_BUILDER_BENCH_FILES)),fail)
