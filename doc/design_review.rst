@@ -56,8 +56,8 @@ gating before its RTL was patched.
        are off by up to 22.6 ns, and the two directions of a link can swap.
      - serious
      - Every symbol leaves the ring exactly L cycles after its write, in the
-       pattern it was written, and the framer subtracts the word's lag, so
-       the stamp is line time plus the constant C_STAMP.
+       pattern it was written, and the framer subtracts the lag of the 257b
+       block, so the stamp is line time plus the constant C_STAMP.
      - lane bench runs ``basic`` and ``workload``, every stamp checked against
        line time plus C_STAMP
    * - R4
@@ -231,11 +231,15 @@ gating before its RTL was patched.
        vary by up to 11 cycles with the PHY's valid pattern and two lanes
        could leave in the wrong order.
      - serious
-     - Already so in the design: each ring word carries its gearbox wait,
-       the stamp subtracts it, and the merge's time-bus delay covers the
-       largest wait.
-     - lane bench run ``burst`` (every stamp against line time), top bench
-       run ``order`` (a bursty lane against an evenly fed one)
+     - Each ring word that ends a 257b block carries the wait since the PMA
+       word with the block's last bit, the stamp subtracts it, and the
+       merge's margin covers the largest wait, 21 cycles. Releases 1.0 to
+       1.2 count the wait from the PMA word that completes the six-symbol
+       word, up to 18 cycles late on the burst pattern, which release 2.0's
+       repair mends.
+     - lane bench runs ``burst`` and ``lane_stamp_burst`` (every stamp
+       against line time), top bench runs ``order`` (a bursty lane against
+       an evenly fed one) and ``top_stamp_order``
    * - E1
      - The ECO keeps every unchanged cell in place, but a cell that repair
        upsizes no longer fits its site and moves, a buffer that repair
@@ -303,11 +307,15 @@ gating before its RTL was patched.
        gap, so the rest of the codeword and the next codeword's first 257b
        block are discarded, not released and marked.
      - serious
-     - The specification states that outcome, with the thresholds among
-       message and parity words and how a cut frame ends, and the model
-       predicts it. The top's sustained run pauses 100 cycles.
-     - ``lane_pause_long`` (six restarts), top case ``top_workload_pause``
-       with ``records_lost`` 0
+     - Release 2.0 counts the restart gap from any word and restarts after
+       320 cycles without one, so every pause under 255 cycles between
+       codewords keeps the stream. The specification states the restart
+       bounds and how a cut frame ends, and the model predicts it. Releases
+       1.0 to 1.2 keep the gap from the last message word. The top's
+       sustained run pauses 100 cycles.
+     - ``lane_pause_gap`` (pauses of 250, 252 and 254 cycles),
+       ``lane_pause_long`` (three restarts), top case
+       ``top_workload_pause`` with ``records_lost`` 0
    * - P3
      - Clearing the owed mark on a loss of lock lets a late list load in the
        middle of a read-out, since a begun codeword is always decoded whole
@@ -446,4 +454,4 @@ gating before its RTL was patched.
        ``runs/r20_gating_lane_fec_01.rst``, ``runs/r20_gating_lane_pcs_01.rst``
        and ``runs/r20_gating_top_01.rst``, the measured saving of each gate
        (``make r20-gate-savings``) and the power by part of both levels in
-       ``doc/releases.rst``, the lane at 15.79 mW
+       ``doc/releases.rst``, the lane at 16.00 mW

@@ -3,8 +3,7 @@ Betio-CAP integration notes
 
 The analyzer chip carries four Betio-CAP tiles. Each tile is a hard macro on
 ASAP7 that holds four hardened lane partitions and uses metal up to M9, with M8
-and M9 for power only. The tile of release 2.0 is 448.416 x 224.100 um, and
-that of every earlier release 451.44 x 225.72 um. The tile takes its PHY lanes,
+and M9 for power only. The tile of every release is 451.44 x 225.72 um. The tile takes its PHY lanes,
 the time bus and the record port on its south edge and its clocks, resets, test
 controls and AXI4-Lite port on its north edge. The ports are listed in the
 interface description.
@@ -84,14 +83,15 @@ scan pins. The AXI4-Lite group, with ``axi_clk``, ``axi_rst_n`` and scan chain
 and 5 lie west of it, and its chains 6 and 7 stand among the group's pins. Scan
 chain 0, ``rst_n``, ``scan_en``, ``clk`` and ``test_mode`` form one group
 centred on ``clk`` at the middle of the die, which is over lane 2 (about
-x = 224 um in release 2.0), and lane 2's chain 15 stands among them. Chains 1
+x = 226 um), and lane 2's chain 15 stands among them. Chains 1
 and 2 stand over the gaps between the tracker macro pairs, east of lane 3's
 chains.
 
 Release 2.0 keeps every signal pin of release 1.2 on its edge, in the same
-order and on M5, and places the pins by the same rules. Because its outline and
-lanes are narrower, the pins stand at other positions than in release 1.2, so
-take them from release 2.0's own views and pin file.
+order and on M5, and places the pins by the same rules. Its outlines equal
+release 1.2's. Every lane pin and 629 of the tile's 640 pins stand where
+release 1.2 has them, and the other 11 tile pins are moved by at most
+0.096 um, so take the positions from release 2.0's own views and pin file.
 
 Budgets at the pins
 -------------------
@@ -156,16 +156,17 @@ The tile behaves at its ports exactly as in release 1.1, cycle for cycle.
 Release 2.0 takes the kit update's rules too, with both levels from its own
 layouts in ``build/r20/flow/LEVEL/``, built again from the release 2.0 RTL
 (``make r20-lane r20-views-lane r20-top``). That RTL is the copy that ``make
-r20-sources`` writes to ``build/r20/src``. The tile behaves at its ports exactly
-as release 1.2's, cycle for cycle, but it is not a drop-in replacement for it.
-Its die is smaller and its pins have moved with the outline, so the chip's
-floorplan and its routes to the tile must be redone, and its timing models,
-parasitics and pin file replace release 1.2's as a new macro's would.
+r20-sources`` writes to ``build/r20/src``. The tile has release 1.2's outline
+and pins, as above, but it is a new layout, so its timing models, parasitics
+and pin file replace release 1.2's as a new macro's would. At its ports it
+differs from release 1.2 only where its repair mends three faults that every
+earlier release keeps: stamps and durations follow the 257b block's own last
+PMA word, no record is lost while the lane's record port is busy, and pauses
+under 255 cycles between codewords keep the descrambler's stream
+(``doc/releases.rst``).
 
-Release 2.0 contains the changes of releases 1.1 and 1.2 and draws less power,
-so it is the release to take for a chip whose floorplan can take its outline.
-A chip whose floorplan is fixed around the earlier outline can take release
-1.2's views instead. ``doc/releases.rst`` gives the sign-off of each release.
+Release 2.0 contains the changes of releases 1.1 and 1.2, mends those faults
+and draws less power, so it is the release to take. ``doc/releases.rst`` gives the sign-off of each release.
 
 Once both levels are routed and their ECO is done, each set takes about 70 s.
 The views are built and never committed.
@@ -361,7 +362,7 @@ is not placed, and a pin that does not touch exactly one edge of the die.
 ``make test-pin-order`` runs it on broken files of each kind and on the
 placed lane's DEF. The kit update keeps every pin, so the lane's two pin
 files are identical but for their first line. Release 2.0's pin files list the
-same pins in the same order as release 1.2's, at their new positions.
+same pins in the same order as release 1.2's, at release 2.0's own positions.
 
 Power
 -----
@@ -387,8 +388,8 @@ an energy for each clock edge.
 
 Release 2.0 also gates the clocks of registers that are written rarely. Its
 power on the workload is bounded at 16.2 mW for each lane and 105 mW for the
-tile, and its tile's analysis takes each lane at 15.8 mW, the release 2.0
-lane's own figure rounded up. The grid, the bump rule and the shares of the IR
+tile, and its tile's analysis takes each lane at 16.0 mW, the release 2.0
+lane's own figure. The grid, the bump rule and the shares of the IR
 drop are those above. The tile's measured power and IR drop are given in
 ``doc/releases.rst``.
 
@@ -421,14 +422,14 @@ chains of a level differ in length:
      - Chain 2
      - Chain 3
    * - ``betio_lane`` (chains 4k + 4 to 4k + 7 of the tile)
-     - 1,249
-     - 1,203
-     - 1,202
-     - 1,156
+     - 1,321
+     - 1,245
+     - 1,230
+     - 1,182
    * - ``betio_cap``, own flops
      - 2,627
-     - 2,558
-     - 2,697
+     - 2,627
+     - 2,628
      - 107 (``axi_clk``)
 
 Its new clock gates are forced on by ``test_mode`` as well. A gated register

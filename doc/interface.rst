@@ -167,7 +167,10 @@ high, no record is dropped.
 Records leave in timestamp order. Records with equal timestamps leave in lane
 order, lane 0 first, and the records of one lane keep their order. Every frame
 that a locked lane delineates yields one record, unless its lane is disabled,
-its lane's FIFO is full or the capture filter drops it.
+its lane's FIFO is full or the capture filter drops it. The one exception is a
+run of frames that each consist of a start block which the next block ends.
+Such frames close on consecutive cycles, faster than a lane can write records,
+and the lane drops some of them (specification, lane record port).
 
 ``rec_valid`` is low while the core is in reset and during the 256 cycles of
 the tracker clear that follow.
@@ -271,7 +274,7 @@ Register map
      - LANEk_RECORDS_DROPPED
      - RO
      - 0
-     - records dropped at a full lane FIFO
+     - records dropped at a full lane FIFO or record builder
    * - 0x200
      - TRK_LOOKUPS
      - RO
@@ -583,7 +586,7 @@ on the south edge and all others on the north edge.
    * - ``stat_rec_drop``
      - out
      - 1
-     - pulse for each record dropped at a full FIFO
+     - pulse for each record dropped at a full FIFO or record builder
 
 The lane's record port works by credit. The lane's credit count is 0 after
 reset, rises by one on every ``rec_credit`` pulse and falls by one on every

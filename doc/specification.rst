@@ -58,22 +58,28 @@ which reads three 10-bit symbols a cycle. The gearbox between the port and the
 decoder therefore holds 11 PMA words: the 9 that a burst leaves behind, one
 more for the bits held from before the burst and one for the word being read.
 
-Under that pattern ``phy_valid`` is never low for more than 17 cycles in a
-row. A loss of signal or a PHY retrain can hold it low for longer, anywhere in
-the stream. A pause between codewords leaves the stream intact as long as the
-descrambler sees a message word at least every 254 cycles. After a longer gap
-it takes the stream for restarted, as after a loss of lock, and drops the 257b
-block in flight. A pause can also make a codeword's error list late, inside the
-codeword or just before it when a burst follows, and such a codeword is
-released uncorrected and flagged (see "Late error lists"). Release 1.0 and the
-kit update do not handle a late list and support only the PHY's own pattern,
-with no pause added. The top bench pauses
-lane 3 for 242 cycles between codewords, and one lane for 100 cycles inside a
-codeword.
+Under that pattern ``phy_valid`` is never low for more than 17 cycles in a row.
+A loss of signal or a PHY retrain can hold it low for longer, anywhere in the
+stream. The descrambler takes the stream for restarted, as after a loss of
+lock, when it receives no six-symbol word, message or parity, for 320 cycles,
+and it then drops the 257b block in flight. A pause of up to 254 cycles between
+codewords leaves at most 272 cycles without a word, so it keeps the stream. A
+pause can also make a codeword's error list late, inside the codeword or just
+before it when a burst follows, and such a codeword is released uncorrected and
+flagged (see "Late error lists"). Release 1.0 and the kit update do not handle
+a late list and support only the PHY's own pattern, with no pause added. The
+top bench pauses lane 3 for 242 cycles between codewords, and one lane for 100
+cycles inside a codeword.
 
-Each six-symbol word leaving the gearbox carries its lag, the number of cycles
-since the PMA word that held its last bit was presented. Under the PHY pattern
-the lag never exceeds 13 cycles. The counter saturates at 15.
+Each six-symbol word leaving the gearbox carries its lag. For a word that holds
+the last bit of a 257b block, the lag is the number of cycles since the PMA
+word with that bit was presented, and for any other word the number since the
+PMA word with the word's own last bit. A word leaves at most 13 cycles after
+its own last PMA word. A block's last bit comes at most 19 cycles before that
+word, across a burst's idle cycles, and the gearbox is then empty, so the word
+leaves 2 cycles after its last PMA word. Under the PHY pattern the lag
+therefore never exceeds 21 cycles. It is held at 21, which only a pause inside
+a codeword can reach.
 
 Codeword lock
 -------------
@@ -177,18 +183,17 @@ A codeword that has begun is always written and decoded whole, even across a
 loss of lock, so its list always arrives. The owed mark is therefore cleared
 only by the dropped list and by reset.
 
-A pause that leaves the descrambler more than 255 cycles without a message word
-also restarts it, as between codewords. On the smooth pattern every pause of
-255 cycles or more does so. A shorter one can too, down to 253 cycles among the
-message words and to 249 cycles among the parity words, which the descrambler
-does not take. The 257b blocks of the codeword that end after the pause and the
-first 257b block of the next codeword are then discarded, as after a loss of
-lock. No error block marks the cut, so a frame cut by the restart goes on with
-the next block that the framer receives. It ends at the next terminate block,
-with the ``eof_kind`` of that block's EOF code and a CRC that no longer
-matches, or it is aborted by the next start block, idle or ordered set
-(``eof_kind`` 2 and ``crc_error`` set). Frames that lie wholly in the discarded
-blocks leave no record.
+A pause that leaves the descrambler 320 cycles without a word also restarts it,
+as between codewords. On the smooth pattern every pause of 320 cycles or more
+does so, and a shorter one can too, down to 318 cycles. On the burst pattern
+the bounds are 330 and 313 cycles. The 257b blocks of the codeword that end
+after the pause and the first 257b block of the next codeword are then
+discarded, as after a loss of lock. No error block marks the cut, so a frame
+cut by the restart goes on with the next block that the framer receives. It
+ends at the next terminate block, with the ``eof_kind`` of that block's EOF
+code and a CRC that no longer matches, or it is aborted by the next start
+block, idle or ordered set (``eof_kind`` 2 and ``crc_error`` set). Frames that
+lie wholly in the discarded blocks leave no record.
 
 Transcoding and descrambling
 ----------------------------
@@ -487,7 +492,8 @@ block. The record's timestamp is the value on the time-bus port on cycle
 line time + C_STAMP + j.
 
 Inside the lane the framer samples the time bus when it registers the
-terminate block and subtracts the lag that the block's ring word carried. Since
+terminate block and subtracts the lag that the block's 257b block carried (see
+"Line input"). Since
 every symbol leaves the ring exactly L cycles after its write, the timestamp
 is the line time plus a constant, whatever the codeword position or the valid
 pattern. Two frames whose ends are one cycle apart on the line get stamps one
@@ -526,18 +532,27 @@ Lane record port
 ----------------
 
 The record builder writes each record into a 64x64 two-port FIFO of 16
-records, one word a cycle on four consecutive cycles, and pulses ``rec_stamp``
-on the cycle the record is written. When a frame closes, the builder checks
-that the FIFO has room for all four words and that its write port is idle. If
-either check fails, the whole record is dropped. No word of it is written, no
-``rec_stamp`` is sent, and ``stat_rec_drop`` pulses once, which the top counts
-in the lane's LANEk_RECORDS_DROPPED register. With ``cfg_enable`` low no
-records are built and none are counted as dropped.
+records through one write port, one 64-bit word a cycle, and pulses
+``rec_stamp`` for each record that it takes. Word 1 is written on the cycle
+the frame closes and word 2 on the next cycle, both from the header fields.
+Words 3 and 0 take the free cycles after that, word 3 not before the CRC
+result is in, three cycles after the close. Each word goes to its own
+record's place in the FIFO, and a record counts as stored when its last word
+is written. The builder holds up to three records whose words are not all
+written, at most two of them still waiting for their status word, and one
+exchange word of a record whose word 2 could not be written on time.
 
-The write port is busy on the three cycles after an accepted close, so a frame
-that closes on one of them is dropped even when the FIFO has room. Only runt
-or aborted frames can close that close together, because a frame of minimum
-size takes 13.75 cycles at line rate.
+A frame yields no record, no ``rec_stamp`` and a ``stat_rec_drop`` pulse,
+which the top counts in the lane's LANEk_RECORDS_DROPPED register, when the
+FIFO has no room (16 records, counted from each record's close to the read of
+its last word) or the builder is full. With ``cfg_enable`` low no records are
+built and none are counted as dropped. Frames that close at least two cycles
+apart never fill the builder, because the framer closes at most two of them
+in a 257b block's four 66b blocks and 257b blocks arrive at least 8 cycles
+apart. Two frames close on consecutive cycles only when the second is a start
+block that the next block ends. A run of such frames can outpace the write
+port's four cycles a record, and a record is then refused only after two
+frames have closed on consecutive cycles since the builder was last empty.
 
 Capture resumes by itself once the top takes records again. The merge counts
 only stamped records, so it never waits for a dropped one.
@@ -568,15 +583,15 @@ satisfies one of two conditions:
 * lane j has a head, and (T_j, j) is above (T, i), or
 * lane j has no head, every ``rec_stamp`` pulse of lane j has been matched by
   a record whose words have reached the merge, and the merge's delayed time
-  bus has passed T + 16.
+  bus has passed T + 22.
 
 The merge's copy of the time bus is delayed by as many cycles as the stamp
 path: one band stage out to the lane, the lane's own two cycles from a
 time-bus value to the ``rec_stamp`` pulse of a record stamped with it, and one
-band stage back. When it has passed T + 16, every record that lane j has
+band stage back. When it has passed T + 22, every record that lane j has
 stamped but not yet reported carries a timestamp above T, because a record's
 timestamp trails the time-bus value of its stamping cycle by at most its lag
-of 15 cycles. With this form of the rule at most one head is eligible. A
+of 21 cycles. With this form of the rule at most one head is eligible. A
 head counts as present from the cycle its first word, which holds the
 timestamp, arrives, so other lanes compare against it while its other words
 are still on the way.
@@ -810,7 +825,8 @@ step, the counter clear or the core reset. A clear lasts one cycle and seldom
 meets a step, so a counter enabled on its step alone would keep its count. Where
 a block has a synchronous reset, its reset branch stays first. No register is
 added or removed and every register keeps release 1.2's name, so every port and
-every register holds release 1.2's value in every cycle.
+every register holds release 1.2's value in every cycle. Only the repair
+described below changes function.
 
 .. list-table::
    :header-rows: 1
@@ -911,23 +927,23 @@ from the new netlist by the rules of "Floorplan". For the lane:
 
    * - Term
      - Area (um²)
-   * - Standard cells, each of the 4,810 flops at its scan size
-     - 3,428
+   * - Standard cells, each of the 4,978 flops at its scan size
+     - 3,544
    * - Growth for placement repair, 2%
-     - 69
+     - 71
    * - Register files
      - 796
-   * - About 1,436 tap cells
-     - 42
+   * - About 1,464 tap cells
+     - 43
    * - Core at 52% utilization
-     - 8,336
+     - 8,565
 
-With the same aspect, margin and grid as before, the lane is
-76.464 x 115.020 um. The top's stack of rows with the new lane's height comes to
-223.98 um and snaps to 224.100 um, and the die is twice as wide, snapped to
-448.416 um. The lanes stand 10.8 um apart as before, and the macros keep their
-rules relative to the new outlines. The metal layers and the power grid's
-pitches do not change.
+With the same aspect, margin and grid as before, the lane is 77.760 x 116.640
+um. The top's stack of rows with the new lane's height comes to 225.60 um and
+snaps to 225.720 um, and the die is twice as wide, 451.440 um. Both outlines
+equal release 1.2's. The lanes stand 10.8 um apart as before, and the macros
+keep their rules relative to the new outlines. The metal layers and the power
+grid's pitches do not change.
 
 The ports and the order of the pins on each edge stay release 1.2's, which
 sign-off checks against release 1.2's layout of the level. The pins move with
@@ -959,9 +975,9 @@ the clear, and each copy must fail and name its registers. Each routed netlist
 is proved equal to its own RTL (``make r20-equiv-lane r20-equiv-top``, and
 sign-off's ``equiv`` and ``rtl`` checks).
 
-The locked benches and cases pass unchanged on the release 2.0 RTL of both
-levels and in sign-off's gate-level simulation, with release 1.2's figures, and
-mutants and coverage keep their bars.
+The benches pass on the release 2.0 RTL of both levels and in sign-off's
+gate-level simulation, on the cases of "Repair" below, with release 1.2's
+figures, and mutants and coverage keep their bars.
 
 Without the multiplexer, an enable stuck at 1 reloads its registers in every
 cycle and can change function. ``make r20-gate-mutants`` therefore ties each
@@ -995,6 +1011,42 @@ Release 2.0's power on the workload at TT, from the same runs as release 1.2,
 must be at most 16.2 mW in the lane and 105 mW in the tile. The measured power,
 by part and by gate, is given in ``doc/releases.rst``. As for release 1.2, these
 figures are estimates.
+
+Repair
+~~~~~~
+
+Release 2.0 as first built kept three faults of the earlier releases, which
+its repair (``eco/r20/lane_repair.patch`` and ``eco/r20/top_repair.patch``,
+applied after the gating patches) removes before the layout:
+
+* The lag counted from the PMA word that completed a 257b block's six-symbol
+  word, so a record's timestamp and duration could be up to 2 cycles late on
+  the smooth pattern and 18 on the burst pattern. The lag now counts from the
+  PMA word with the block's own last bit ("Line input", "Timestamp"), which
+  widens it to 5 bits and its bound to 21 cycles, and the merge's margin
+  grows from 16 to 22 cycles to match ("Merge").
+* The builder dropped a frame that closed while the previous record's words
+  were still being written. It now holds the records that wait for the write
+  port ("Lane record port").
+* The descrambler counted its restart gap from the last message word, so the
+  parity words at a codeword's end counted into a pause between codewords and
+  a legal pause of 250 cycles or more restarted it. It now counts from any
+  word, up to 320 cycles ("Line input").
+
+Releases 1.0 to 1.2 keep these faults. The reference model's released reading
+(``model/gen_cases.py --released``, ``make cases-released``) writes the
+expectations that their checks run on. The cases in ``tests/cases`` follow this
+specification. Three cases fail on release 2.0 as first built and pass on the
+repair. ``lane_stamp_burst`` ends frames in 257b blocks completed just before a
+burst's idle cycles and checks every stamp and duration. ``top_stamp_order``
+ends such a frame one cycle before a frame of another lane, which must leave
+after it. ``lane_pause_gap`` pauses for 250, 252 and 254 cycles between
+codewords, each followed by a frame in the next codeword's first 257b block.
+``lane_close`` now expects a record for every frame and no drop, and
+``lane_close_burst`` closes 37 pairs of frames on consecutive cycles and ends
+frames just before a burst's idle cycles at five block positions. The record
+builder's own bench (``make r20-builder-bench``) fills its third held record,
+which no lane case does.
 
 Resets
 ------
@@ -1191,7 +1243,7 @@ mesh is twice as dense as the first plan because each lane draws its current
 (31.2 mW on the workload) through it: at the first plan's pitch the top read
 2.09% on VSS.
 Releases 1.2 and 2.0 keep this mesh, although each lane then draws only about
-17.8 mW in release 1.2 and 15.8 mW in release 2.0.
+17.8 mW in release 1.2 and 16.0 mW in release 2.0.
 
 Static IR drop may reach 3% of the supply on each rail. Because the drops of
 the two levels add, 1.0% is given to the lane and 2.0% to the top. The SRAM
@@ -1314,10 +1366,10 @@ between the same two ports and OX_ID:
 #. A single-frame exchange B reuses the key at t0 + 1 and hits A's entry. It
    was freed with latency 1 where 0 is right.
 
-Such a frame now reports latency 0, as the action table shows. This sequence
-is a required case of the top bench's tracker run. The same model shows that a response whose
-own command was lost can close a stale entry, which is the limitation stated
-with the action table.
+Such a frame now reports latency 0, as the action table shows. This sequence is
+a required case of the top bench's tracker run. The same model shows that a
+response whose own command was lost can close a stale entry, which is the
+limitation stated with the action table.
 
 The pipeline model found no fault in the rule or the slots. It confirms that
 records leave in (timestamp, lane) order, that every update works from the
@@ -1502,22 +1554,21 @@ codewords one cycle before, in and one cycle after the read of word 0, and
 pauses of 18 and 100 cycles lie at the start, in the middle and at the end of
 six more codewords. A last pause makes a decodable codeword late between
 uncorrectable ones, which must not lose the lock. ``lane_pause_long`` pauses
-for 300 and 2,000 cycles at the same places, which restarts the descrambler,
-and for 20 cycles between two codewords on the burst pattern, which makes the
-second one late. It then loses the lock on a third uncorrectable codeword whose
-list is late, while the codeword in flight pauses for 100 cycles. Each paused
-codeword is followed by 20 codewords with 1 to 7 errors that must be corrected
-exactly, and the lane bench matches every counter pulse to the case's
-``verdicts.hex``. ``top_workload_pause`` is the top's sustained workload with
-lane 0 paused for 100 cycles inside a codeword, and its run must still lose no
-record.
-``make r11-cases`` runs the three cases on the patched RTL, where all must
-pass, and ``make r11-cases-released`` runs them on the released RTL, where all
-must fail.
+for 300 and 2,000 cycles at the same places, of which the 2,000-cycle pauses
+restart the descrambler (all six in releases 1.0 to 1.2), and for 20 cycles
+between two codewords on the burst pattern, which makes the second one late. It
+then loses the lock on a third uncorrectable codeword whose list is late, while
+the codeword in flight pauses for 100 cycles. Each paused codeword is followed
+by 20 codewords with 1 to 7 errors that must be corrected exactly, and the lane
+bench matches every counter pulse to the case's ``verdicts.hex``.
+``top_workload_pause`` is the top's sustained workload with lane 0 paused for
+100 cycles inside a codeword, and its run must still lose no record. ``make
+r11-cases`` runs the three cases on the patched RTL, where all must pass, and
+``make r11-cases-released`` runs them on the released RTL, where all must fail.
 
-Releases 1.2 and 2.0 add no locked case, because no port or register behaves
-differently. Release 1.2's wrapper proofs are given under "Release 1.2", and
-release 2.0's proofs and its two added benches under "Release 2.0".
+Release 1.2 adds no case, because no port or register behaves differently.
+Its wrapper proofs are given under "Release 1.2". Release 2.0's proofs, its two
+added benches and the cases of its repair are given under "Release 2.0".
 
 RTL freeze
 ----------
