@@ -4,6 +4,7 @@ R20_MUTANT_PROOF_DIR := $(R20_DIR)/mutant_proofs
 
 # Survivors of the release 2.0 draws at both levels, each proved invisible at the outputs of its scope
 R20_MUTANT_PROOFS := r20_buffer_upper_read r20_counter_high_carry r20_transcode_step_reset r20_builder_stamp_done_reset \
+	r20_builder_exchange_accept \
 	r20_chien_root_reset_pair r20_header_second_falling
 
 # Copies close to those survivors that must differ
