@@ -11,6 +11,7 @@ import sys
 PROJECT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
 SCRIPT = os.path.join(PROJECT, "scripts", "r20_gate_mutants")
 SOURCE = "build/r20/src"
+GATING_SOURCE = "build/r20/src_gating"
 
 
 def progress(text):
@@ -64,11 +65,16 @@ def main():
     status, text = run(os.path.join(out, "broken"), "--source", source_dir, "u_keyeq.u_norm_gate")
     expect("copy with the send gate already open", status, text, 2, r"CANNOT RUN: lane: the copy as built fails")
 
-    # Refuse the frame path proof when the lane reads the framer's data outside the units that the proof holds
-    path = os.path.join(broken, "rtl", "lane", "betio_lane.sv")
+    # Refuse the frame path proof when the lane reads the framer's data outside the units that the proof holds.
+    # The gate proofs are about the clock-gating step, so the copy is the one with the gating patches alone.
+    gating_broken = os.path.join(out, "broken_gating_src")
+    shutil.rmtree(gating_broken, ignore_errors=True)
+    shutil.copytree(os.path.join(PROJECT, GATING_SOURCE), gating_broken)
+    path = os.path.join(gating_broken, "rtl", "lane", "betio_lane.sv")
     text = open(path).read()
     open(path, "w").write(text.replace("endmodule", "    logic frame_spare;\n    assign frame_spare = frame_data[0];\n\n"
                                                     "endmodule"))
+    source_dir = os.path.relpath(gating_broken, PROJECT)
     result = subprocess.run([os.path.join(PROJECT, "scripts", "r20_gate_proofs"), "--source", source_dir, "--out",
                              os.path.join(arguments.out, "lane_nets"), "framer_byte"], cwd=PROJECT,
                             capture_output=True, text=True)
