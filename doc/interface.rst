@@ -146,8 +146,8 @@ Lanes 0 and 1 are the two directions of link 0, and lanes 2 and 3 those of
 link 1. The PHY must never present more than 33 valid words on one lane in any
 50 consecutive cycles, and the time bus must count up by one every ``clk``
 cycle. Pauses longer than the pattern's 17 cycles are allowed only between
-codewords and under 255 cycles. A longer gap restarts the descrambler
-(specification, line input), and the lock is kept. A pause inside a codeword
+codewords and under 255 cycles. A gap that leaves the descrambler 320 cycles
+without a word restarts it (specification, line input), and the lock is kept. A pause inside a codeword
 releases that codeword uncorrected and flagged (specification, late error
 lists).
 
