@@ -325,12 +325,14 @@ there. On the burst pattern a pause of 20 cycles stretched a codeword to 209
 cycles. An assertion reports the late list, and the codeword can leave
 miscorrected and unflagged. A chip should take release 1.1.
 
-In release 1.1 a pause of about 250 cycles or more also restarts the
+In releases 1.1 and 1.2 a pause of about 250 cycles or more also restarts the
 descrambler. The rest of the codeword in flight and the next codeword's first
 257b block are discarded, and a frame cut there ends at the next terminate
 block with a failing CRC or is aborted (specification, "Late error lists").
-Late-list behaviour is modelled for the 15-element key-equation build only, and
-the new cases run at gate level only inside sign-off's ``gatesim``.
+Release 2.0 restarts it only after 320 cycles
+without a word, which takes a pause of 313 cycles at the least. Late-list
+behaviour is modelled for the 15-element key-equation build only, and the new
+cases run at gate level only inside sign-off's ``gatesim``.
 
 In release 1.0 and the kit update ``stat_symbols_corrected`` is unknown for
 about 2,000 cycles after reset. It is defined only while ``stat_cw_corrected``
@@ -510,7 +512,9 @@ cycle. The RTL changes are the three patches in ``eco/r20``, which
 ``make r20-sources`` applies after release 1.2's, and the configurations are
 ``betio_lane_r20`` and ``betio_cap_r20``. Release 2.0 contains releases 1.1 and
 1.2, which keep their own run (``make signoff-r12``) with release run 03 as
-their record.
+their record. The figures below, up to "Repair", are those of release 2.0 as
+first built, from release run 04. Its repair, at the end of this section,
+changes function and gives the figures of release 2.0 as it stands.
 
 .. list-table::
    :header-rows: 1
@@ -554,9 +558,8 @@ word, which sign-off's RTL reader cannot map to registers.
 Both levels are laid out again from synthesis to GDS with the kit update's
 banned cells in every don't-use list, its layer RC at every estimate and its
 extraction rules for every parasitics file (``runs/r20_layout_01.rst``). The
-outlines come from the new netlists by release 1.0's rules, so the lane is
-76.464 x 115.020 um and the top 448.416 x 224.100 um, and the tile is not a
-drop-in replacement for release 1.2. The ports and their order are release
+outlines come from the new netlists by release 1.0's rules, so as first built
+the lane was 76.464 x 115.020 um and the top 448.416 x 224.100 um. The ports and their order are release
 1.2's, which ``frozen`` checks against release 1.2's DEF. On the narrower top the
 north pins are put back into release 1.2's order, moving 16 of them by at most
 1.23 um. Each clock gate is placed at its registers' centroid before the tree,
@@ -693,3 +696,136 @@ registers load their own value or the extra load is never read
 held open, they change a released list only if two codewords end 192 cycles
 apart or less, which the PHY's limit of 33 words in any 50 cycles appears to
 prevent, but no proof or bench case shows it.
+
+Repair
+~~~~~~
+
+Directed tests at the ports after release run 04 found three faults on legal
+input that release 2.0 as first built shared with every earlier release. Two
+more patches, ``eco/r20/lane_repair.patch`` and ``eco/r20/top_repair.patch``,
+mend them on release 2.0's sources after the gating patches, and both levels
+were laid out again and signed off (``runs/r20_repair_01.rst``). Releases 1.0
+to 1.2 keep the faults, and their checks run on the expectations that they
+were released with (``make cases-released``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault in releases 1.0 to 1.2 and release 2.0 as first built
+     - Repair
+   * - The lag, and so the stamp and the duration, counts from the PMA word
+       that completes the 257b block's six-symbol word. About half the
+       records on the smooth pattern are 1 or 2 cycles late, records on the
+       burst pattern up to 18, and at the top a record can leave before one
+       of another lane that ended earlier on the line.
+     - The lag counts from the PMA word with the block's own last bit. It is
+       5 bits wide and at most 21 cycles, its fifth bit is held beside the
+       ring for each block end, and the merge waits for T + 22 in place of
+       T + 16.
+   * - A frame that closes while the previous record's four words are being
+       written leaves no record and is counted as dropped, although the FIFO
+       has room (21 records in ``lane_close``).
+     - The builder writes each record's header words on the close and the
+       next cycle and fills the free cycles with the others, holding up to
+       three records. Only a run of frames that each consist of a start block
+       which the next block ends can outpace the write port.
+   * - The descrambler counts its restart gap from the last message word, so
+       a pause of 250 to 254 cycles between codewords restarts it and loses
+       the first 257b block of the next codeword.
+     - The gap counts from any word, parity included, and a restart takes 320
+       cycles without one. A legal pause leaves at most 272.
+
+The first repair held two whole records in the builder and made the lane
+synthesize to 4,065 um² against 3,857 um² with the gates alone. Its outline,
+sized at 52% utilization, came to 9,298 um² against the lane's bound of
+9,100 um², and the top to 103,416 um² against 102,000. The builder was
+rewritten to hold only what waits, and the lane came to 3,961 um², with the
+same records on every case. The outlines are then release 1.2's. Every lane
+pin and 629 of the tile's 640 pins stand at release 1.2's places, and the other
+11 are within 0.1 um of them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Lane 2.0 first built
+     - Lane 2.0 repaired
+     - Top 2.0 first built
+     - Top 2.0 repaired
+   * - Sign-off
+     - PASS (29)
+     - PASS (29)
+     - PASS (30)
+     - PASS (30)
+   * - Setup at SS (ps)
+     - +104.3
+     - +135.1
+     - +59.5
+     - +62.6
+   * - Hold at FF (ps)
+     - +12.9
+     - +12.2
+     - +3.6
+     - +5.8
+   * - Flat timing, setup and hold (ps)
+     - 
+     - 
+     - +59.5, +4.8
+     - +63.2, +5.8
+   * - Cells after synthesis
+     - 20,115
+     - 20,778
+     - 25,486
+     - 25,447
+   * - Registers
+     - 4,810
+     - 4,978
+     - 
+     - 
+   * - Die area (um²)
+     - 8,794.9
+     - 9,069.9
+     - 100,490
+     - 101,899
+   * - Hold buffers
+     - 793
+     - 722
+     - 248
+     - 528
+   * - Power on the workload (mW)
+     - 15.79
+     - 16.00
+     - 101.85 (tile)
+     - 102.58 (tile)
+   * - IR drop, worst rail (%)
+     - 0.23
+     - 0.25
+     - 0.60
+     - 0.72
+
+The repaired lane's 16.00 mW is under its bound of 16.2 mW, and the tile, with
+each lane counted at 16.0 mW, under its 105 mW. Both are estimates, as before.
+
+Three cases in ``tests/cases`` fail on release 2.0 as first built and pass on
+the repair: ``lane_stamp_burst`` (stamps 18 cycles late), ``lane_pause_gap``
+(the three frames after the pauses lost) and ``top_stamp_order`` (records
+overtaken). ``lane_close`` now expects every record and no drop, and
+``lane_close_burst`` closes 37 pairs of frames on consecutive cycles and ends
+frames just before a burst's idle cycles at five block positions. Every other
+case's expectations were written again from the mended model, and every
+``phy*.hex``, ``verdicts.hex`` and locked ``stats*.hex`` came out unchanged.
+The sustained run keeps its figures: 176 cycles a codeword, ``records`` 2,613,
+``records_lost`` 0 and ``lookup_cycles`` 2.00. Each routed netlist is proved
+equal to its RTL, and the gating proofs against release 1.2 now run on a copy
+with the gating patches alone (``build/r20/src_gating``).
+
+The repair's 15 new clock gates were tied to 0 and 1 on the lane benches, and
+every tie is caught. The top's ties were not run again. Mutants and coverage
+keep their bars: lane 29 of 30 and 19 of 20 in control, top 27 of 30 and 16 of
+20. The lane's survivor 1 (the FIFO slot offset's high bit) and the top's
+survivor 90 (the CRC slot flags cleared out of reset) are caught by the
+builder's own bench (``make r20-builder-bench test-r20-builder-bench``). The
+lane's 91 and the top's 13, 23, 108 and 109 are proved as before, and the
+top's 14 (the builder's ``stamp_done`` flags without their reset) and 99 (the
+accept term of the builder's exchange write stuck at 1) are proved invisible
+at the builder's outputs with its inputs free (``make r20-mutant-proofs``).

@@ -369,6 +369,16 @@ the macros.
      - not a layout run
      - not a layout run
      - not a layout run
+   * - `r20_repair_01 <r20_repair_01.rst>`_
+     - both, release 2.0 with its repair
+     - 639f6cc, fa7c3cd, b80680b (sign-off on aef9cdc)
+     - both levels to GDS three times: the first repair over the lane's and top's die bounds (9,298 and 103,416 um²), the lean repair signed off but for the top's ``gatesim`` on unarmed builder checks, and with those armed (same netlists and DEF files) both SIGNOFF PASS (29 and 30)
+     - +135.1 (lane), +62.6 (top)
+     - 0
+     - +12.2 (lane), +5.8 (top)
+     - 0
+     - 0
+     - 3,778 (lane, sign-off's cell area)
 
 A new record is named after its level, its last stage and a running number, and
 gives the commit that the run was made on. When the tree held changes that were
