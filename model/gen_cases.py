@@ -62,6 +62,7 @@ class LanePlan:
         self.corrupted = set()
         self.dropped = set()
         self._word_cycles = []
+        self._writes = {}
 
     @property
     def lock_candidate(self):
@@ -93,7 +94,25 @@ class LanePlan:
         return self.line_time(index) + index % 4
 
     def record_stamp(self, index):
-        return self.line_time(index, RELEASED) + index % 4
+        return self.line_time(index, RELEASED) + self.stamp_delay(index) + index % 4
+
+    # Ring write cycles of one codeword, with the gearbox queue of the two before it
+    def ring_writes(self, codeword):
+        if codeword not in self._writes:
+            self.word_cycle((self.offset + (codeword + 1) * lane.CODEWORD_BITS) // lane.WORD_BITS + 1)
+            timing = lane.RingTiming(self._word_cycles)
+            for number in range(max(codeword - 2, 0), codeword + 1):
+                start = self.offset + number * lane.CODEWORD_BITS
+                writes = timing.codeword(start, start + lane.CODEWORD_BITS)
+            self._writes[codeword] = writes
+        return self._writes[codeword]
+
+    # cycles by which a pause inside the codeword delays the stamps of a 257b block
+    def stamp_delay(self, index):
+        codeword, rest = divmod(index, lane.BLOCKS_66_PER_CODEWORD)
+        end = pcs.BLOCK_BITS * (rest // 4) + pcs.BLOCK_BITS - 1
+        lag = self.ring_writes(codeword)[end // lane.RING_WORD_BITS] - self.line_time(index, RELEASED)
+        return lane.stamp_delay(lag)
 
     def index_for_stamp(self, target, minimum, span=400):
         for index in range(minimum, minimum + span):

@@ -536,6 +536,68 @@ def test_loss_releases_codewords_in_flight():
     assert paused.stats["lock_losses"] == 1
 
 
+def test_lag_bound_under_pattern():
+    # Without a pause no 257b block's lag exceeds the hold, on either pattern at any phase
+    worst = {}
+    for kind in ("smooth", "burst"):
+        for phase in range(lane.PATTERN_PERIOD):
+            cycles = lane.PhyPattern(kind, phase).word_cycles(7 * 132)
+            timing = lane.RingTiming(cycles)
+            for codeword in range(6):
+                writes = timing.codeword(codeword * lane.CODEWORD_BITS, (codeword + 1) * lane.CODEWORD_BITS)
+                for n in range(lane.BLOCKS_PER_CODEWORD):
+                    end = pcs.BLOCK_BITS * n + pcs.BLOCK_BITS - 1
+                    lag = writes[end // lane.RING_WORD_BITS] - cycles[(codeword * lane.CODEWORD_BITS + end) // 40]
+                    worst[kind] = max(worst.get(kind, 0), lag)
+    assert max(worst.values()) <= lane.LAG_HOLD, worst
+
+
+def test_lag_hold():
+    # The first 257b block of codeword 6 ends in its PMA word 6, and the ring word with that block's
+    # last bit ends in word 7. A pause between the two makes the lag longer than the hold, and the
+    # block's stamps follow line time by the excess. Frame A ends in block 3 of that 257b block, and
+    # frame B starts there and ends in block 2 of the next one, so its duration loses the excess.
+    word = 6 * 132 + 6
+    first = 6 * lane.BLOCKS_66_PER_CODEWORD
+    frame_a = fc.Frame(fc.Header(r_ctl=0x06, type=0x28, ox_id=0x0A), b"")
+    frame_b = fc.Frame(fc.Header(r_ctl=0x06, type=0x28, ox_id=0x0B), b"")
+    ending = [pcs.idle_block()] * first + frame_a.blocks()
+    starting = [pcs.idle_block()] * (first + 3) + frame_b.blocks()
+    assert len(frame_a.blocks()) == len(frame_b.blocks()) == 4
+    lags = []
+    for length in (20, 34, 70):
+        pauses = [pause_before_word(word + 1, length)]
+        cycles = lane.PausedPattern("smooth", pauses).word_cycles(word + 8)
+        line_time = cycles[word]
+        assert line_time == SMOOTH_CYCLES[word]
+
+        # the gearbox is empty after the pause, so the ring word leaves two cycles after word 7
+        lag = cycles[word + 1] + lane.WRITE_LAG - line_time
+        delay = lag - lane.LAG_HOLD
+        lags.append(lag)
+
+        # frame A ends in the paused 257b block
+        lines = paused_lines(ending, 10, pauses)
+        result = lane.LaneReceiver().run(lines)
+        info = codeword_info(result, 6)
+        assert info.first_write + 2 * 7 < info.last_write and len(result.records) == 1
+        record = result.records[0]
+        assert record.ox_id == 0x0A and record.fec_uncorrectable == int(info.late)
+        assert record.timestamp == line_time + 3 + delay, (length, record.timestamp, line_time, lag)
+        assert record.duration == 3
+        released = lane.LaneReceiver(released=True).run(lines).records[0]
+        assert released.timestamp == cycles[word + 1] + 3
+
+        # frame B starts in it and ends in the next 257b block, whose last bit is in word 12
+        record = lane.LaneReceiver().run(paused_lines(starting, 10, pauses)).records[0]
+        assert record.ox_id == 0x0B
+        assert record.timestamp == cycles[word + 6] + 2
+        assert record.duration == cycles[word + 6] + 2 - (line_time + 3 + delay)
+
+    # above the hold, above 32 and above 64, the last two beyond a 5-bit count
+    assert lane.LAG_HOLD < lags[0] < 32 < lags[1] < 64 < lags[2], lags
+
+
 # merge and tracker
 def test_merge_order():
     lanes = [[fc.Record(timestamp=t) for t in stamps] for stamps in ([10, 20, 30], [10, 11], [], [9, 20])]

@@ -38,6 +38,10 @@ READ_DELAY = 433
 RESTART_GAP = 255
 RESTART_GAP_ANY_WORD = 320
 
+# Largest lag that a ring word carries. The PHY pattern never gives more, and a longer lag is held
+# here, so the merge can bound how far a stamp lies behind the time bus.
+LAG_HOLD = 21
+
 
 class PhyPattern:
     # The smooth pattern spreads 33 valid words evenly over 50 cycles, and the burst pattern
@@ -133,6 +137,11 @@ class RingTiming:
             writes.append(write)
             self.last_write = write
         return writes
+
+
+def stamp_delay(lag):
+    """Cycles by which a stamp follows line time when its 257b block carries `lag`."""
+    return max(0, lag - LAG_HOLD)
 
 
 def list_is_late(writes):
@@ -358,11 +367,16 @@ class LaneReceiver:
                 plain = descrambler.descramble((message >> (pcs.BLOCK_BITS * n)) & pcs.BLOCK_MASK)
                 if fresh and n == 0:
                     continue
-                block_end = line_time_bit(pcs.BLOCK_BITS * n + pcs.BLOCK_BITS - 1, self.released)
-                line_time = word_cycles[(position + block_end) // WORD_BITS]
+                block_end = pcs.BLOCK_BITS * n + pcs.BLOCK_BITS - 1
+                line_time = word_cycles[(position + line_time_bit(block_end, self.released)) // WORD_BITS]
+
+                # The lag counts to the write of the ring word with the block's last bit. Only a
+                # pause inside the codeword takes it past the hold, which then delays the stamps.
+                lag = writes[block_end // RING_WORD_BITS] - line_time
+                stamp_time = line_time + stamp_delay(lag)
                 for j, block in enumerate(pcs.detranscode(plain)):
                     before = len(framer.records)
-                    framer.push(block, line_time + j, flagged)
+                    framer.push(block, stamp_time + j, flagged)
                     result.record_segments.extend([segment] * (len(framer.records) - before))
 
             info = CodewordInfo(
