@@ -56,7 +56,7 @@
       "+test=overflow",
       "+test=short",
       "+test=close +then=lane_pause_gap",
-      "+test=pause +case=lane_pause",
+      "+test=pause +case=lane_pause_lag +then=lane_pause",
       "+test=pause +case=lane_pause_long"
     ]
   },

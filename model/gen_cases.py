@@ -1145,7 +1145,8 @@ class PauseEvent:
 
 def lay_out_pauses(kind, phase, lead, offset, events, codewords):
     # Place the pauses in order. An event with a target span gets the pause length that gives it.
-    cycles = lane.PhyPattern(kind, phase, lead).word_cycles((offset + codewords * lane.CODEWORD_BITS) // lane.WORD_BITS + 2)
+    words = (offset + codewords * lane.CODEWORD_BITS) // lane.WORD_BITS + 2
+    cycles = lane.PhyPattern(kind, phase, lead).word_cycles(words)
     for event in events:
         event.word = pause_word(offset, event.codeword, event.where)
         if event.target is not None:
@@ -1808,6 +1809,202 @@ errors.
     if summary["stats"]["cw_uncorrectable"]:
         raise AssertionError("lane_close_burst: a pause makes a codeword late")
     return summary
+
+
+# pauses between a 257b block's last PMA word and the word that completes its six-symbol word
+LAG_TARGETS = (22, 23, 25, 27, 29, 31, 32, 33, 34, 35, 36, 37, 38, 39, 40, 41, 42, 43, 44, 45, 46, 47, 50, 53,
+               54, 58, 63, 64, 65, 70, 73, 74, 78, 85, 86, 93, 94, 96, 100)
+
+
+class LagEvent:
+    # one pause inside the ring word that holds the last bit of 257b block `block` of a codeword
+    def __init__(self, codeword, block, target, j):
+        self.codeword = codeword
+        self.block = block
+        self.target = target
+        self.j = j
+        self.word = None
+        self.start = None
+        self.length = None
+
+    @property
+    def end_bit(self):
+        return pcs.BLOCK_BITS * self.block + pcs.BLOCK_BITS - 1
+
+    @property
+    def first_index(self):
+        return self.codeword * lane.BLOCKS_66_PER_CODEWORD + 4 * self.block
+
+
+def split_blocks(offset):
+    # 257b blocks whose last bit and six-symbol word end in different PMA words
+    split = []
+    for n in range(lane.BLOCKS_PER_CODEWORD):
+        end = pcs.BLOCK_BITS * n + pcs.BLOCK_BITS - 1
+        if (offset + end) // lane.WORD_BITS != (offset + lane.ring_word_end(end)) // lane.WORD_BITS:
+            split.append(n)
+    return split
+
+
+def block_lag(cycles, offset, event):
+    # ring write of the six-symbol word with the block's last bit, less the cycle of that bit's PMA word
+    timing = lane.RingTiming(cycles)
+    for codeword in range(event.codeword - 2, event.codeword + 1):
+        start = offset + codeword * lane.CODEWORD_BITS
+        writes = timing.codeword(start, start + lane.CODEWORD_BITS)
+    bit = offset + event.codeword * lane.CODEWORD_BITS + event.end_bit
+    return writes[event.end_bit // lane.RING_WORD_BITS] - cycles[bit // lane.WORD_BITS]
+
+
+def lay_out_lag_pauses(kind, phase, lead, offset, events, codewords):
+    # Each pause follows the PMA word with the block's last bit. The gearbox is empty when the pause
+    # ends, so the lag grows by one with each cycle of pause.
+    words = (offset + codewords * lane.CODEWORD_BITS) // lane.WORD_BITS + 2
+    cycles = lane.PhyPattern(kind, phase, lead).word_cycles(words)
+    for event in events:
+        event.word = (offset + event.codeword * lane.CODEWORD_BITS + event.end_bit) // lane.WORD_BITS + 1
+        shortest = block_lag(shift_cycles(cycles, event.word, 1), offset, event)
+        event.length = event.target - shortest + 1
+        event.start = cycles[event.word - 1] + 1
+        cycles = shift_cycles(cycles, event.word, event.length)
+        start = offset + event.codeword * lane.CODEWORD_BITS
+        ring_end = (start + lane.ring_word_end(event.end_bit)) // lane.WORD_BITS
+        lag = block_lag(cycles, offset, event)
+        if lag != event.target or lag != cycles[ring_end] + lane.WRITE_LAG - cycles[event.word - 1]:
+            raise AssertionError(f"lane_pause_lag: a pause of {event.length} cycles gives a lag of {lag}, "
+                                 f"not {event.target}")
+    pattern = lane.PausedPattern(kind, [(event.start, event.length) for event in events], phase, lead)
+    return pattern, cycles
+
+
+def case_lane_pause_lag(out):
+    rng = random.Random(1919)
+    offset, kind, phase, lead = 0, "smooth", 11, 2
+    first = 2 * offset + 2
+    split = split_blocks(offset)
+    targets = list(LAG_TARGETS)
+    random.Random(19).shuffle(targets)
+
+    # every second codeword paused at a split block, with a frame's end at j = 0 to 3 in turn
+    events = [LagEvent(first + 3 + 2 * index, split[index % len(split)], target, index % 4)
+              for index, target in enumerate(targets)]
+    last = events[-1].codeword + 3
+    codewords = last + TAIL_CODEWORDS
+    pattern, _ = lay_out_lag_pauses(kind, phase, lead, offset, events, codewords)
+    plan = LanePlan(offset, pattern, seed=19019)
+    s_id, d_id = 0x0E0900, 0x0F0A00
+
+    # Minimum frames back to back, so that nearly every 257b block closes one. Ahead of each paused
+    # codeword idle blocks move the frames so that one ends in block j of the paused 257b block, and
+    # where j is below 3 the next one starts there.
+    blocks = lane.BLOCKS_66_PER_CODEWORD
+    by_codeword = {event.codeword: event for event in events}
+    plan.pad_to_codeword(first + 1)
+    for codeword in range(first + 1, last):
+        event = by_codeword.get(codeword + 1)
+        if event is not None:
+            plan.idle((event.j + 1 - plan.cursor) % 4)
+        while plan.cursor < (codeword + 1) * blocks:
+            plan.add_frame(edge_frame(rng, 0, s_id, d_id))
+    for codeword in range(first, last):
+        if codeword not in by_codeword:
+            plan.add_errors(codeword, plan.rng.randrange(4))
+
+    # each paused block closes a frame at j, and the next frame starts in it where j is below 3
+    ends = {end for _, _, end in plan.expected}
+    starts = {start for _, start, _ in plan.expected}
+    for event in events:
+        end = event.first_index + event.j
+        if end not in ends or (event.j < 3 and end + 1 not in starts):
+            raise AssertionError(f"lane_pause_lag: no frame closes at j = {event.j} in codeword {event.codeword}")
+
+    description = f"""
+Smooth PHY pattern, offset of {offset} bits, phase {phase}, with minimum frames back to back, so that a
+frame closes in every 257b block but those where 1 to 3 idle blocks move the frames ahead of a paused
+codeword. In every second codeword from codeword {events[0].codeword}, phy_valid stays low
+right after the PMA word with the last bit of a 257b block whose six-symbol word ends in a later
+PMA word. The gearbox is empty when the pause ends, so the six-symbol word leaves 2 cycles after
+its last PMA word. The lags of these blocks run from {min(LAG_TARGETS)} to {max(LAG_TARGETS)} cycles, some of them below 32
+and many of them 21 or less modulo 32 (32 to 53, 64 to 85, 96 to 100). The lag is held at
+{lane.LAG_HOLD}, so the stamp of the frame that ends in the paused block follows line time by the lag
+less {lane.LAG_HOLD}. That frame ends in block j = 0 to 3 in turn, and where j is below 3 the next frame
+starts in the same block, so its duration is shorter by the same amount. Every paused codeword
+makes its list late. It is released uncorrected with its frames flagged fec_uncorrectable, and
+it counts once in cw_uncorrectable. The other codewords carry 0 to 3 symbol errors.
+verdicts.hex gives the counter pulse expected for every released codeword.
+"""
+    description = textwrap.fill(" ".join(description.split()), 100)
+    return finish_lag_case("lane_pause_lag", out, plan, codewords, description, events)
+
+
+def finish_lag_case(name, out, plan, codewords, description, events):
+    lines = plan.build(codewords)
+    check_lines(name, lines)
+    result = lane.LaneReceiver(released=RELEASED).run(lines)
+
+    # the lags and late codewords that the pauses were laid out for
+    word_cycles = [cycle for cycle, line in enumerate(lines) if line[0]]
+    infos = {codeword_number(plan, info): info for info in result.codewords}
+    for event in events:
+        lag = block_lag(word_cycles, plan.offset, event)
+        if lag != event.target:
+            raise AssertionError(f"{name}: codeword {event.codeword} reaches a lag of {lag}, not {event.target}")
+    late = {codeword for codeword, info in infos.items() if info.late}
+    if late != {event.codeword for event in events}:
+        raise AssertionError(f"{name}: late codewords {sorted(late)}")
+
+    # records from the blocks sent, with the late codewords flagged
+    blocks = lane.BLOCKS_66_PER_CODEWORD
+    discarded = set(range(plan.first_decoded * blocks + 4))
+    compare(name, result.records, replay_expected(plan, discarded, late, set()))
+    scheduled = []
+    for record, start, end in plan.expected:
+        flagged = any(codeword in late for codeword in range(start // blocks, end // blocks + 1))
+        scheduled.append(dataclasses.replace(record, fec_uncorrectable=int(flagged)))
+    compare(name, result.records, scheduled)
+
+    # the frame that closes in each paused block, stamped after its line time by the lag less the hold
+    closing = {end: number for number, (_, _, end) in enumerate(plan.expected)}
+    for event in events:
+        index = event.first_index + event.j
+        delay = result.records[closing[index]].timestamp - plan.line_time(index, released=False) - event.j
+        if delay != event.target - lane.LAG_HOLD:
+            raise AssertionError(f"{name}: the frame closing in codeword {event.codeword} is stamped {delay} "
+                                 f"cycles after its line time")
+
+    path = case_dir(out, name)
+    write_phy(os.path.join(path, "phy.hex"), lines)
+    write_records(os.path.join(path, "records.hex"), result.records)
+    write_stats(os.path.join(path, "stats.hex"), result.stats)
+    write_verdicts(os.path.join(path, "verdicts.hex"), result)
+
+    lock_bit, lock_cycle = result.locks[0]
+    text = [f"{name}", "", description.strip(), "",
+            f"phy.hex lines (cycles)      {len(lines)}",
+            f"PHY pattern                 {plan.pattern.describe()}", *reading_lines(),
+            f"valid words                 {sum(line[0] for line in lines)}",
+            f"codewords sent              {codewords} (plus {plan.offset} leading bits)",
+            f"failed hunt candidates      {len(result.failed_candidates)}",
+            f"lock candidate              codeword {plan.lock_candidate}, stream bit {lock_bit}, "
+            f"last word on cycle {lock_cycle}",
+            f"first decoded codeword      {plan.first_decoded} (its first 257b block is dropped)",
+            f"codewords released          {len(result.codewords)}",
+            f"late codewords              {sorted(late)}",
+            f"frames (records)            {len(result.records)}",
+            f"last record stamp           {result.records[-1].timestamp} "
+            f"({len(lines) - result.records[-1].timestamp} cycles before the end of phy.hex)", "",
+            "Pauses (lag: ring write of the six-symbol word less the cycle of the block's last PMA word;",
+            "stamp: cycles by which the closing frame's stamp follows its line time plus j):"]
+    for event in sorted(events, key=lambda event: event.target):
+        delay = event.target - lane.LAG_HOLD
+        text.append(f"  lag {event.target:3d}: {event.length:2d} cycles before PMA word {event.word} (cycle "
+                    f"{event.start}), 257b block {event.block:2d} of codeword {event.codeword}, frame ends at "
+                    f"j = {event.j}, stamp +{delay}"
+                    + (f", next frame's duration -{delay}" if event.j < 3 else ""))
+    text += ["", "stats.hex:", describe_stats(result.stats)]
+    write_info(os.path.join(path, "info.txt"), "\n".join(text))
+    return dict(name=name, cycles=len(lines), records=len(result.records), codewords=codewords,
+                stats=result.stats, path=path)
 
 
 # top cases
@@ -2639,11 +2836,12 @@ CASES = {
     "lane_pause_gap": case_lane_pause_gap,
     "top_stamp_order": case_top_stamp_order,
     "lane_close_burst": case_lane_close_burst,
+    "lane_pause_lag": case_lane_pause_lag,
 }
 
 
 # cases that releases 1.0 to 1.2 were never checked on
-MENDED_CASES = ("lane_stamp_burst", "lane_pause_gap", "top_stamp_order", "lane_close_burst")
+MENDED_CASES = ("lane_stamp_burst", "lane_pause_gap", "top_stamp_order", "lane_close_burst", "lane_pause_lag")
 
 
 def directory_size(path):

@@ -772,7 +772,7 @@ def test_cases_match_generator():
         raise AssertionError(f"{CASES} is missing; run gen_cases.py --out tests/cases")
     with tempfile.TemporaryDirectory() as folder:
         for name in ("lane_burst", "lane_blocks", "lane_short", "lane_close", "lane_pause", "lane_pause_long",
-                     "lane_stamp_burst", "lane_pause_gap", "lane_close_burst", "top_tracker"):
+                     "lane_stamp_burst", "lane_pause_gap", "lane_close_burst", "lane_pause_lag", "top_tracker"):
             gen_cases.CASES[name](folder)
             committed = os.path.join(CASES, name)
             generated = os.path.join(folder, name)
