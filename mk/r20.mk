@@ -4,7 +4,7 @@
 R20_DIR := build/r20
 R20_SOURCE_DIR := $(R20_DIR)/src
 R20_GATING_PATCHES := $(addprefix eco/r20/,lane_fec_gating.patch lane_pcs_gating.patch top_gating.patch)
-R20_REPAIR_PATCHES := $(wildcard eco/r20/lane_repair.patch eco/r20/top_repair.patch)
+R20_REPAIR_PATCHES := $(wildcard eco/r20/lane_repair.patch eco/r20/top_repair.patch eco/r20/lane_lag_hold.patch)
 R20_OWN_PATCHES := $(R20_GATING_PATCHES) $(R20_REPAIR_PATCHES)
 R20_PATCHES := $(R12_PATCHES) $(R20_OWN_PATCHES)
 R20_SOURCES_DONE := $(R20_DIR)/sources.done
