@@ -43,45 +43,6 @@ sdc = ["constraints/betio_lane_func.sdc", "constraints/betio_lane.sdc"]
 name = "shift"
 sdc = ["constraints/betio_lane_shift.sdc"]
 
-# Port budgets of the partition: the PHY word on the south edge, the top's registers on the north edge
-[[timing.port]]
-name = "phy*"
-modes = ["func"]
-input_ns = [0.0, 0.390]
-driver = "BUFx2_ASAP7_75t_R"
-load_ff = 10
-
-# The test controls are held by case analysis in this mode.
-[[timing.port]]
-name = "scan_en"
-modes = ["func"]
-input_ns = [0.0, 0.0]
-driver = "BUFx2_ASAP7_75t_R"
-load_ff = 10
-
-[[timing.port]]
-name = "test_mode"
-modes = ["func"]
-input_ns = [0.0, 0.0]
-driver = "BUFx2_ASAP7_75t_R"
-load_ff = 10
-
-[[timing.port]]
-name = "*"
-modes = ["func"]
-input_ns = [0.0, 0.56472]
-output_ns = [0.0, 0.56472]
-driver = "BUFx2_ASAP7_75t_R"
-load_ff = 10
-
-[[timing.port]]
-name = "*"
-modes = ["shift"]
-input_ns = [0.0, 1.0]
-output_ns = [0.0, 1.0]
-driver = "BUFx2_ASAP7_75t_R"
-load_ff = 10
-
 [[macro]]
 name = "fakeregfile_128x64"
 lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
