@@ -44,9 +44,9 @@ keep = ["ports", "pin_order"]
 # 16 um pad over the straps of its rail. The list is written by flow/betio_cap/supply_points.tcl
 # (make r20-supply-points-top) from the release 2.0 top's power grid.
 [power]
-# Each lane draws its current through the top's grid: 16.00 mW on the workload in the release 2.0 lane's own
+# Each lane draws its current through the top's grid: 16.04 mW on the workload in the release 2.0 lane's own
 # sign-off run, far above what its timing view states
-macro_mw.betio_lane = 16.0
+macro_mw.betio_lane = 16.04
 sources.VDD = [
     ["M9", 32.546, 17.000], ["M9", 32.546, 21.000], ["M9", 32.546, 25.000], ["M9", 32.546, 29.000],
     ["M9", 32.546, 33.000], ["M9", 26.296, 17.000], ["M9", 26.296, 21.000], ["M9", 26.296, 25.000],
