@@ -66,19 +66,19 @@ betio_cap_r12,wire_length_um,634698
 betio_cap_r20,bench_lookup_cycles,2
 betio_cap_r20,bench_records,2613
 betio_cap_r20,bench_records_lost,0
-betio_cap_r20,cell_area_um2,5705.27
+betio_cap_r20,cell_area_um2,5711.6
 betio_cap_r20,core_area_um2,100344
 betio_cap_r20,die_area_um2,101899
 betio_cap_r20,excepted_endpoints,8
 betio_cap_r20,exceptions,7
-betio_cap_r20,hold_slack_ns,0.005847
+betio_cap_r20,hold_slack_ns,0.00307
 betio_cap_r20,max_delays_ns,0.9412
 betio_cap_r20,period_ns,0.9412
-betio_cap_r20,power_mw,102.58
-betio_cap_r20,setup_slack_ns,0.062584
+betio_cap_r20,power_mw,102.956
+betio_cap_r20,setup_slack_ns,0.045263
 betio_cap_r20,synth_cells,25447
 betio_cap_r20,timed_endpoints,43981
-betio_cap_r20,wire_length_um,663699
+betio_cap_r20,wire_length_um,660323
 betio_lane,bench_cycles_per_codeword,176
 betio_lane,cell_area_um2,3776.67
 betio_lane,core_area_um2,8654.69
@@ -132,15 +132,15 @@ betio_lane_r12,synth_cells,21203
 betio_lane_r12,timed_endpoints,24744
 betio_lane_r12,wire_length_um,113550
 betio_lane_r20,bench_cycles_per_codeword,176
-betio_lane_r20,cell_area_um2,3777.62
+betio_lane_r20,cell_area_um2,3788.35
 betio_lane_r20,core_area_um2,8654.69
 betio_lane_r20,die_area_um2,9069.93
 betio_lane_r20,excepted_endpoints,0
 betio_lane_r20,exceptions,3
-betio_lane_r20,hold_slack_ns,0.012193
+betio_lane_r20,hold_slack_ns,0.005195
 betio_lane_r20,period_ns,0.9412
-betio_lane_r20,power_mw,15.9982
-betio_lane_r20,setup_slack_ns,0.135058
-betio_lane_r20,synth_cells,20778
-betio_lane_r20,timed_endpoints,25724
-betio_lane_r20,wire_length_um,116046
+betio_lane_r20,power_mw,16.0375
+betio_lane_r20,setup_slack_ns,0.109884
+betio_lane_r20,synth_cells,21029
+betio_lane_r20,timed_endpoints,25784
+betio_lane_r20,wire_length_um,117005
