@@ -238,8 +238,9 @@ gating before its RTL was patched.
        word, up to 18 cycles late on the burst pattern, which release 2.0's
        repair mends.
      - lane bench runs ``burst`` and ``lane_stamp_burst`` (every stamp
-       against line time), top bench runs ``order`` (a bursty lane against
-       an evenly fed one) and ``top_stamp_order``
+       against line time) and ``lane_pause_lag`` (lags of 22 to 100 cycles
+       held at 21), top bench runs ``order`` (a bursty lane against an
+       evenly fed one) and ``top_stamp_order``
    * - E1
      - The ECO keeps every unchanged cell in place, but a cell that repair
        upsizes no longer fits its site and moves, a buffer that repair
@@ -454,4 +455,4 @@ gating before its RTL was patched.
        ``runs/r20_gating_lane_fec_01.rst``, ``runs/r20_gating_lane_pcs_01.rst``
        and ``runs/r20_gating_top_01.rst``, the measured saving of each gate
        (``make r20-gate-savings``) and the power by part of both levels in
-       ``doc/releases.rst``, the lane at 16.00 mW
+       ``doc/releases.rst``, the lane at 16.04 mW

@@ -388,7 +388,7 @@ an energy for each clock edge.
 
 Release 2.0 also gates the clocks of registers that are written rarely. Its
 power on the workload is bounded at 16.2 mW for each lane and 105 mW for the
-tile, and its tile's analysis takes each lane at 16.0 mW, the release 2.0
+tile, and its tile's analysis takes each lane at 16.04 mW, the release 2.0
 lane's own figure. The grid, the bump rule and the shares of the IR
 drop are those above. The tile's measured power and IR drop are given in
 ``doc/releases.rst``.
@@ -422,10 +422,10 @@ chains of a level differ in length:
      - Chain 2
      - Chain 3
    * - ``betio_lane`` (chains 4k + 4 to 4k + 7 of the tile)
-     - 1,321
-     - 1,245
-     - 1,230
-     - 1,182
+     - 1,271
+     - 1,248
+     - 1,356
+     - 1,115
    * - ``betio_cap``, own flops
      - 2,627
      - 2,627

@@ -14,7 +14,9 @@ Unless a table says otherwise, the figures of releases 1.0, the kit update and
 1.1 below come from release run 02, one ``make signoff`` from a clean checkout
 of commit 87397e9 (``runs/release_02.rst``), and release 1.2's from release run
 03 on commit 78e5031 (``runs/release_03.rst``), which rebuilt all four, and
-release 2.0's from release run 04 (``runs/release_04.rst``). Timing
+release 2.0's as first built from release run 04 (``runs/release_04.rst``) and
+with its repair from release run 05 on commit 6166ca4
+(``runs/release_05.rst``). Timing
 is read as for the README's targets table: setup at SS, hold at FF, on
 sign-off's own extraction.
 
@@ -508,7 +510,7 @@ release 1.2 writes it, its synchronous reset and any clear included. An event
 counter, for example, is enabled on a step, the counter clear or the core
 reset. The gated registers lose their load multiplexers, no register is added
 or removed, and every port and register holds release 1.2's value in every
-cycle. The RTL changes are the three patches in ``eco/r20``, which
+cycle. The RTL changes are the three gating patches in ``eco/r20``, which
 ``make r20-sources`` applies after release 1.2's, and the configurations are
 ``betio_lane_r20`` and ``betio_cap_r20``. Release 2.0 contains releases 1.1 and
 1.2, which keep their own run (``make signoff-r12``) with release run 03 as
@@ -701,10 +703,11 @@ Repair
 ~~~~~~
 
 Directed tests at the ports after release run 04 found three faults on legal
-input that release 2.0 as first built shared with every earlier release. Two
-more patches, ``eco/r20/lane_repair.patch`` and ``eco/r20/top_repair.patch``,
-mend them on release 2.0's sources after the gating patches, and both levels
-were laid out again and signed off (``runs/r20_repair_01.rst``). Releases 1.0
+input that release 2.0 as first built shared with every earlier release. Three
+more patches, ``eco/r20/lane_repair.patch``, ``eco/r20/top_repair.patch`` and
+``eco/r20/lane_lag_hold.patch``, mend them on release 2.0's sources after the
+gating patches, and both levels were laid out again and signed off
+(``runs/r20_repair_01.rst``, ``runs/r20_lag_hold_01.rst``). Releases 1.0
 to 1.2 keep the faults, and their checks run on the expectations that they
 were released with (``make cases-released``).
 
@@ -719,9 +722,9 @@ were released with (``make cases-released``).
        burst pattern up to 18, and at the top a record can leave before one
        of another lane that ended earlier on the line.
      - The lag counts from the PMA word with the block's own last bit. It is
-       5 bits wide and at most 21 cycles, its fifth bit is held beside the
-       ring for each block end, and the merge waits for T + 22 in place of
-       T + 16.
+       5 bits wide and held at 21 cycles after a pause of any length inside
+       a codeword, its fifth bit is held beside the ring for each block end,
+       and the merge waits for T + 22 in place of T + 16.
    * - A frame that closes while the previous record's four words are being
        written leaves no record and is counted as dropped, although the FIFO
        has room (21 records in ``lane_close``).
@@ -759,27 +762,27 @@ pin and 629 of the tile's 640 pins stand at release 1.2's places, and the other
      - PASS (30)
    * - Setup at SS (ps)
      - +104.3
-     - +135.1
+     - +109.9
      - +59.5
-     - +62.6
+     - +45.3
    * - Hold at FF (ps)
      - +12.9
-     - +12.2
+     - +5.2
      - +3.6
-     - +5.8
+     - +3.1
    * - Flat timing, setup and hold (ps)
      - 
      - 
      - +59.5, +4.8
-     - +63.2, +5.8
+     - +45.3, +3.5
    * - Cells after synthesis
      - 20,115
-     - 20,778
+     - 21,029
      - 25,486
      - 25,447
    * - Registers
      - 4,810
-     - 4,978
+     - 4,990
      - 
      - 
    * - Die area (um²)
@@ -789,30 +792,32 @@ pin and 629 of the tile's 640 pins stand at release 1.2's places, and the other
      - 101,899
    * - Hold buffers
      - 793
-     - 722
+     - 615
      - 248
-     - 528
+     - 464
    * - Power on the workload (mW)
      - 15.79
-     - 16.00
+     - 16.04
      - 101.85 (tile)
-     - 102.58 (tile)
+     - 102.96 (tile)
    * - IR drop, worst rail (%)
      - 0.23
-     - 0.25
+     - 0.23
      - 0.60
-     - 0.72
+     - 0.65
 
-The repaired lane's 16.00 mW is under its bound of 16.2 mW, and the tile, with
-each lane counted at 16.0 mW, under its 105 mW. Both are estimates, as before.
+The repaired lane's 16.04 mW is under its bound of 16.2 mW, and the tile, with
+each lane counted at 16.04 mW, under its 105 mW. Both are estimates, as before.
 
 Three cases in ``tests/cases`` fail on release 2.0 as first built and pass on
 the repair: ``lane_stamp_burst`` (stamps 18 cycles late), ``lane_pause_gap``
 (the three frames after the pauses lost) and ``top_stamp_order`` (records
 overtaken). ``lane_close`` now expects every record and no drop, and
 ``lane_close_burst`` closes 37 pairs of frames on consecutive cycles and ends
-frames just before a burst's idle cycles at five block positions. Every other
-case's expectations were written again from the mended model, and every
+frames just before a burst's idle cycles at five block positions.
+``lane_pause_lag`` pauses inside the six-symbol words that complete 39 257b
+blocks, for lags of 22 to 100 cycles, and checks every stamp and duration
+against the lag held at 21. Every other case's expectations were written again from the mended model, and every
 ``phy*.hex``, ``verdicts.hex`` and locked ``stats*.hex`` came out unchanged.
 The sustained run keeps its figures: 176 cycles a codeword, ``records`` 2,613,
 ``records_lost`` 0 and ``lookup_cycles`` 2.00. Each routed netlist is proved
@@ -821,11 +826,12 @@ with the gating patches alone (``build/r20/src_gating``).
 
 The repair's 15 new clock gates were tied to 0 and 1 on the lane benches, and
 every tie is caught. The top's ties were not run again. Mutants and coverage
-keep their bars: lane 29 of 30 and 19 of 20 in control, top 27 of 30 and 16 of
+keep their bars: lane 29 of 30 and 19 of 20 in control, top 28 of 30 and 16 of
 20. The lane's survivor 1 (the FIFO slot offset's high bit) and the top's
 survivor 90 (the CRC slot flags cleared out of reset) are caught by the
 builder's own bench (``make r20-builder-bench test-r20-builder-bench``). The
 lane's 91 and the top's 13, 23, 108 and 109 are proved as before, and the
-top's 14 (the builder's ``stamp_done`` flags without their reset) and 99 (the
-accept term of the builder's exchange write stuck at 1) are proved invisible
-at the builder's outputs with its inputs free (``make r20-mutant-proofs``).
+top's 99 (the accept term of the builder's exchange write stuck at 1) is proved
+invisible at the builder's outputs with its inputs free, as is the top's
+mutant 14 (the builder's ``stamp_done`` flags without their reset), which the
+benches also catch (``make r20-mutant-proofs``).

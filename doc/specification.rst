@@ -1016,8 +1016,9 @@ Repair
 ~~~~~~
 
 Release 2.0 as first built kept three faults of the earlier releases, which
-its repair (``eco/r20/lane_repair.patch`` and ``eco/r20/top_repair.patch``,
-applied after the gating patches) removes before the layout:
+its repair (``eco/r20/lane_repair.patch``, ``eco/r20/top_repair.patch`` and
+``eco/r20/lane_lag_hold.patch``, applied after the gating patches) removes
+before the layout:
 
 * The lag counted from the PMA word that completed a 257b block's six-symbol
   word, so a record's timestamp and duration could be up to 2 cycles late on
@@ -1044,9 +1045,12 @@ after it. ``lane_pause_gap`` pauses for 250, 252 and 254 cycles between
 codewords, each followed by a frame in the next codeword's first 257b block.
 ``lane_close`` now expects a record for every frame and no drop, and
 ``lane_close_burst`` closes 37 pairs of frames on consecutive cycles and ends
-frames just before a burst's idle cycles at five block positions. The record
-builder's own bench (``make r20-builder-bench``) fills its third held record,
-which no lane case does.
+frames just before a burst's idle cycles at five block positions.
+``lane_pause_lag`` pauses inside the six-symbol words that complete 39 257b
+blocks, for lags of 22 to 100 cycles, and checks every stamp and duration
+against the lag held at 21. The record builder's own bench
+(``make r20-builder-bench``) fills its third held record, which no lane case
+does.
 
 Resets
 ------
@@ -1243,7 +1247,7 @@ mesh is twice as dense as the first plan because each lane draws its current
 (31.2 mW on the workload) through it: at the first plan's pitch the top read
 2.09% on VSS.
 Releases 1.2 and 2.0 keep this mesh, although each lane then draws only about
-17.8 mW in release 1.2 and 16.0 mW in release 2.0.
+17.8 mW in release 1.2 and 16.04 mW in release 2.0.
 
 Static IR drop may reach 3% of the supply on each rail. Because the drops of
 the two levels add, 1.0% is given to the lane and 2.0% to the top. The SRAM

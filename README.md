@@ -17,26 +17,24 @@ both by ECO. Release 2.0, the current one, also gates the clocks of registers th
 rarely, and is a new layout of both levels from its RTL on the updated kit. It contains
 releases 1.1 and 1.2, and its repair mends three faults that every earlier release keeps:
 stamps taken from the six-symbol word instead of the 257b block, records lost while a lane's
-record port is busy, and descrambler restarts on legal pauses. Its tile draws 102.58 mW on
+record port is busy, and descrambler restarts on legal pauses. Its tile draws 102.96 mW on
 the workload. The detail of each release is in [doc/releases.rst](doc/releases.rst).
 
 ![Routed top level](doc/betio_cap_routed.png)
 
-*Routed tile of release 2.0 with its repair (`make r20-picture-top`, commit b80680b): the four
+*Routed tile of release 2.0 with its repair (`make r20-picture-top`, commit 6166ca4): the four
 lanes along the south edge, the top's own logic above and east of them, and the eight tracker
 SRAMs, two for each way, along the east half of the north edge.*
 
 ## Releases
 
-Releases 1.0 and the kit update come from release run 04, one `make signoff` from a clean
-checkout of commit 878934a on this machine's 15 cores (`runs/release_04.rst`), which passed them
-with every own check. Release 2.0 with its repair was laid out from the RTL of commit b80680b
-and signed off with the configurations of commit aef9cdc in the working checkout, where its own
-checks were run too (`runs/r20_repair_01.rst`). No whole
-release run has been made since release run 04, whose release 2.0 was the first build, without
-the repair. Releases 1.1 and 1.2, which release 2.0 supersedes, come from release run 03 on
-commit 78e5031 (`runs/release_03.rst`), and `make signoff-r12` runs them again.
-`runs/signoff.csv` holds the recorded sign-off figures.
+Releases 1.0, the kit update and 2.0 with its repair come from release run 05, one
+`make signoff` from a clean checkout of commit 6166ca4 on this machine's 15 cores
+(`runs/release_05.rst`), which passed all 46 steps in 2 h 51 min, every own check among them.
+Release 2.0's layouts in that run are byte for byte those of `runs/r20_lag_hold_01.rst`.
+Releases 1.1 and 1.2, which release 2.0 supersedes, come from release run 03 on commit 78e5031
+(`runs/release_03.rst`), and `make signoff-r12` runs them again. `runs/signoff.csv` holds the
+recorded sign-off figures.
 
 | release | commit | configurations and verdicts (checks passed) |
 |---|---|---|
@@ -44,12 +42,12 @@ commit 78e5031 (`runs/release_03.rst`), and `make signoff-r12` runs them again.
 | kit update | 7754667 | `betio_lane_eco` SIGNOFF PASS (29), `betio_cap_eco` SIGNOFF PASS (30) |
 | 1.1 | 87397e9 | `betio_lane_r11` SIGNOFF PASS (29), `betio_cap_r11` SIGNOFF PASS (30) |
 | 1.2 | 78e5031 | `betio_lane_r12` SIGNOFF PASS (29), `betio_cap_r12` SIGNOFF PASS (30) |
-| 2.0 | aef9cdc | `betio_lane_r20` SIGNOFF PASS (29), `betio_cap_r20` SIGNOFF PASS (30) |
+| 2.0 | 6166ca4 | `betio_lane_r20` SIGNOFF PASS (29), `betio_cap_r20` SIGNOFF PASS (30) |
 
 ## Targets
 
-The table gives the figures of release 2.0 with its repair from the runs of
-`runs/r20_repair_01.rst` (commit aef9cdc), under the kit update's rules at every corner. Setup
+The table gives the figures of release 2.0 with its repair from release run 05 (commit
+6166ca4, `runs/release_05.rst`), under the kit update's rules at every corner. Setup
 is read at the slow corner (SS, 0.63 V, 100 C) and hold at the fast corner (FF),
 with 5% OCV, 30 ps of setup and 8 ps of hold uncertainty (70 and 48 ps between `clk` and
 `axi_clk`), on sign-off's own extraction. Paths through the SRAMs rest on their typical-only
@@ -59,42 +57,44 @@ clock edge, so both are estimates. Earlier releases' figures are in
 
 | target (specification) | limit | release 2.0 | source |
 |---|---|---|---|
-| core clock, lane | 941.2 ps at SS | setup +135.1 ps, hold +12.2 ps | sign-off `betio_lane_r20` |
-| core clock, top | 941.2 ps at SS | setup +62.6 ps, hold +5.8 ps | sign-off `betio_cap_r20` |
-| flat timing across the hierarchy | slack at least 0 | setup +63.2 ps (func SS), hold +5.8 ps (func FF), every mode and corner met | `make r20-checks-timing` |
-| wire-bound trees | +60 ps | syndrome +181.6, Chien +157.9, tracker compare +147.4 (hit vector) and +162.6 (registered words) ps | `make r20-checks-timing` |
-| power on the workload (TT) | lane 16.2 mW, tile 105 mW | lane 16.00 mW, tile 102.58 mW (estimates) | sign-off `power`, `make r20-power-parts` |
+| core clock, lane | 941.2 ps at SS | setup +109.9 ps, hold +5.2 ps | sign-off `betio_lane_r20` |
+| core clock, top | 941.2 ps at SS | setup +45.3 ps, hold +3.1 ps | sign-off `betio_cap_r20` |
+| flat timing across the hierarchy | slack at least 0 | setup +45.3 ps (func SS), hold +3.5 ps (func FF), every mode and corner met | `make r20-checks-timing` |
+| wire-bound trees | +60 ps | syndrome +142.3, Chien +117.7, tracker compare +153.8 (hit vector) and +204.3 (registered words) ps | `make r20-checks-timing` |
+| power on the workload (TT) | lane 16.2 mW, tile 105 mW | lane 16.04 mW, tile 102.96 mW (estimates) | sign-off `power`, `make r20-power-parts` |
 | RTL of the clock gates against release 1.2 | every port and register equal, cycle for cycle | proved at both levels on the gating patches alone, each clock gate as a load enable, resets and clear free | `make r20-rtl-proof` |
-| lane outline | 1.5 tall:wide, 52% utilization, at most 9,100 um² | 77.760 x 116.640 um (9,069.9 um²), 53.3%, release 1.2's outline | sign-off `goals`, `scripts/check_targets` |
+| lane outline | 1.5 tall:wide, 52% utilization, at most 9,100 um² | 77.760 x 116.640 um (9,069.9 um²), 53.4%, release 1.2's outline | sign-off `goals`, `scripts/check_targets` |
 | top outline | 2:1, channels at most 12 um, at most 102,000 um² | 451.440 x 225.720 um (101,899 um²), channels 10.8 um, release 1.2's outline | sign-off `goals`, `scripts/check_targets` |
 | ports and pin order | release 1.2's | kept at both levels | sign-off `frozen` |
 | routing layers | lane M1–M6, top M1–M7 with M8 and M9 for power only | as set, sign-off `routing` passes at both levels | sign-off |
-| SLVT share | at most 25% per level | lane 2.7%, top 8.0% of final cells | `scripts/check_targets` on the release 2.0 DEFs |
-| scan | 4 chains per lane, 4 at the top (one on `axi_clk`), shift at 200 MHz | chains of 1,321/1,245/1,230/1,182 flops in each lane and 2,627/2,627/2,628/107 at the top, all 20 shifting in simulation of both final netlists | `make r20-checks-sim` |
-| static IR drop | 1% lane + 2% top, 3% together | lane 0.25%, top 0.72% (VDD), together 0.95% | sign-off `ir`, `make r20-checks-timing` |
+| SLVT share | at most 25% per level | lane 1.5%, top 8.6% of final cells | `scripts/check_targets` on the release 2.0 DEFs |
+| scan | 4 chains per lane, 4 at the top (one on `axi_clk`), shift at 200 MHz | chains of 1,271/1,248/1,356/1,115 flops in each lane and 2,627/2,627/2,628/107 at the top, all 20 shifting in simulation of both final netlists | `make r20-checks-sim` |
+| static IR drop | 1% lane + 2% top, 3% together | lane 0.23%, top 0.65% (VDD), together 0.88% | sign-off `ir`, `make r20-checks-timing` |
 | no control output unknown after reset | four-state simulation | both final netlists pass | `make r20-checks-sim` |
 | decoder rate | at most 176 cycles a codeword | 176 | lane bench `burst` |
 | sustained capture | `records` at least 1,000, `records_lost` 0 | 2,613 and 0 | top bench `workload`, case `top_workload_pause` |
 | tracker rate | `lookup_cycles` at most 2.0 | 2.00 | top bench `workload` |
-| mutants | 85% of 30, 70% of 20 in control | lane 29 of 30 and 19 of 20, top 27 of 30 and 16 of 20 | sign-off `mutants` |
-| coverage | 90% of lines and branches | lane 95.4% and 98.3%, top 96.1% and 98.0% | sign-off `coverage` |
-| hold buffers | hundreds at the top | lane 722 (830 in release 1.2), top 528 (645) | final layouts, `runs/r20_repair_01.rst` |
+| mutants | 85% of 30, 70% of 20 in control | lane 29 of 30 and 19 of 20, top 28 of 30 and 16 of 20 | sign-off `mutants` |
+| coverage | 90% of lines and branches | lane 95.4% and 98.3%, top 96.2% and 98.0% | sign-off `coverage` |
+| hold buffers | hundreds at the top | lane 615 (830 in release 1.2), top 464 (645) | final layouts, `runs/r20_lag_hold_01.rst` |
 
 ## What is closed and what is open
 
 Closed:
 
-* Both levels are routed to GDS and signed off on the released kit and under the kit update, in
-  one run on one commit, and as release 2.0 with its repair, with the project's own checks on
-  each set of layouts, each check seen to fail on a broken input. Releases 1.1 and 1.2 were
+* Both levels are routed to GDS and signed off on the released kit, under the kit update and as
+  release 2.0 with its repair, in one run on one commit (release run 05), with the project's own
+  checks on each set of layouts, each check seen to fail on a broken input. Releases 1.1 and 1.2 were
   signed off the same way in release run 03. Hand-off views of every release are written by
   `make handoff` (`doc/integration.rst`).
 * Release 2.0's repair mends the three faults of the earlier releases: each frame's stamp and
-  duration follow the PMA word with its 257b block's last bit, a frame that closes while the
-  previous record is being written still yields its record, and every pause under 255 cycles
-  between codewords keeps the descrambler's stream. Four cases fail on release 2.0 as first
-  built and pass on the repair (`lane_stamp_burst`, `top_stamp_order`, `lane_pause_gap` and
-  `lane_close`), and the repaired tile keeps release 1.2's outlines.
+  duration follow the PMA word with its 257b block's last bit, with the lag held at 21 cycles
+  after a pause of any length inside a codeword, a frame that closes while the previous record
+  is being written still yields its record, and every pause under 255 cycles between codewords
+  keeps the descrambler's stream. Four cases fail on release 2.0 as first built and pass on the
+  repair (`lane_stamp_burst`, `top_stamp_order`, `lane_pause_gap` and `lane_close`),
+  `lane_pause_lag` (lags of 22 to 100 cycles) fails on the repair without the lag hold and
+  passes with it, and the repaired tile keeps release 1.2's outlines.
 * Release 2.0's clock gates are proved equal to release 1.2's registers at every port and
   register of both levels, on the gating patches alone, and the proof fails on a gate enable
   that drops a write, reset or clear term (`runs/r20_rtl_proof_01.rst`). Each release 2.0
@@ -113,16 +113,20 @@ Closed:
 
 Open:
 
-* No whole release run has been made since release run 04, so release 2.0 with its repair has
-  been signed off only in the working checkout, and `make signoff-r12`, which holds release run
-  03's steps, has not been run as a target of its own.
+* `make signoff-r12`, which holds release run 03's steps, has not been run as a target of its
+  own.
 * The gate ties of the top were not run again on the repaired release, whose top RTL differs
   from the first build only in the merge's margin.
+* `lane_pause_lag` takes the smooth pattern at one offset only, so it splits 9 of the 20 block
+  positions, each one PMA word before its six-symbol word ends, and every held stamp is on a
+  record whose codeword's error list came late. No top case holds a lag, so the merge's T + 22
+  rule is not run under a held lag. The lane bench keeps its count of verdict lines from `+case`
+  to `+then`, so `lane_pause_lag` must run ahead of `lane_pause` (`runs/r20_lag_hold_01.rst`).
 * A run of frames that each consist of a start block which the next block ends closes one frame
   a cycle, faster than a lane's record port can write them, so the lane then drops records
   although its FIFO has room (specification, "Lane record port").
-* The top's setup slack is +62.6 ps and its hold slack +5.8 ps. Both are met, with less
-  margin than release 1.2's +69.2 and +5.8 ps.
+* The top's setup slack is +45.3 ps and its hold slack +3.1 ps, and the lane's hold slack
+  +5.2 ps. All are met, with less margin than release 1.2's +69.2 and +5.8 ps at the top.
 * Two ties to 1 of release 2.0's enables, the Chien list load gate of each bank, are neither
   caught nor proved. An open gate changes a released list only if two codewords end 192 cycles
   apart or less, which the PHY's word rule appears to rule out (`runs/r20_gate_mutants_01.rst`).
