@@ -151,7 +151,7 @@ Open:
   was not at hand. The netlist reset simulation reports the scan outputs but does not judge them.
 * The kit update's replacements for banned cells that neither level holds are checked by hand
   only, and each ECO configuration's goals are its own release's counts (doc/releases.rst).
-* CI runs past its aim of about 20 minutes: 26 min 37 s on commit a6b3d2e, after the function
+* CI runs past its aim of about 20 minutes: 26 min 6 s on commit 68614c4, after the function
   checks of releases 1.1 and 1.2 left it. No step of a superseded release remains to move out.
   CI does not run release 2.0's frozen pin-order check against release 1.2, which only the
   release run judges.
@@ -162,9 +162,10 @@ The test command is `make ci`, which `.ci/run` calls. It needs the sign-off comm
 (installed on the machine, read `signoff help`), the OpenROAD flow scripts in `$FLOW_HOME`,
 Verilator, Yosys, SymbiYosys with Yices, and Python 3. The synthesis, layout, simulation and
 equivalence tools and the step each runs are listed in [tools/README.rst](tools/README.rst).
-`make ci` passed in a fresh clone with an empty HOME on commit a6b3d2e, 25 steps in
-26 min 37 s, four side by side, on an otherwise idle machine. The longest steps are the top
-function checks of releases 1.0 and 2.0 (13 and 14 min, most of it mutants). The function checks of releases
+`make ci` passed in a fresh clone with an empty HOME on commit 68614c4, 25 steps in
+26 min 6 s, four side by side, its first 13 minutes beside the last step of release run 05.
+The longest steps are the top function checks of releases 1.0 and 2.0 (13 and 14 min, most
+of it mutants). The function checks of releases
 1.1 and 1.2, which release 2.0 supersedes, run under `make ci-superseded`.
 
 | command | what it does |
